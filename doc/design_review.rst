@@ -1,0 +1,190 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements alone.
+The review worked concrete cases through the plan and recomputed its budgets,
+and it kept only faults that it could show with a failing case. The plan was
+fixed for each accepted finding. Each row names the testbench run (by its
+``+test=`` name) or the timing run that covers the case.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 30 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The plain select-add-compare loop needs 7.82 ns of slow-corner cells,
+       and 7.82 × 1.05 + 0.24 = 8.45 ns misses the 8 ns period before any
+       wire.
+     - High
+     - The loop is budgeted at 6.0 ns of cells. Decision and last symbol are
+       registered one-hot with AND-OR mux trees, the sums are carry-save,
+       the coset min runs in parallel, and the decision register is
+       duplicated.
+     - Placed slow-corner timing of the tile, loop path group with scan,
+       clock gates, OCV and uncertainty (not run yet)
+   * - R2
+     - At depth 14 the flops and survivor muxes alone exceed the tile area
+       that was planned. A fuller count gives about 640,000 um², and the
+       planned die width left 115 um for both zones.
+     - High
+     - The outline is derived from the first synthesis at depth 16. Zones
+       are at least 150 um, the shadows moved to the north band, and the
+       first estimate is a 1,040 × 1,110 um tile in a 4,550 × 1,510 um die.
+     - First synthesis, cell area per unit, and the utilization script on
+       the placed design (not run yet)
+   * - R3
+     - At the fast corner an ADC hop between tiles gives about 0.45 ns of
+       data delay against about 0.65 ns needed with the skew between tiles.
+       A scan hop gives about 0.3 ns and fails on all 24 hops in shift mode.
+     - Medium
+     - Delay cells at each tile's ``adc_in`` sized by the hop hold budget,
+       and a lock-up latch at the end of each tile chain and of the top's
+       segment
+     - Flat timing script at the fast corner in both modes, every hop
+       listed, and the hold-buffer area script (not run yet)
+   * - R4
+     - A sample at the tile pins in cycle 100 is echoed in cycle 101, and
+       its decision leaves in cycle 100 + L. In the capture SRAM they are
+       L - 1 words apart. A testbench written for L fails on correct RTL.
+     - Medium
+     - The specification and the model state the offset L - 1.
+     - capture (not run yet)
+   * - R5
+     - With toggle handshakes, an APB reset after an odd number of commits
+       flips the request, and the sym_clk side loads defaults into all
+       ports in mid-traffic. A sym_clk reset alone reloads without a commit,
+       and the MSE and capture toggles raise false events the same way.
+     - High
+     - Four-phase level handshakes. The receiver acts only on a rising edge
+       of its synchronised request.
+     - apb_reset and sym_reset, each after an odd number of commits with an
+       access in the first cycle after the reset (not run yet)
+   * - R6
+     - A capture read waits with PREADY low when ``sym_rst_n`` asserts
+       before the request is seen. No acknowledge ever comes and APB hangs.
+     - High
+     - The sym_clk reset state is synchronised into apb_clk. A waiting
+       access ends with PSLVERR, and new accesses to sym_clk resources are
+       refused while it is set. All crossings are listed.
+     - sym_reset_waiting (not run yet)
+   * - R7
+     - Symbols 0 to 99, one empty cycle, then symbol 100. Treated as an
+       erasure, the gap put symbol 0 into all survivors, and tap1·a(99) was
+       not cancelled. With tap1 = 40 and a(99) = +2 the residual was 80
+       LSB off, and symbols 100 to 103 got the wrong ISI.
+     - High
+     - A gap is a bubble. The loop holds, the survivors shift an empty
+       column so that L stays fixed, the histories advance on valid steps
+       only, and the look-ahead reads the history from one valid step
+       earlier while the loop holds.
+     - gaps, with single and consecutive gaps and a gap right after reset.
+       A test of the model checks that a stream with gaps decodes like the
+       same stream without them (not run yet).
+   * - R8
+     - Pair A has delay 0 and pair D delay 3, and cycle 5 carries no beat.
+       Counting cycles, word 5 joined the gap's pair A with pair D of word
+       2.
+     - Medium
+     - The deskew lines advance on accepted beats only.
+     - gaps, with unequal pair delays (not run yet)
+   * - R9
+     - The gated core's input registers missed the first edge after an
+       enable while the free-running valid register did not. A word from
+       before the disable was then decoded.
+     - Medium
+     - A word is accepted only with the registered enable, the echo runs on
+       the free clock, and the specification states the first accepted
+       cycle after an enable.
+     - reenable (not run yet)
+   * - R10
+     - After an APB reset alone, software rewrites port 0 and commits. A
+       single commit for all ports loads the default shadows of ports 1 to
+       3, which stop decoding.
+     - Medium
+     - Each port has a commit of its own.
+     - apb_reset_commit (not run yet)
+   * - R11
+     - tap1 is used one stage before tap2 to tap4. A symbol that met a
+       commit between the two stages was decoded with a mixture of the old
+       and new sets.
+     - Medium
+     - Each symbol carries the tap set that was live when it entered the
+       tile, and the specification states the first symbol of a new set.
+     - taps_midstream (not run yet)
+   * - Not accepted
+     - Counting the PCS budget of 8 - 4.0 - 0.24 ns as also covering clock
+       insertion would limit insertion to 2.9 ns.
+     - None
+     - No change. Port budgets count from the mean clock arrival at the
+       registers. Insertion is not part of them, and only the port
+       registers' skew from the mean counts. The insertion limit of 4.6 ns
+       stands.
+     - Port budget and skew checks of the sign-off run at the top (not run
+       yet)
+
+
+Second review
+=============
+
+The fixed plan was reviewed a second time in the same way. These cases were
+found and fixed in the plan.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 30 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``apb_rst_n`` during a commit resets the shadows that the sym_clk
+       side is loading. A live configuration then takes defaults or a word
+       that is half old and half new.
+     - High
+     - The commit's words sit in a holding register without reset, loaded
+       before the request rises and unchanged while the request or
+       acknowledge is high. A commit loads all held words or nothing.
+     - apb_reset_commit (not run yet)
+   * - 2
+     - ``sym_rst_n`` alone clears the receiver's edge detector while the
+       request is still high, which creates a false rising edge after the
+       reset, and a pending commit is left in an undefined state.
+     - High
+     - The sym_clk edge detectors reset to 1 and need to see the request low
+       first. The sym_clk reset state is captured asynchronously in apb_clk,
+       so even a short pulse is seen, and it cancels a pending commit with
+       FAILED set.
+     - sym_reset and sym_reset_waiting (not run yet)
+   * - 3
+     - The ADC hop's hold allowance (skew between tiles plus 0.1 ns) leaves
+       out OCV on the separate clock paths of the two tiles, which needs
+       another 0.15 to 0.25 ns at the fast corner.
+     - Medium
+     - The plan's hop hold budget counts skew, 5% on all clock paths that
+       the two ends do not share in both levels, data derate, 0.05 ns
+       uncertainty and the flop's hold time.
+     - Flat timing script at the fast corner (not run yet)
+   * - 4
+     - The capture had no crossing for its start and its completion, and a
+       read during a running capture had no defined outcome.
+     - Medium
+     - A four-phase start handshake, BUSY and DONE synchronised into
+       apb_clk, and PSLVERR for a start or read during a capture, decided
+       on the sym_clk side.
+     - capture and registers (not run yet)
+   * - 5
+     - After a disable and re-enable, the deskew lines still held samples
+       from before the disable, and with a nonzero delay they were decoded
+       with the new ones.
+     - Medium
+     - A fill count restarts at each enable, and the tile gets no word
+       until the count reaches the largest pair delay.
+     - reenable, with unequal pair delays (not run yet)
