@@ -1,0 +1,58 @@
+{
+  "top": "tcd_tile",
+  "files": [
+    "rtl/tcd_reset_sync.sv",
+    "rtl/tcd_clock_gate.sv",
+    "rtl/tcd_adc_stage.sv",
+    "rtl/tcd_tile_in.sv",
+    "rtl/tcd_lookahead.sv",
+    "rtl/tcd_acs.sv",
+    "rtl/tcd_survivor.sv",
+    "rtl/tcd_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "sym_clk", "period_ns": 8, "target_ns": 8}
+  ],
+  "reset": {"port": "sym_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "tcd_top_tb",
+    "files": [
+      "rtl/tcd_sync_cell.sv",
+      "rtl/tcd_handshake_rx.sv",
+      "rtl/tcd_adc_edge.sv",
+      "rtl/tcd_apb_regs.sv",
+      "rtl/tcd_config_cdc.sv",
+      "rtl/tcd_deskew.sv",
+      "rtl/tcd_mse.sv",
+      "rtl/tcd_capture.sv",
+      "rtl/tcd_capture_ram.sv",
+      "rtl/tcd_top.sv",
+      "tb/tcd_top_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=gaps",
+      "+test=reenable",
+      "+test=taps_midstream",
+      "+test=capture",
+      "+test=apb_reset",
+      "+test=apb_reset_commit",
+      "+test=sym_reset",
+      "+test=sym_reset_waiting"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/tcd_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["flow/sdc/tcd_tile.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
