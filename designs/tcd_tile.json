@@ -45,7 +45,8 @@
       "+test=apb_reset",
       "+test=apb_reset_commit",
       "+test=sym_reset",
-      "+test=sym_reset_waiting"
+      "+test=sym_reset_waiting",
+      "+test=noise"
     ]
   },
   "spec": "doc/plan.rst",
