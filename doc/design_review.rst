@@ -6,7 +6,9 @@ Before any design work the plan was reviewed against the requirements alone.
 The review worked concrete cases through the plan and recomputed its budgets,
 and it kept only faults that it could show with a failing case. The plan was
 fixed for each accepted finding. Each row names the testbench run (by its
-``+test=`` name) or the timing run that covers the case.
+``+test=`` name) or the timing run that covers the case. The testbench runs
+named here pass at both levels at commit 0d31223. Where a row names a run
+that is not built or not passing, it says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -27,7 +29,8 @@ fixed for each accepted finding. Each row names the testbench run (by its
        the coset min runs in parallel, and the decision register is
        duplicated.
      - Placed slow-corner timing of the tile, loop path group with scan,
-       clock gates, OCV and uncertainty (not run yet)
+       clock gates, OCV and uncertainty. It has been run, and the loop
+       misses its budget (see the placement records in ``runs/``).
    * - R2
      - At depth 14 the flops and survivor muxes alone exceed the tile area
        that was planned. A fuller count gives about 640,000 um², and the
@@ -36,8 +39,8 @@ fixed for each accepted finding. Each row names the testbench run (by its
      - The outline is derived from the first synthesis at depth 16. Zones
        are at least 150 um, the shadows moved to the north band, and the
        first estimate is a 1,040 × 1,110 um tile in a 4,550 × 1,510 um die.
-     - First synthesis, cell area per unit, and the utilization script on
-       the placed design (not run yet)
+     - First synthesis, recorded in ``runs/first_synthesis.rst``. The tile
+       and the top are larger than planned.
    * - R3
      - At the fast corner an ADC hop between tiles gives about 0.45 ns of
        data delay against about 0.65 ns needed with the skew between tiles.
@@ -47,14 +50,15 @@ fixed for each accepted finding. Each row names the testbench run (by its
        and a lock-up latch at the end of each tile chain and of the top's
        segment
      - Flat timing script at the fast corner in both modes, every hop
-       listed, and the hold-buffer area script (not run yet)
+       listed, and the hold-buffer area script. The flat timing script is
+       not built yet.
    * - R4
      - A sample at the tile pins in cycle 100 is echoed in cycle 101, and
        its decision leaves in cycle 100 + L. In the capture SRAM they are
        L - 1 words apart. A testbench written for L fails on correct RTL.
      - Medium
      - The specification and the model state the offset L - 1.
-     - capture (not run yet)
+     - capture
    * - R5
      - With toggle handshakes, an APB reset after an odd number of commits
        flips the request, and the sym_clk side loads defaults into all
@@ -64,7 +68,7 @@ fixed for each accepted finding. Each row names the testbench run (by its
      - Four-phase level handshakes. The receiver acts only on a rising edge
        of its synchronised request.
      - apb_reset and sym_reset, each after an odd number of commits with an
-       access in the first cycle after the reset (not run yet)
+       access in the first cycle after the reset
    * - R6
      - A capture read waits with PREADY low when ``sym_rst_n`` asserts
        before the request is seen. No acknowledge ever comes and APB hangs.
@@ -72,7 +76,7 @@ fixed for each accepted finding. Each row names the testbench run (by its
      - The sym_clk reset state is synchronised into apb_clk. A waiting
        access ends with PSLVERR, and new accesses to sym_clk resources are
        refused while it is set. All crossings are listed.
-     - sym_reset_waiting (not run yet)
+     - sym_reset_waiting
    * - R7
      - Symbols 0 to 99, one empty cycle, then symbol 100. Treated as an
        erasure, the gap put symbol 0 into all survivors, and tap1·a(99) was
@@ -83,16 +87,16 @@ fixed for each accepted finding. Each row names the testbench run (by its
        column so that L stays fixed, the histories advance on valid steps
        only, and the look-ahead reads the history from one valid step
        earlier while the loop holds.
-     - gaps, with single and consecutive gaps and a gap right after reset.
-       A test of the model checks that a stream with gaps decodes like the
-       same stream without them (not run yet).
+     - gaps, with single and consecutive gaps and a gap right after the
+       first beat, and noise. A test of the model checks that a stream with
+       gaps decodes like the same stream without them.
    * - R8
      - Pair A has delay 0 and pair D delay 3, and cycle 5 carries no beat.
        Counting cycles, word 5 joined the gap's pair A with pair D of word
        2.
      - Medium
      - The deskew lines advance on accepted beats only.
-     - gaps, with unequal pair delays (not run yet)
+     - gaps, with unequal pair delays
    * - R9
      - The gated core's input registers missed the first edge after an
        enable while the free-running valid register did not. A word from
@@ -101,14 +105,14 @@ fixed for each accepted finding. Each row names the testbench run (by its
      - A word is accepted only with the registered enable, the echo runs on
        the free clock, and the specification states the first accepted
        cycle after an enable.
-     - reenable (not run yet)
+     - reenable
    * - R10
      - After an APB reset alone, software rewrites port 0 and commits. A
        single commit for all ports loads the default shadows of ports 1 to
        3, which stop decoding.
      - Medium
      - Each port has a commit of its own.
-     - apb_reset_commit (not run yet)
+     - apb_reset_commit
    * - R11
      - tap1 is used one stage before tap2 to tap4. A symbol that met a
        commit between the two stages was decoded with a mixture of the old
@@ -116,7 +120,7 @@ fixed for each accepted finding. Each row names the testbench run (by its
      - Medium
      - Each symbol carries the tap set that was live when it entered the
        tile, and the specification states the first symbol of a new set.
-     - taps_midstream (not run yet)
+     - taps_midstream
    * - Not accepted
      - Counting the PCS budget of 8 - 4.0 - 0.24 ns as also covering clock
        insertion would limit insertion to 2.9 ns.
@@ -152,7 +156,9 @@ found and fixed in the plan.
      - The commit's words sit in a holding register without reset, loaded
        before the request rises and unchanged while the request or
        acknowledge is high. A commit loads all held words or nothing.
-     - apb_reset_commit (not run yet)
+     - apb_reset, apb_reset_commit and sym_reset_waiting. A sweep of both
+       resets over every sym_clk phase of a handshake is not run, and the
+       testbench covers a few phases only.
    * - 2
      - ``sym_rst_n`` alone clears the receiver's edge detector while the
        request is still high, which creates a false rising edge after the
@@ -161,8 +167,11 @@ found and fixed in the plan.
      - The sym_clk edge detectors reset to 1 and need to see the request low
        first. The sym_clk reset state is captured asynchronously in apb_clk,
        so even a short pulse is seen, and it cancels a pending commit with
-       FAILED set.
-     - sym_reset and sym_reset_waiting (not run yet)
+       FAILED set. Because a short pulse can end before the request reaches
+       the sym_clk side, FAILED means that the outcome is unknown and the
+       port must be committed again.
+     - sym_reset_waiting, with a short pulse while a commit request is
+       high, and sym_reset
    * - 3
      - The ADC hop's hold allowance (skew between tiles plus 0.1 ns) leaves
        out OCV on the separate clock paths of the two tiles, which needs
@@ -171,15 +180,15 @@ found and fixed in the plan.
      - The plan's hop hold budget counts skew, 5% on all clock paths that
        the two ends do not share in both levels, data derate, 0.05 ns
        uncertainty and the flop's hold time.
-     - Flat timing script at the fast corner (not run yet)
+     - Flat timing script at the fast corner. It is not built yet.
    * - 4
      - The capture had no crossing for its start and its completion, and a
        read during a running capture had no defined outcome.
      - Medium
-     - A four-phase start handshake, BUSY and DONE synchronised into
-       apb_clk, and PSLVERR for a start or read during a capture, decided
-       on the sym_clk side.
-     - capture and registers (not run yet)
+     - Four-phase handshakes for the start and for the read, BUSY and DONE
+       synchronised into apb_clk, and PSLVERR for a start or read during a
+       capture, decided on the sym_clk side.
+     - capture and registers
    * - 5
      - After a disable and re-enable, the deskew lines still held samples
        from before the disable, and with a nonzero delay they were decoded
@@ -187,4 +196,18 @@ found and fixed in the plan.
      - Medium
      - A fill count restarts at each enable, and the tile gets no word
        until the count reaches the largest pair delay.
-     - reenable, with unequal pair delays (not run yet)
+     - reenable, with unequal pair delays, and noise
+
+
+Open coverage
+=============
+
+These cases are not yet covered by a passing run:
+
+* R1, the loop. Placed timing of the tile misses the loop budget.
+* R2, the area. The tile and the top are larger than planned.
+* R3 and second-review case 3, the hold of the ADC and scan hops. The flat
+  timing script is not built yet.
+* Second-review case 1 at every sym_clk phase of a handshake. The testbench
+  applies each reset at a few phases only.
+* The port budget and skew checks of the finding that was not accepted.

@@ -165,7 +165,7 @@ Ports of tcd_tile
 =================
 
 The tile has one parameter, ``SURVIVOR_DEPTH`` (default 14, accepted 12 to
-16). All pins except the resets and the scan controls is on ``sym_clk``.
+16). All pins except the resets and the scan controls are on ``sym_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -412,22 +412,22 @@ list are unmapped, for example 0x008, P + 0x2C and 0x500.
      - MSE_A
      - RO
      - 0
-     - Window result of pair A
+     - [29:0] window result of pair A
    * - P + 0x34
      - MSE_B
      - RO
      - 0
-     - Window result of pair B
+     - [29:0] window result of pair B
    * - P + 0x38
      - MSE_C
      - RO
      - 0
-     - Window result of pair C
+     - [29:0] window result of pair C
    * - P + 0x3C
      - MSE_D
      - RO
      - 0
-     - Window result of pair D
+     - [29:0] window result of pair D
 
 
 Fields
@@ -461,8 +461,8 @@ Fields
        cleared once the sym_clk side has loaded the live configuration and
        the handshake has returned to idle, or when the commit fails.
    * - FAILED
-     - A sym_clk reset cancelled this port's pending commit. Cleared by the
-       next accepted COMMIT write.
+     - A sym_clk reset met this port's pending commit, and the outcome of
+       the commit is unknown. Cleared by the next accepted COMMIT write.
    * - BUSY
      - A capture of this port is running. Synchronised from sym_clk.
    * - DONE
@@ -472,7 +472,9 @@ Fields
      - MSE_A to MSE_D hold a new window result. Set when the results are
        copied in, cleared by writing 1.
 
-Each MSE result is the sum of squared slicer errors over the window, 32 bits.
+Each MSE result is the sum of squared slicer errors over the window. It is
+exact in 30 bits, because a window of 2^15 words with the largest error of
+128 sums to 2^29, and bits [31:30] of MSE_A to MSE_D read 0.
 A capture word holds ``echo_data`` in [31:0], ``out_data`` in [43:32],
 ``echo_valid`` in [44], ``out_valid`` in [45] and 0 in [47:46], all taken from
 the tile's outputs in the same cycle. CAP_ADDR does not advance by itself.
@@ -514,7 +516,8 @@ A configuration change of port p takes three steps.
 #. Write CTRL and TAPS_A to TAPS_D of port p.
 #. Write 1 to COMMIT.
 #. Read COMMIT until PENDING is 0. FAILED at 1 means that a sym_clk reset
-   intervened and the commit must be repeated once SYM_RESET reads 0.
+   met the commit and its outcome is unknown. Commit again once SYM_RESET
+   reads 0.
 
 Taps may be committed while the port decodes. Delays may not. To change a
 delay, commit with ENABLE at 0, then commit the new delays with ENABLE at 1.
@@ -578,13 +581,18 @@ below.
    * - ``sym_rst_n`` asserted while a commit is pending
      - The reset clears the live configuration. The commit is cancelled, with
        PENDING at 0 and FAILED at 1, when SYM_RESET is seen first. If the
-       acknowledge falls first, PENDING clears and FAILED stays 0. Either
-       way the port is disabled, and the commit must be repeated once
-       SYM_RESET reads 0.
+       acknowledge falls first, PENDING clears and FAILED stays 0. FAILED
+       does not mean that nothing was loaded. A pulse shorter than about two
+       apb_clk cycles can end before the commit request reaches the sym_clk
+       side, which then loads the held words after the reset although
+       COMMIT reports FAILED. Software therefore commits the port again once
+       SYM_RESET reads 0, whatever COMMIT shows.
    * - ``sym_rst_n`` asserted during a waiting capture start or read
      - The access ends with PSLVERR as soon as SYM_RESET rises, unless the
        answer arrived first, in which case it completes normally. A capture
-       that had started stops, and the SRAM keeps what was written.
+       that had started stops, and the SRAM keeps what was written. After a
+       short pulse a start that got PSLVERR may still have started a
+       capture, which BUSY and DONE show.
    * - ``sym_rst_n`` asserted during a capture with no access waiting
      - The capture stops, BUSY and DONE read 0, and the SRAM keeps the words
        already written. They can be read once SYM_RESET is 0.
@@ -614,6 +622,11 @@ below.
    * - Access in the first cycle after the APB reset ends
      - Completes normally against the reset values. STATUS, BUSY and DONE
        show the current sym_clk state.
+   * - Write of 1 to COMMIT in the first apb_clk cycle after ``sym_rst_n``
+       rises
+     - Either refused with PSLVERR or accepted. The outcome is not fixed,
+       because SYM_RESET passes synchronisers. The first COMMIT after STATUS
+       reads SYM_RESET at 0 is accepted.
    * - Access in the first cycle after SYM_RESET returns to 0
      - Completes normally. The sym_clk side is already running, and a commit
        is accepted.

@@ -77,12 +77,16 @@ samples and decisions side by side without a wire across the tile.
      - One per port. Slicer error of a tentative-decision canceller for each
        pair, squared and summed over a window
    * - ``tcd_capture``
-     - One per port. One-shot capture of 256 cycles and the read path to APB
+     - One per port. One-shot capture of 256 cycles and the read path to
+       APB, each with a handshake of its own
    * - ``tcd_capture_ram``
      - Wrapper of ``RM_IHPSG13_1P_256x48_c2_bm_bist`` with ``A_DLY`` tied
        to 1, ``A_BM`` all ones and the BIST pins at 0
    * - ``tcd_adc_edge``
      - The ADC bus register at the west edge and the one at the east edge
+   * - ``tcd_handshake_rx``
+     - Receiving end of a four-phase handshake, a synchroniser followed by
+       a rising-edge detector
    * - ``tcd_sync_cell``, ``tcd_reset_sync``
      - Two-flop synchroniser and reset synchroniser wrappers
 
@@ -501,20 +505,32 @@ taps of the same cycle.
     x       = y(k) - tap1·â(k-1) - tap2·â(k-2) - tap3·â(k-3) - tap4·â(k-4)
     â(k)    = clamp(floor((x + 16) / 32), -2, +2)
     e       = clamp(x - 32·â(k), -128, 127)
-    acc     = acc + e·e       (32-bit, saturating)
+    acc     = acc + e·e       (30 bits)
 
 A window is 2^MSE_SHIFT accepted words. At its end the four sums become the
 window's results, and the sums and the word count restart. If the MSE crossing
 is idle, the results are copied into the holding register and the request is
-raised. Otherwise that window's results are dropped. A window ends on the
-word that brings the count to at least 2^MSE_SHIFT, with the live value of that
-cycle. The history of â, the sums and the count are held at zero in every
-cycle in which enable_q is 0 and by a sym_clk reset, so the first word after an
-enable starts a new window. The
-largest sum, 2^15 × 128², fits in 30 bits, and the saturation does not act in
-practice. The â loop needs the same look-ahead as the tile (x precomputed for
-the five values of â(k-1)), and the RTL may pipeline it as long as the results
-are exact.
+raised. Otherwise that window's results are dropped. A window ends on the word
+that brings the count to at least 2^MSE_SHIFT, with the live value of that
+cycle.
+
+The â history and the sums have no reset. A restart flag, set by a sym_clk
+reset and in every cycle in which enable_q is 0, makes the next accepted word
+start from an empty history, zero sums and a zero count. The first word after
+an enable, even one accepted in the first cycle of enable_q, therefore starts
+a new window and counts in it.
+
+The â decisions form a loop, like the tile's but much shorter. The ISI of the
+three older decisions (tap2 to tap4) is subtracted a cycle ahead, from a
+history whose choice between held and newly decided values is itself
+registered. The loop then holds one add of tap1·â(k-1) and the slicer, about
+4.0 ns when one port is placed. The error, its square and the sums follow in
+pipeline stages, and the results are exact.
+
+Each sum is 30 bits wide. A 16-bit low half adds each square, and a 14-bit
+high half takes the low half's carry one cycle later. The largest sum, 2^15 ×
+128² = 2^29, fits, so the sums need no saturation. MSE_A to MSE_D show the
+sum in bits [29:0], and bits [31:30] read 0.
 
 
 Capture
@@ -550,10 +566,20 @@ cycle 101 and its decision leaves the tile in cycle 119. If cycle 101 is
 captured as word 20, the decision is in word 38, 18 words later. The offset
 holds across gaps, because both sides are fixed in cycles.
 
+Start and read have handshakes of their own. The sym_clk side decides each
+in the cycle in which it sees the synchronised request rise. At the end of
+that cycle it loads the request's refusal bit and, unless a capture runs,
+starts the capture or issues the SRAM read. The start acknowledge rises one
+cycle later. The read acknowledge rises three cycles later, one cycle after
+the word has reached the register beside the SRAM. Because both are refused
+while a capture runs, the single port never sees a read and a write at once.
+
 The SRAM's clock-to-output is about 5.3 ns at the slow corner, and its read
-data therefore goes straight into a register placed beside its pins. Reads are
-refused while a capture runs, and the single port does not see a read and a
-write at once. The SRAM is not reset, and its contents survive both resets.
+data therefore goes straight into a register placed beside its pins. That
+register is also the holding register of the read result. It has no reset and
+loads only in the cycle after a read, and it keeps the word while the
+acknowledge crosses to apb_clk. The SRAM is not reset, and its contents
+survive both resets.
 
 
 ADC pass-through
@@ -579,11 +605,19 @@ Software writes a port's configuration into shadow registers on ``apb_clk``
 and then commits it. The commit copies the shadows into a holding register and
 hands it to the sym_clk side, which loads the port's live configuration in one
 cycle. The live configuration holds ENABLE, the four pair delays, MSE_SHIFT
-and the 128 tap bits, and it is cleared by a sym_clk reset (port disabled). A
-commit loads all fields together, and the reset values of the fields other
-than ENABLE are not used. Each port has a commit of its own, which does not
-touch the other ports. The register map and the rules for software are in the
-interface specification.
+and the 128 tap bits. A sym_clk reset disables the port, sets the live
+MSE_SHIFT to 10 like its shadow and clears the other fields. A commit loads
+all fields together. The reset values of the fields other than ENABLE are
+never used, because a disabled port accepts no beats. Each port has a commit
+of its own, which does not touch the other ports. The register map and the
+rules for software are in the interface specification.
+
+The APB slave completes a plain access in its first access cycle, with
+PSLVERR and PRDATA decoded from the address in that cycle. PREADY is the
+synchronised APB reset, held low in the access phase of a waiting access (a
+capture start or a capture read) until the sym_clk side answers or SYM_RESET
+is seen. A waiting access that finds SYM_RESET already set completes at once
+with PSLVERR.
 
 
 Resets
@@ -594,10 +628,12 @@ in its domain (two flops, asynchronous assertion, synchronous release). Each
 tile has a synchroniser of ``sym_rst_n``, and the top has one for its sym_clk
 logic and one for its apb_clk logic. A third synchroniser in apb_clk, whose
 asynchronous reset input is ``sym_rst_n``, records that the sym_clk side is in
-reset (sym_down). Because it is set asynchronously, even a short ``sym_rst_n``
-pulse keeps sym_down set for at least two apb_clk edges. Its output is used as
-data in apb_clk only after a ``tcd_sync_cell``, to avoid an asynchronous
-change inside the APB logic.
+reset. It is followed by a ``tcd_sync_cell``, which keeps its asynchronous
+set out of the APB logic. The output of that cell (sym_down) drives the APB
+side and STATUS.SYM_RESET. Because the first synchroniser is set
+asynchronously, even a short ``sym_rst_n`` pulse sets sym_down for at least
+two apb_clk cycles. The APB side sees sym_down rise at the second apb_clk edge
+after ``sym_rst_n`` falls and fall at the fourth edge after it rises.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -607,13 +643,14 @@ change inside the APB logic.
      - Cleared
      - Keeps working
    * - ``sym_rst_n``
-     - Decoders, deskew lines and fill counts, MSE sums, capture state
-       (BUSY, DONE), live configuration (all ports disabled), eq input and
-       PCS registers, the sym_clk ends of the handshakes
+     - Decoders, deskew lines and fill counts, MSE window counts and
+       restart flags, capture state (BUSY, DONE), live configuration (all
+       ports disabled, MSE_SHIFT 10), eq input and PCS registers, the
+       sym_clk ends of the handshakes
      - APB. STATUS.SYM_RESET reads 1, a pending commit is cancelled and
        marked FAILED, a waiting access ends with PSLVERR and new commits,
        capture starts and capture reads get PSLVERR. The ADC bus, the SRAM
-       contents and the holding registers are untouched.
+       contents, the synchronisers and the holding registers are untouched.
    * - ``apb_rst_n``
      - APB registers to their reset values (shadows, CAP_ADDR, MSE copies,
        READY, PENDING, FAILED, CAP_DATA_HI), the apb_clk ends of the
@@ -629,10 +666,22 @@ live enable, which only a later commit sets again.
 Two timing facts keep the separate resets simple. The tiles and the top
 release their sym_clk synchronisers independently and may leave reset one
 cycle apart, which does no harm because the ports stay disabled until a
-commit. SYM_RESET returns to 0 no earlier than two apb_clk edges (40 ns) after
+commit. SYM_RESET returns to 0 four apb_clk edges (more than 120 ns) after
 ``sym_rst_n`` rises, while the sym_clk side leaves reset within three sym_clk
 edges (24 ns). The first access that finds SYM_RESET at 0 therefore meets a
-running sym_clk side.
+running sym_clk side, and the first COMMIT after STATUS reads 0 is accepted.
+The outcome of a COMMIT in the first apb_clk cycle after ``sym_rst_n`` rises
+is not fixed, because it depends on where the synchronisers sample.
+
+FAILED tells software that a sym_clk reset met the commit, not that the
+commit was lost. SYM_RESET reaches the APB logic only at the second apb_clk
+edge, and a ``sym_rst_n`` pulse shorter than about two apb_clk cycles can end
+before a new commit request has reached sym_clk. The sym_clk side is then
+already out of reset, sees the request rise and loads the held words, while
+the APB side sees SYM_RESET, drops the request and sets FAILED. FAILED
+therefore means that the outcome is unknown and the port must be committed
+again. In the same way a capture start that ends with PSLVERR because of a
+sym_clk reset may still have started a capture, which BUSY and DONE show.
 
 
 Clocks and crossings
@@ -679,8 +728,8 @@ or acknowledge is high. A reset of the sender therefore cannot change a word
 that the receiver is loading.
 
 The synchronisers have no reset. They follow their input through a reset of
-their domain, and an edge detector sees the real level of a request as soon as
-the reset ends. A synchroniser that was cleared by the reset would show a
+either domain, and an edge detector sees the real level of a request as soon
+as the reset ends. A synchroniser that was cleared by the reset would show a
 false low, and the sym_clk edge detectors would then take a request that is
 still high for a new one.
 
@@ -717,17 +766,17 @@ still high for a new one.
    * - Capture read request
      - apb to sym
      - Level request, ``tcd_sync_cell``, armed edge detector
-     - CAP_ADDR, unchanged while the read waits
+     - Copy of CAP_ADDR taken when the read starts
      - 8 ns
    * - Capture read acknowledge
      - sym to apb
      - Level, ``tcd_sync_cell``, sampled on its rising edge
-     - 48-bit result and refusal bit in a holding register
+     - Refusal bit, and the 48-bit word in the register beside the SRAM
      - 8 ns
    * - MSE snapshot request
      - sym to apb
      - Level request, ``tcd_sync_cell``, edge detector resetting to 0
-     - Four 32-bit results in a holding register
+     - Four 30-bit results in a holding register
      - 8 ns
    * - MSE acknowledge
      - apb to sym
@@ -1071,10 +1120,16 @@ and return west through the south band to ``scan_out``. Chain 8 holds the
 apb_clk flops. No chain mixes the two clocks, and each clock shifts its chains
 at 25 MHz.
 
+The RTL already wires the tiles' part of each chain. Tile 0 takes
+``scan_in[7:0]``, each further tile takes the chain outputs of the tile
+before it, and the chain outputs of tile 3 are left open. ``scan_out`` is tied
+to 0 in the RTL of both levels. The flow stitches the chains inside each
+level, puts the top's own sym_clk flops in front of tile 0 and builds chain
+8.
+
 ``scan_mode`` bypasses the reset synchronisers, letting the raw resets reach
-the flops, and forces the clock gates' test enable. The scan ports are
-declared in the RTL with ``scan_out`` tied to 0, and the flow stitches the
-chains. A short simulation shifts a pattern through each chain.
+the flops, and forces the clock gates' test enable. A short simulation shifts
+a pattern through each chain.
 
 
 Verification
@@ -1082,12 +1137,20 @@ Verification
 
 The Python reference model comes first and defines each output bit. The
 testbench of ``tcd_top`` is written from this plan and the interface
-specification, and checks the outputs bit-exactly against vectors from the
-model. Its stimulus draws z1, z2, a coset and a point of each pair's subset at
-random. This is not the standard's 64-point bit mapping, and the decoder does
-not depend on it. The model takes the cycle in which a port's live
-configuration changes as its reference, and the testbench reads it from the
-live registers.
+specification, and checks the PCS outputs, the ADC bus and the registers
+bit-exactly against vectors from the model. Its stimulus draws z1, z2, a coset
+and a point of each pair's subset at random. This is not the standard's
+64-point bit mapping, and the decoder does not depend on it.
+
+The model takes the cycle in which a port's live configuration changes as its
+input. The testbench cannot read the live registers inside the design, and
+that cycle moves by a few cycles with the phase of the commit's crossing.
+Where a commit must land at a known beat, the testbench therefore pauses the
+port's stream until the commit has completed. In taps_midstream and reenable
+the commit lands in running traffic. There the model writes 48 candidate
+streams, one for each beat at which the change could take effect and each
+different from the others, and the port's output must match exactly one of
+them. The last MSE window of the matching candidate is checked as well.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1096,33 +1159,60 @@ live registers.
    * - Run
      - Purpose
    * - workload
-     - All four ports with continuous traffic. Prints the throughput, the
-       decoder latency and the ADC latency, and gives the activity for power.
+     - Continuous coded traffic on all four ports, three of them with
+       unequal pair delays. Prints the throughput, the decoder latency and
+       the ADC latency, checks each port's last MSE window and gives the
+       activity for power.
    * - registers
-     - Register map, reset values, access types and all PSLVERR cases
+     - Reset values, field masks, every PSLVERR case, commands written as 0,
+       refusals during a pending commit and during a sym_clk reset, MSE
+       READY, and a capture of each port with its stream stopped
    * - gaps
-     - Single and consecutive gaps, a gap right after reset, unequal pair
-       delays
+     - Single gaps and runs of up to six on all four ports, three of them
+       with unequal pair delays, and a gap right after the first beat. The
+       vector generator checks that each stream decodes like the same
+       stream without gaps.
    * - reenable
-     - Disable and re-enable in mid-traffic with unequal pair delays, first
-       decisions after the enable
+     - Port 2 is disabled with its stream paused, ignores the beats that
+       follow and is enabled again in mid-traffic with unequal pair delays
+       (48 candidates)
    * - taps_midstream
-     - Tap commits in mid-traffic
+     - A commit of port 1 in mid-traffic that moves tap1 and tap2 by a large
+       step (48 candidates)
    * - capture
-     - Capture contents and the L - 1 offset, word by word, start and read
-       refused during a capture
+     - A capture of port 3 with gaps and unequal pair delays, read back word
+       by word, with each decision L - 1 words after its sample. Start and
+       read are refused while it runs, a new start clears DONE, and
+       captures of the other ports are checked at their first and last
+       words.
    * - apb_reset
-     - ``apb_rst_n`` alone in mid-traffic after an odd number of commits,
-       an access in the first cycle after it
+     - ``apb_rst_n`` alone in mid-traffic after three commits of port 0 and
+       with shadows written but not committed. The reset values are read
+       from the first cycle after it, and port 3's next MSE window is
+       checked.
    * - apb_reset_commit
-     - ``apb_rst_n`` alone during a commit, then a commit of one port while
-       the others keep decoding
+     - ``apb_rst_n`` alone while port 0's commit is pending, then a commit of
+       port 0 alone while ports 1 to 3 keep decoding on their live
+       configuration
    * - sym_reset
-     - ``sym_rst_n`` alone in mid-traffic after an odd number of commits,
-       an access in the first cycle after it
+     - ``sym_rst_n`` alone in mid-traffic after three commits of port 0 and
+       with port 1's commit pending, refusals during the reset, a COMMIT in
+       the first apb_clk cycle after it (either outcome), and no decoding
+       until each port is committed again
    * - sym_reset_waiting
-     - ``sym_rst_n`` during a waiting capture read and during a pending
-       commit
+     - ``sym_rst_n`` during a waiting capture read with a commit pending and
+       during a waiting capture start, a short pulse while each port's
+       commit request is high, and a reset in scan mode
+   * - noise
+     - Low-SNR coded traffic and random words through steep taps, with gaps
+       on all four ports. Commits land while the streams are paused, and the
+       MSE results are polled during traffic.
+
+At commit 0d31223 all eleven runs pass with the sign-off configurations of
+both levels (the lock, design and bench checks of the sign-off run). The
+mutation check passes at both levels as well. The testbench catches 27 of 30
+mutants of the top, 19 of the 20 in its control logic, and 27 of 30 mutants
+of the tile, 16 of the 20 in its control logic.
 
 Short scripts of ours cover the scan shift through all chains, a four-state
 simulation after reset, flat timing across the hierarchy, pin alignment,
