@@ -1,0 +1,138 @@
+# Raccoon-TCD implementation: synthesis, floorplan, power grid, placement and views of each level
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+.PHONY: FORCE
+
+PYTHON ?= python3
+# Thread counts are pinned so that runs repeat exactly
+THREADS := 8
+YOSYS := yosys -q
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+
+rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+TILE_RTL := $(call rtl,tcd_tile)
+TOP_RTL := $(call rtl,tcd_top)
+
+# A stage reruns when the content of its inputs changes. Its fingerprint
+# covers its own files and the fingerprint of the stage before it, and the
+# file is rewritten only when the sum differs.
+fingerprint = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# One OpenROAD stage: its log stays beside its database
+run_openroad = mkdir -p $(@D) && $(2) $(OPENROAD) $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
+	|| { tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1; }
+
+# Synthesis
+build/tcd_tile/synth/inputs.sha: FORCE
+	@$(call fingerprint,$(TILE_RTL) flow/synth.tcl)
+
+build/tcd_tile/synth/tcd_tile.v: build/tcd_tile/synth/inputs.sha
+	@test -n "$(TILE_RTL)" || { echo "designs/tcd_tile.json lists no RTL"; exit 1; }
+	LEVEL=tcd_tile OUT=$(@D) FILES="$(TILE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+
+build/tcd_top/synth/inputs.sha: FORCE
+	@$(call fingerprint,$(TOP_RTL) $(TILE_RTL) flow/synth.tcl)
+
+build/tcd_top/synth/tcd_top.v: build/tcd_top/synth/inputs.sha
+	@test -n "$(TOP_RTL)" -a -n "$(TILE_RTL)" || { echo "designs/tcd_top.json or designs/tcd_tile.json lists no RTL"; exit 1; }
+	LEVEL=tcd_top OUT=$(@D) FILES="$(TOP_RTL)" TILE_FILES="$(TILE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
+
+# Floorplan, power grid, global placement and placement of one level
+define physical
+build/$(1)/floorplan/inputs.sha: build/$(1)/synth/inputs.sha $(2) FORCE
+	@$$(call fingerprint,build/$(1)/synth/inputs.sha $(2) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/sdc/$(1).func.sdc flow/lib/views.tcl flow/lib/pins.tcl)
+
+build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.sha | build/$(1)/synth/$(1).v $(3)
+	@$$(call run_openroad,flow/$(1)/floorplan.tcl)
+
+build/$(1)/pdn/inputs.sha: build/$(1)/floorplan/inputs.sha FORCE
+	@$$(call fingerprint,build/$(1)/floorplan/inputs.sha flow/$(1)/pdn.tcl)
+
+build/$(1)/pdn/$(1).odb: build/$(1)/pdn/inputs.sha | build/$(1)/floorplan/$(1).odb
+	@$$(call run_openroad,flow/$(1)/pdn.tcl)
+
+build/$(1)/global/inputs.sha: build/$(1)/pdn/inputs.sha FORCE
+	@$$(call fingerprint,build/$(1)/pdn/inputs.sha flow/global.tcl flow/lib/scan.tcl)
+
+build/$(1)/global/$(1).odb: build/$(1)/global/inputs.sha | build/$(1)/pdn/$(1).odb
+	@$$(call run_openroad,flow/global.tcl,LEVEL=$(1))
+
+build/$(1)/place/inputs.sha: build/$(1)/global/inputs.sha FORCE
+	@$$(call fingerprint,build/$(1)/global/inputs.sha flow/place.tcl flow/lib/reports.tcl)
+
+build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha | build/$(1)/global/$(1).odb
+	@$$(call run_openroad,flow/place.tcl,LEVEL=$(1))
+endef
+
+TILE_VIEWS := build/tcd_tile/views/tcd_tile.lef $(foreach corner,slow typical fast,build/tcd_tile/views/tcd_tile_$(corner).lib)
+$(eval $(call physical,tcd_tile,))
+$(eval $(call physical,tcd_top,build/tcd_tile/views/inputs.sha,$(TILE_VIEWS)))
+
+# Tile views for the top, one corner per session
+build/tcd_tile/views/inputs.sha: build/tcd_tile/place/inputs.sha FORCE
+	@$(call fingerprint,build/tcd_tile/place/inputs.sha flow/views.tcl)
+
+build/tcd_tile/views/tcd_tile_%.lib: build/tcd_tile/views/inputs.sha | build/tcd_tile/place/tcd_tile.odb
+	@mkdir -p $(@D)
+	CORNER=$* QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| { tail -30 $(@D)/views_$*.log; exit 1; }
+
+build/tcd_tile/views/tcd_tile.lef: build/tcd_tile/views/tcd_tile_slow.lib
+
+# Targets by level and stage
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views
+.PHONY: top-synth top-floorplan top-pdn top-global top-place
+.PHONY: synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
+
+tile-synth: build/tcd_tile/synth/tcd_tile.v
+tile-floorplan: build/tcd_tile/floorplan/tcd_tile.odb
+tile-pdn: build/tcd_tile/pdn/tcd_tile.odb
+tile-global: build/tcd_tile/global/tcd_tile.odb
+tile-place: build/tcd_tile/place/tcd_tile.odb
+tile-views: $(TILE_VIEWS)
+top-synth: build/tcd_top/synth/tcd_top.v
+top-floorplan: build/tcd_top/floorplan/tcd_top.odb
+top-pdn: build/tcd_top/pdn/tcd_top.odb
+top-global: build/tcd_top/global/tcd_top.odb
+top-place: build/tcd_top/place/tcd_top.odb
+
+synth: tile-synth top-synth
+floorplan: tile-floorplan top-floorplan
+place: tile-place top-place
+views: tile-views
+
+# Floorplan and scan targets, and the flow's own logs
+check-tile: tile-global
+	$(PYTHON) flow/check_floorplan.py --level tcd_tile --odb build/tcd_tile/global/tcd_tile.odb
+	$(PYTHON) flow/check_logs.py build/tcd_tile/floorplan/floorplan.log build/tcd_tile/pdn/pdn.log build/tcd_tile/global/global.log
+
+check-top: top-place
+	$(PYTHON) flow/check_floorplan.py --level tcd_top --odb build/tcd_top/place/tcd_top.odb
+	$(PYTHON) flow/check_logs.py build/tcd_top/floorplan/floorplan.log build/tcd_top/pdn/pdn.log build/tcd_top/global/global.log build/tcd_top/place/place.log
+
+# Constraints and taps before routing
+early-tile: tile-global
+	signoff run signoff/tcd_tile.toml --early build/tcd_tile/global/tcd_tile.odb
+
+early-top: top-synth
+	signoff run signoff/tcd_top.toml --early build/tcd_top/synth/tcd_top.v
+
+test-flow:
+	$(PYTHON) -m pytest -q tests/test_check_floorplan.py tests/test_check_logs.py
+
+# Continuous integration: the function checks run beside the tile's flow
+# through global placement and the early sign-off of both levels.
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(PYTHON) -m pytest -q tests
+	signoff run signoff/tcd_top.toml --only lock,design,bench,mutants -j 5 --out build/ci/tcd_top
+	signoff run signoff/tcd_tile.toml --only lock,design,bench,mutants -j 5 --out build/ci/tcd_tile
+
+ci-flow:
+	$(MAKE) -j2 tile-global top-synth
+	$(MAKE) -k check-tile early-tile early-top

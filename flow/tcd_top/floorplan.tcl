@@ -1,0 +1,203 @@
+# tcd_top floorplan: tiles in one row, SRAMs below them, zones, bands and pins
+source flow/lib/views.tcl
+source flow/lib/pins.tcl
+source flow/tcd_top/setup.tcl
+
+read_physical tcd_top
+read_libraries tcd_top
+read_verilog build/tcd_top/synth/tcd_top.v
+link_design tcd_top
+read_constraints tcd_top
+
+# Scan flops go in first, since they set the area. On this kit scan_replace
+# fails once the power grid exists.
+scan_replace
+
+# Cell area of the units for each part of the floorplan. Synthesis lists its
+# modules as TYPE$tcd_top.PATH, so the cells of a unit are found by path.
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set unit_types [dict create]
+foreach line [split [exec cat build/tcd_top/synth/units.txt] \n] {
+    if {[regexp {^\s*(\w+)\$tcd_top\.(\S+)$} $line -> type path]} {
+        dict set unit_types $path $type
+    }
+}
+set area [dict create west 0.0 north 0.0 south 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set part south
+    dict for {path type} $unit_types {
+        if {[string first "$path." $name] == 0} {
+            if {$type in $west_units} {
+                set part west
+            } elseif {$type in $north_units} {
+                set part north
+            }
+            break
+        }
+    }
+    dict set area $part [expr {[dict get $area $part] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+puts [format "Cell area: west %.0f, north %.0f, south %.0f um2" {*}[dict values $area]]
+
+# Tiles in data-flow order: the ADC bus runs from each tile into the next
+set tile_master [[ord::get_db] findMaster tcd_tile]
+set sram_master_cell [[ord::get_db] findMaster $sram_master]
+set tile_width [expr {double([$tile_master getWidth]) / $units}]
+set tile_height [expr {double([$tile_master getHeight]) / $units}]
+set sram_width [expr {double([$sram_master_cell getWidth]) / $units}]
+set sram_height [expr {double([$sram_master_cell getHeight]) / $units}]
+set tiles {}
+set feeders [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tile_master} {
+        lappend tiles $inst
+        dict set feeders [[$inst findITerm "adc_out\[0\]"] getNet] $inst
+    }
+}
+set order {}
+foreach inst $tiles {
+    if {![dict exists $feeders [[$inst findITerm "adc_in\[0\]"] getNet]]} {
+        set order [list $inst]
+    }
+}
+while {[llength $order] < [llength $tiles]} {
+    set net [[[lindex $order end] findITerm "adc_out\[0\]"] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getMaster] eq $tile_master && [[$iterm getMTerm] getName] eq "adc_in\[0\]"} {
+            lappend order [$iterm getInst]
+        }
+    }
+}
+puts "Tiles from west to east: [lmap inst $order { $inst getName }]"
+
+# Outline. The north band takes the deskew, MSE and configuration units over
+# the width of the tile row. The south band holds each SRAM with its halo
+# and the capture logic, and the west zone the APB and reset logic, each at
+# the planned utilization and never narrower than the zone minimum.
+set row_width [expr {4 * $tile_width + 3 * $channel}]
+set north [expr {ceil([dict get $area north] / $utilization / $row_width / 3.78) * 3.78}]
+set sram_area [expr {4 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+set south [expr {ceil(([dict get $area south] / $utilization + $sram_area) / $row_width / 3.78) * 3.78}]
+set south [expr {max($south, ceil(($sram_height + 2 * $macro_halo + 30) / 3.78) * 3.78)}]
+set core_height [expr {$south + ceil($tile_height / 3.78) * 3.78 + $north}]
+set west [expr {max($zone_minimum, [dict get $area west] / $utilization / $core_height)}]
+set west [expr {ceil($west / 0.48) * 0.48}]
+set east [expr {ceil($zone_minimum / 0.48) * 0.48}]
+set core_width [expr {$west + ceil($row_width / 0.48) * 0.48 + $east}]
+set width [expr {$core_width + 2 * $margin_x}]
+set height [expr {$core_height + 2 * $margin_y}]
+puts [format "Outline: west zone %.2f, east zone %.2f, south band %.2f, north band %.2f, die %.2f x %.2f um" \
+    $west $east $south $north $width $height]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+
+# The kit's own track offsets miss the cell grid, so Metal1 to Metal5 use
+# the site width and a ninth of the row height.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Tiles at R0 on the row grid, so that their pins stay on the top's tracks
+set tile_y [expr {$margin_y + $south}]
+set index 0
+foreach inst $order {
+    set x [expr {$margin_x + $west + $index * ($tile_width + $channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $tile_y] -orientation R0 -exact
+    incr index
+}
+
+# Each SRAM goes below the tile whose echo and decisions it captures, mirrored
+# so that its pins, all on one long edge, face the capture logic above it.
+proc fed_by_tile {sram tile_master} {
+    set seen [dict create]
+    set frontier [list [[$sram findITerm "A_DIN\[0\]"] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst getMaster] eq $tile_master} {
+                    return $inst
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return ""
+}
+
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $sram_master_cell} continue
+    set tile [fed_by_tile $inst $tile_master]
+    set tile_x [expr {double([[$tile getBBox] xMin]) / $units}]
+    set x [expr {round(($tile_x + ($tile_width - $sram_width) / 2) / 0.48) * 0.48}]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$margin_y + $macro_halo}]] -orientation MX -exact
+    puts "[$inst getName] below [$tile getName]"
+}
+
+# Keep-outs: no rows under the macros and their halos, which also fills the
+# channels between the tiles
+set halo [expr {int($macro_halo * $units)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        odb::dbBox_create $inst $halo $halo $halo $halo
+    }
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# West and east: the ADC bus at the offsets of the first and the last tile's
+# bus pins, so that it runs straight through the edge registers
+proc pin_offsets {inst pins} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [lmap pin $pins {
+        set box [[$inst findITerm $pin] getBBox]
+        expr {double([$box yMin] + [$box yMax]) / 2 / $units}
+    }]
+}
+place_edge_pins [bus adc_in 128] [pin_offsets [lindex $order 0] [bus adc_in 128]] west $bus_layer
+place_edge_pins [bus adc_out 128] [pin_offsets [lindex $order end] [bus adc_out 128]] east $bus_layer
+
+# The rest of the west edge: the APB beside the north band, where the
+# registers' live copies sit, and the resets and scan beside the south band
+set apb_pins [concat apb_clk apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
+    [bus apb_prdata 32] apb_pready apb_pslverr]
+set north_bottom [expr {$tile_y + $tile_height + 5}]
+place_edge_pins $apb_pins [spread [llength $apb_pins] $north_bottom [expr {$height - $margin_y - 5}] 0.42] west $bus_layer
+set test_pins [concat sym_rst_n apb_rst_n scan_en scan_mode [bus scan_in 9] [bus scan_out 9]]
+place_edge_pins $test_pins [spread [llength $test_pins] [expr {$margin_y + 5}] [expr {$tile_y - 5}] 0.42] west $bus_layer
+
+# North: the clock at the middle, each port's samples above its tile.
+# South: each port's decisions below its tile, beside its SRAM.
+set middle [expr {round($width / 2 / 0.48) * 0.48}]
+place_edge_pins sym_clk [list $middle] north $edge_layer
+set port 0
+foreach inst $order {
+    set tile_x [expr {double([[$inst getBBox] xMin]) / $units}]
+    set pins [concat eq${port}_valid [bus eq${port}_data 32]]
+    place_edge_pins $pins [spread 33 [expr {$tile_x + 0.2 * $tile_width}] [expr {$tile_x + 0.8 * $tile_width}] 0.48] north $edge_layer
+    set pins [concat pcs${port}_valid [bus pcs${port}_data 12]]
+    set first [expr {$tile_x + ($tile_width + $sram_width) / 2 + $macro_halo + 5}]
+    place_edge_pins $pins [spread 13 $first [expr {$tile_x + $tile_width - 5}] 0.48] south $edge_layer
+    incr port
+}
+
+# The ADC edge registers sit in their zones, one row per bit
+puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - 40}]]"
+puts "East ADC registers: [place_bus_column [bus adc_out 128] [expr {$width - $margin_x - $east + 40}]]"
+
+save_stage tcd_top floorplan

@@ -1,0 +1,39 @@
+# tcd_top settings by stage
+
+# Floorplan. Tiles sit in one row at R0 with narrow channels between them,
+# the zones hold the west and east logic, and the bands above and below the
+# tiles follow the area of the units that they hold.
+set utilization 0.52
+set channel 20.16
+set zone_minimum 150.0
+set margin_x 9.60
+set margin_y 7.56
+set macro_halo 10.0
+set bus_layer Metal3
+set edge_layer Metal4
+set west_units {tcd_apb_regs tcd_reset_sync}
+set north_units {tcd_deskew tcd_mse tcd_config_cdc}
+
+# Power grid
+set rail_width 0.44
+set metal5_width 2.0
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+
+# Placement and repair
+set signal_layers Metal2-Metal5
+set density 0.60
+set hold_margin 0.02
+set slew_margin 60
+set cap_margin 20
+set repair_tns 100
+set setup_iterations 1000
+
+# Scan: eight symbol-clock chains through the top's own registers and then
+# the same chain of each tile, and one chain of the APB registers
+set scan_chains 9
+set scan_plan {
+    {-clock sym_clk -chains 8 -enable scan_en -loop 1 -block_master tcd_tile}
+    {-clock apb_clk -chains 1 -first 8 -enable scan_en}
+}
