@@ -18,3 +18,47 @@ sdc = "flow/sdc/tcd_tile.func.sdc"
 [[mode]]
 name = "shift"
 sdc = "flow/sdc/tcd_tile.shift.sdc"
+
+# Port budgets of the tile, derived in the specification from the top's budgets
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = ["enable", "in_valid", "in_data*", "taps*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["out_valid", "out_data*", "echo_valid", "echo_data*"]
+modes = ["func"]
+output_ns = [0.0, 3.9]
+
+# ADC hop: setup about 3 ns on each side; the negative hold budget covers the skew between neighbouring tiles
+[[timing.port]]
+name = ["adc_in*"]
+modes = ["func"]
+input_ns = [-0.35, 4.8]
+
+[[timing.port]]
+name = ["adc_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+# Scan shift at 25 MHz: half the period on each side of every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]

@@ -23,3 +23,21 @@ sdc = "flow/sdc/tcd_top.func.sdc"
 [[mode]]
 name = "shift"
 sdc = "flow/sdc/tcd_top.shift.sdc"
+
+# Scan ports in functional mode, where the flow leaves scan_en free for hold repair of the chains
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+# Scan shift at 25 MHz: half the period on each side of every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
