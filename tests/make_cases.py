@@ -681,7 +681,10 @@ def noise():
         lane.pad(steep_at)
         lane.fill_words(off_at, rng)
         lane.fill_words(again_at, rng)
-        lane.add_words(200, gaps=gap_pattern(rng, 200, 0.04, 0.02, 4))
+        # A gap after the first decoded word, then a one-cycle gap a few words on. Only the second word after
+        # a restart skips the loop's history, so the word after the short gap must still use it.
+        lead = max(NOISE_AFTER[port])
+        lane.add_words(200, gaps=gap_pattern(rng, 200, 0.04, 0.02, 4, {lead + 1: 2, lead + 5: 1}))
         lane.add_stream(300, mild, NOISE_AFTER[port], seed=1110 + port, sigma=20.0,
                         gaps=gap_pattern(rng, 300, 0.03, 0.02, 3))
 
