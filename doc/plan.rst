@@ -906,6 +906,42 @@ cells start at 52%, and the die height follows. The south band never shrinks
 below the SRAM row. Both zones stay at least 150 um wide, and the channels
 stay at 25 um or less, because they cost die width.
 
+The first synthesis replaced the estimate. At the planned depth of 14 the tile
+synthesizes to 68,535 cells and 787,000 um² (look-ahead 32,261 cells, loop
+28,391, survivors 6,731, input stage 1,270), and the top's own logic to about
+38,700 cells. Each survivor stage adds only about 470 cells, so no depth from
+12 to 16 comes near the estimated 19,000 cells, and the depth stays at 14. The
+look-ahead table and the loop's mux trees are the function itself (160
+residual subtractors and slicers, 32 mux trees of 20 terms), so the corrected
+planned size is about 70,000 cells for the tile and 40,000 for the top's own
+logic. The 600,000 um² of the first estimate already implied far more than
+19,000 cells.
+
+.. list-table:: Sizes derived from the first synthesis
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - Tile cells with scan flops
+     - about 859,000 um²
+   * - Tile core at 54%
+     - 1,221.12 × 1,304.10 um
+   * - Tile outline
+     - 1,230.72 × 1,311.66 um
+   * - Channels
+     - 3 × 20.16 um
+   * - West and east zones
+     - 150.24 um each
+   * - Die
+     - about 5,220 × 1,660 um (3.1:1)
+
+The flow computes these from the synthesized area at every run. The top then
+reaches only 42% utilization, because the zones and the south band are set by
+their minimum sizes (150 um, and the SRAM row with its halos) rather than by
+their logic. Reaching 52% would take zones narrower than the plan allows, so
+the top's utilization stays an open item.
+
 
 Layers and power grid
 =====================
