@@ -321,6 +321,12 @@ that cycle. ``apb_pready`` is 1 except in two cases.
   falls in that time waits and completes afterwards against the reset
   values.
 
+A read of a port register returns the value that the register held in the
+cycle before the transfer completes, which is the setup phase for a transfer
+without wait states. The read data is registered there, so only the address
+decode lies between ``apb_paddr`` and ``apb_prdata``. ID and STATUS are read
+in the completing cycle itself.
+
 A refused access (``apb_pslverr`` at 1) changes nothing and reads 0. Unused
 fields read 0 and ignore writes. A write of 0 to bit 0 of COMMIT or CAPTURE
 completes without effect and without error, in any state.

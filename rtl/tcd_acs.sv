@@ -13,11 +13,11 @@ module tcd_acs (
   input  logic                          restart,
   input  logic [7:0][3:0][4:0][3:0]     metric_a,
   input  logic [7:0][3:0][4:0][3:0]     metric_b,
-  input  logic [7:0][3:0][4:0][1:0]     level_a,
-  input  logic [7:0][3:0][4:0]          level_b,
+  input  logic [7:0][3:0][4:0]          outer,
+  input  logic [7:0][3:0][4:0]          negative,
   output logic                          valid_out,
   output logic [7:0][3:0]               survivor_decision,
-  output logic [7:0][3:0][4:0]          symbol,
+  output logic [7:0][3:0][2:0]          last_symbol,
   output logic [7:0][9:0]               path_metric,
   output logic [7:0][3:0][1:0][2:0]     history,
   output logic [7:0][3:0][2:0][2:0]     prior_history
@@ -31,13 +31,18 @@ module tcd_acs (
   // d and its last symbol on pair k is a - 2
   logic [7:0][3:0][3:0][4:0] select_term;
 
-  // Last symbols
+  // Last symbols, one-hot and in two's complement
+  logic [7:0][3:0][4:0] symbol;
+
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 4; k++) begin
         for (int a = 0; a < 5; a++) begin
           symbol[p][k][a] = select_term[p][k][0][a] | select_term[p][k][1][a] | select_term[p][k][2][a] | select_term[p][k][3][a];
         end
+        last_symbol[p][k][2] = symbol[p][k][0] | symbol[p][k][1];
+        last_symbol[p][k][1] = symbol[p][k][0] | symbol[p][k][1] | symbol[p][k][4];
+        last_symbol[p][k][0] = symbol[p][k][1] | symbol[p][k][3];
       end
     end
   end
@@ -45,22 +50,22 @@ module tcd_acs (
   // Entry select
   logic [7:0][3:0][3:0] pick_a;
   logic [7:0][3:0][3:0] pick_b;
-  logic [7:0][3:0][1:0] pick_level_a;
-  logic [7:0][3:0]      pick_level_b;
+  logic [7:0][3:0]      pick_outer;
+  logic [7:0][3:0]      pick_negative;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 4; k++) begin
         pick_a[p][k] = '0;
         pick_b[p][k] = '0;
-        pick_level_a[p][k] = '0;
-        pick_level_b[p][k] = '0;
+        pick_outer[p][k] = '0;
+        pick_negative[p][k] = '0;
         for (int d = 0; d < 4; d++) begin
           for (int a = 0; a < 5; a++) begin
             pick_a[p][k] |= {4{select_term[p][k][d][a]}} & metric_a[2 * d + p / 4][k][a];
             pick_b[p][k] |= {4{select_term[p][k][d][a]}} & metric_b[2 * d + p / 4][k][a];
-            pick_level_a[p][k] |= {2{select_term[p][k][d][a]}} & level_a[2 * d + p / 4][k][a];
-            pick_level_b[p][k] |= select_term[p][k][d][a] & level_b[2 * d + p / 4][k][a];
+            pick_outer[p][k] |= select_term[p][k][d][a] & outer[2 * d + p / 4][k][a];
+            pick_negative[p][k] |= select_term[p][k][d][a] & negative[2 * d + p / 4][k][a];
           end
         end
       end
@@ -178,30 +183,22 @@ module tcd_acs (
         automatic int j = 4 * ((i / 2) ^ ((s / 2) % 2)) + 2 * ((i % 2) ^ (s % 2)) + s / 4;
         for (int k = 0; k < 4; k++) begin
           automatic logic use_b = COSET_B[j][k] ^ coset_choice[s][i];
-          branch_symbol[s][i][k][0] = ~use_b & pick_level_a[p][k][0];
-          branch_symbol[s][i][k][1] = use_b & pick_level_b[p][k];
-          branch_symbol[s][i][k][2] = ~use_b & ~pick_level_a[p][k][0] & ~pick_level_a[p][k][1];
-          branch_symbol[s][i][k][3] = use_b & ~pick_level_b[p][k];
-          branch_symbol[s][i][k][4] = ~use_b & pick_level_a[p][k][1];
+          branch_symbol[s][i][k][0] = ~use_b & pick_outer[p][k] & pick_negative[p][k];
+          branch_symbol[s][i][k][1] = use_b & pick_negative[p][k];
+          branch_symbol[s][i][k][2] = ~use_b & ~pick_outer[p][k];
+          branch_symbol[s][i][k][3] = use_b & ~pick_negative[p][k];
+          branch_symbol[s][i][k][4] = ~use_b & pick_outer[p][k] & ~pick_negative[p][k];
         end
       end
     end
   end
 
   // Select
-  logic [7:0][3:0][2:0]      last_level;
   logic [7:0][3:0][3:0][4:0] next_select;
   logic [7:0][9:0]           next_metric;
   logic [7:0][3:0][1:0][2:0] next_history;
 
   always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      for (int k = 0; k < 4; k++) begin
-        last_level[p][k][2] = symbol[p][k][0] | symbol[p][k][1];
-        last_level[p][k][1] = symbol[p][k][0] | symbol[p][k][1] | symbol[p][k][4];
-        last_level[p][k][0] = symbol[p][k][1] | symbol[p][k][3];
-      end
-    end
     for (int s = 0; s < 8; s++) begin
       next_metric[s] = '0;
       next_history[s] = '0;
@@ -210,7 +207,7 @@ module tcd_acs (
         next_metric[s] |= {10{winner[s][i]}} & candidate[s][i];
         for (int k = 0; k < 4; k++) begin
           next_select[s][k][i] = {5{winner[s][i]}} & branch_symbol[s][i][k];
-          next_history[s][k][0] |= {3{winner[s][i]}} & last_level[p][k];
+          next_history[s][k][0] |= {3{winner[s][i]}} & last_symbol[p][k];
           next_history[s][k][1] |= {3{winner[s][i]}} & history[p][k][0];
         end
       end
@@ -219,8 +216,8 @@ module tcd_acs (
 
   // Loop registers. A restart clears the select terms and the history one
   // cycle ahead of the first symbol, so that the entry select needs no clear of
-  // its own. The loop is idle then, because an enable rise, the only cause of a
-  // restart after reset, follows at least one cycle without accepted input.
+  // its own. The loop is idle in that cycle: after a reset nothing is in
+  // flight, and an enable rise follows at least one cycle without input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
@@ -250,7 +247,7 @@ module tcd_acs (
       path_metric <= next_metric;
       for (int s = 0; s < 8; s++) begin
         for (int k = 0; k < 4; k++) begin
-          prior_history[s][k] <= {history[s][k], last_level[s][k]};
+          prior_history[s][k] <= {history[s][k], last_symbol[s][k]};
         end
       end
     end

@@ -83,7 +83,9 @@ module tcd_apb_regs (
   logic                  plain_write;
   logic                  launch;
   logic                  answer;
-  logic [31:0]           read_data;
+  logic [31:0]           global_data;
+  logic [31:0]           port_data;
+  logic [31:0]           port_data_q;
   wait_state_t           wait_state;
   logic                  wait_error;
   logic [31:0]           wait_data;
@@ -131,40 +133,49 @@ module tcd_apb_regs (
   assign port_taps = shadow_taps[port];
   assign port_mse = mse_copy[port];
 
+  assign global_data = paddr[2] ? {31'd0, sym_down} : ID_VALUE;
+
   always_comb begin
-    read_data = '0;
-    if (global_space) begin
-      read_data = paddr[2] ? {31'd0, sym_down} : ID_VALUE;
-    end else if (port_space) begin
+    port_data = '0;
+    if (port_space) begin
       case (index)
-        CTRL: read_data = {4'd0, shadow_mse_shift[port], 5'd0,
+        CTRL: port_data = {4'd0, shadow_mse_shift[port], 5'd0,
                              port_delay[11:9], 1'b0,
                              port_delay[8:6], 1'b0,
                              port_delay[5:3], 1'b0,
                              port_delay[2:0], 3'd0,
                              shadow_enable[port]};
-        TAPS_A: read_data = port_taps[31:0];
-        TAPS_B: read_data = port_taps[63:32];
-        TAPS_C: read_data = port_taps[95:64];
-        TAPS_D: read_data = port_taps[127:96];
-        COMMIT: read_data = {30'd0, commit_failed[port], commit_pending[port]};
-        CAPTURE: read_data = {30'd0, capture_finished[port], capture_busy[port]};
-        CAP_ADDR: read_data = {24'd0, capture_address[port]};
-        CAP_DATA_HI: read_data = {16'd0, data_high[port]};
-        MSE_STATUS: read_data = {31'd0, mse_ready[port]};
-        MSE_A: read_data = {2'd0, port_mse[0]};
-        MSE_B: read_data = {2'd0, port_mse[1]};
-        MSE_C: read_data = {2'd0, port_mse[2]};
-        MSE_D: read_data = {2'd0, port_mse[3]};
-        default: read_data = '0;
+        TAPS_A: port_data = port_taps[31:0];
+        TAPS_B: port_data = port_taps[63:32];
+        TAPS_C: port_data = port_taps[95:64];
+        TAPS_D: port_data = port_taps[127:96];
+        COMMIT: port_data = {30'd0, commit_failed[port], commit_pending[port]};
+        CAPTURE: port_data = {30'd0, capture_finished[port], capture_busy[port]};
+        CAP_ADDR: port_data = {24'd0, capture_address[port]};
+        CAP_DATA_HI: port_data = {16'd0, data_high[port]};
+        MSE_STATUS: port_data = {31'd0, mse_ready[port]};
+        MSE_A: port_data = {2'd0, port_mse[0]};
+        MSE_B: port_data = {2'd0, port_mse[1]};
+        MSE_C: port_data = {2'd0, port_mse[2]};
+        MSE_D: port_data = {2'd0, port_mse[3]};
+        default: port_data = '0;
       endcase
     end
   end
 
-  // Response. It is decoded from PADDR within the access cycle, so the
-  // APB inputs reach PRDATA through logic in the time left between the two
-  // 16 ns port budgets. PREADY is low while the synchronised reset is, and
-  // otherwise only in the access phase of a waiting access.
+  // Port registers are read through a register loaded at every edge of the
+  // setup phase and of a stalled access phase. The wide mux over the four
+  // ports then has a whole apb_clk cycle, and only decode logic lies between
+  // PADDR and PRDATA. The register has no reset, since a transfer held in
+  // reset must read the reset values.
+  always_ff @(posedge clk) begin
+    if (psel && !(penable && pready)) begin
+      port_data_q <= port_data;
+    end
+  end
+
+  // Response. PREADY is low while the synchronised reset is, and otherwise
+  // only in the access phase of a waiting access.
   assign waiting = access & waits & (wait_state != WAIT_DONE) & ~((wait_state == WAIT_IDLE) & sym_down);
   assign pready = rst_n & ~waiting;
 
@@ -183,7 +194,7 @@ module tcd_apb_regs (
     end else begin
       pslverr = plain_error;
       if (!pwrite && !plain_error) begin
-        prdata = read_data;
+        prdata = global_space ? global_data : port_data_q;
       end
     end
   end

@@ -2,7 +2,9 @@
 //
 // Each state's older ISI comes from its own three last symbols, so the table
 // holds the residual for all five values of the last symbol. While the loop
-// holds a bubble the history is read from one valid step earlier.
+// holds a bubble the history is read from one valid step earlier. A metric
+// saturates once the error reaches 60, so only residuals in [-128, 127] are
+// sliced exactly, from their low byte, and the others are clamped.
 module tcd_lookahead (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -11,85 +13,58 @@ module tcd_lookahead (
   input  logic                          first_early,
   input  logic [3:0][4:0][9:0]          partial,
   input  logic [3:0][2:0][7:0]          late_taps,
-  input  logic [7:0][3:0][4:0]          symbol,
+  input  logic [7:0][3:0][2:0]          last_symbol,
   input  logic [7:0][3:0][1:0][2:0]     history,
   input  logic [7:0][3:0][2:0][2:0]     prior_history,
   output logic                          valid_out,
   output logic                          first_out,
   output logic [7:0][3:0][4:0][3:0]     metric_a,
   output logic [7:0][3:0][4:0][3:0]     metric_b,
-  output logic [7:0][3:0][4:0][1:0]     level_a,
-  output logic [7:0][3:0][4:0]          level_b
+  output logic [7:0][3:0][4:0]          outer,
+  output logic [7:0][3:0][4:0]          negative
 );
 
   logic zero_next;
   logic use_current;
   logic use_prior;
 
-  // 1D decisions and metrics of a residual r = 32h + l (0 <= l < 32). The error
-  // to the nearest level of a subset is l, 32 - l, 32 + l or 64 - l, chosen by h
-  // alone, and anything beyond saturates. Outside -8 <= h <= 7 both metrics
-  // saturate, so four bits of h are enough.
-  function automatic logic [10:0] slice(input logic [11:0] residual);
-    logic       negative;
-    logic       in_range;
-    logic [3:0] block;
-    logic [2:0] quarter;
-    logic       fine;
-    logic [2:0] falling;
-    logic       full;
-    logic       rise_a;
-    logic       fall_a;
-    logic       far_a;
-    logic       rise_b;
-    logic       fall_b;
-    logic       far_b;
-    logic       saturate_a;
-    logic       saturate_b;
-    logic [3:0] distance_a;
-    logic [3:0] distance_b;
+  // Decisions and metrics of one residual r
+  //
+  // The caller gives the low byte of r + 128, whether r fits in [-128, 127]
+  // and whether r is negative. Within that range region k holds r in
+  // [32k, 32k + 32), and every multiple of 32 is a level of one subset, so
+  // r[4:2] counts steps of 4 up from the region's lower edge. The outer
+  // regions add 8 steps.
+  function automatic logic [9:0] slice(input logic [7:0] sum, input logic fits, input logic below_zero);
+    logic [2:0] region;
+    logic [2:0] steps;
+    logic       exact;
+    logic       under_a, under_b, outer_a, outer_b;
+    logic [3:0] steps_a, steps_b;
+    logic       saturate_a, saturate_b;
+    logic [3:0] distance_a, distance_b;
 
-    negative = residual[11];
-    in_range = (residual[11:8] == 4'b0000) || (residual[11:8] == 4'b1111);
-    block = residual[8:5];
-    quarter = residual[4:2];
-    fine = residual[1] | residual[0];
+    region = {~sum[7], sum[6:5]};
+    steps = sum[4:2];
+    exact = sum[1:0] == 2'b00;
 
-    // floor((32 - l) / 4), which is 8 when l is 0
-    falling = fine ? ~quarter : ~quarter + 3'd1;
-    full = ~fine & (quarter == 3'd0);
+    // A residual under its level counts the steps of the complement, rounded up
+    under_a = region == 3'b001 || region == 3'b111 || region == 3'b101 || region == 3'b100;
+    under_b = region == 3'b000 || region == 3'b110 || region == 3'b101;
+    steps_a = {1'b0, steps ^ {3{under_a}}} + 4'(under_a & exact);
+    steps_b = {1'b0, steps ^ {3{under_b}}} + 4'(under_b & exact);
 
-    // Subset A levels sit at h = -2, 0, 2 and subset B levels at h = -1, 1
-    rise_a = (block == 4'b1110) || (block == 4'b0000) || (block == 4'b0010) || (block == 4'b0011);
-    fall_a = (block == 4'b1101) || (block == 4'b1111) || (block == 4'b0001) || (block == 4'b1100);
-    far_a = (block == 4'b0011) || (block == 4'b1100);
-    rise_b = (block == 4'b1111) || (block == 4'b0001) || (block == 4'b0010);
-    fall_b = (block == 4'b1110) || (block == 4'b0000) || (block == 4'b1101);
-    far_b = (block == 4'b0010) || (block == 4'b1101);
-    saturate_a = ~in_range | ~(rise_a | fall_a);
-    saturate_b = ~in_range | ~(rise_b | fall_b);
+    // Outer regions and saturation
+    outer_a = region == 3'b011 || region == 3'b100;
+    outer_b = region == 3'b010 || region == 3'b101;
+    saturate_a = !fits || outer_a && steps_a[3];
+    saturate_b = !fits || outer_a || outer_b && steps_b[3];
+    distance_a = {outer_a | steps_a[3], steps_a[2:0]} | {4{saturate_a}};
+    distance_b = {outer_b | steps_b[3], steps_b[2:0]} | {4{saturate_b}};
 
-    distance_a[3] = saturate_a | far_a | (fall_a & full);
-    distance_a[2:0] = (saturate_a || (far_a && fall_a && full)) ? 3'd7 : (rise_a ? quarter : falling);
-    distance_b[3] = saturate_b | far_b | (fall_b & full);
-    distance_b[2:0] = (saturate_b || (far_b && fall_b && full)) ? 3'd7 : (rise_b ? quarter : falling);
-
-    return {distance_a, distance_b, ~negative & ~(in_range & (block == 4'b0000)), negative & ~(in_range & (block == 4'b1111)), negative};
+    // The subset A decision is +-2 outside -32 <= r < 32, with the sign of r
+    return {distance_a, distance_b, ~fits | (region != 3'b000 && region != 3'b111), fits ? region[2] : below_zero};
   endfunction
-
-  // Multiples of tap2 for the newest history symbol: {2t, t, -t, -2t} for the
-  // symbols {-2, -1, +1, +2}, negated because the ISI is subtracted
-  logic [3:0][3:0][9:0] multiple;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      automatic logic [9:0] tap = 10'(signed'(late_taps[k][0]));
-      multiple[k][0] = tap << 1;
-      multiple[k][1] = tap;
-      multiple[k][2] = ~tap + 10'd1;
-      multiple[k][3] = (~tap + 10'd1) << 1;
-    end
-  end
 
   // History of each state as the symbol in E1 needs it: none for the first two
   // symbols after a restart, the current one while the loop takes a valid step,
@@ -101,58 +76,69 @@ module tcd_lookahead (
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       for (int k = 0; k < 4; k++) begin
-        automatic logic [2:0] last;
-        last[2] = symbol[q][k][0] | symbol[q][k][1];
-        last[1] = symbol[q][k][0] | symbol[q][k][1] | symbol[q][k][4];
-        last[0] = symbol[q][k][1] | symbol[q][k][3];
-        isi_history[q][k] = ({9{use_current}} & {history[q][k], last}) | ({9{use_prior}} & prior_history[q][k]);
+        isi_history[q][k] = ({9{use_current}} & {history[q][k], last_symbol[q][k]}) | ({9{use_prior}} & prior_history[q][k]);
       end
     end
   end
 
-  // Residuals and slicing. The older two ISI terms are negated as one's
-  // complements, and their carries enter the carry-save sum and the final add.
-  logic [7:0][3:0][10:0]      isi;
-  logic [7:0][3:0][4:0][10:0] next_entry;
+  // Negated older ISI plus 128, per state and pair
+  //
+  // Each term is the tap or twice the tap, inverted for a positive symbol,
+  // and the inversion's +1 goes into the sum. The two older codes come
+  // straight from the loop's history registers, which hold legal symbols
+  // only, so they use a shorter decode than the newest one.
+  logic [7:0][3:0][10:0] negated_isi;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       for (int k = 0; k < 4; k++) begin
-        automatic logic [2:0]  newest = isi_history[q][k][0];
-        automatic logic [10:0] term_0 = '0;
-        automatic logic [10:0] term_1;
-        automatic logic [10:0] term_2;
-        automatic logic        flip_1;
-        automatic logic        flip_2;
-        automatic logic [10:0] sum_bits;
-        automatic logic [10:0] carry_bits;
-        case (newest)
-          3'b110:  term_0 = 11'(signed'(multiple[k][0]));
-          3'b111:  term_0 = 11'(signed'(multiple[k][1]));
-          3'b001:  term_0 = 11'(signed'(multiple[k][2]));
-          3'b010:  term_0 = 11'(signed'(multiple[k][3]));
-          default: term_0 = '0;
-        endcase
-        flip_1 = ~isi_history[q][k][1][2] & (isi_history[q][k][1][1] | isi_history[q][k][1][0]);
-        flip_2 = ~isi_history[q][k][2][2] & (isi_history[q][k][2][1] | isi_history[q][k][2][0]);
-        term_1 = ({11{isi_history[q][k][1][0]}} & 11'(signed'(late_taps[k][1])))
-               | ({11{isi_history[q][k][1][1] & ~isi_history[q][k][1][0]}} & (11'(signed'(late_taps[k][1])) << 1));
-        term_2 = ({11{isi_history[q][k][2][0]}} & 11'(signed'(late_taps[k][2])))
-               | ({11{isi_history[q][k][2][1] & ~isi_history[q][k][2][0]}} & (11'(signed'(late_taps[k][2])) << 1));
-        term_1 = term_1 ^ {11{flip_1}};
-        term_2 = term_2 ^ {11{flip_2}};
-        sum_bits = term_0 ^ term_1 ^ term_2;
-        carry_bits = {(term_0[9:0] & term_1[9:0]) | (term_0[9:0] & term_2[9:0]) | (term_1[9:0] & term_2[9:0]), flip_1};
-        isi[q][k] = sum_bits + carry_bits + 11'(flip_2);
+        automatic logic [2:0][8:0] term;
+        automatic logic [2:0]      negate;
+        for (int i = 0; i < 3; i++) begin
+          automatic logic [2:0] value = isi_history[q][k][i];
+          automatic logic [7:0] tap = late_taps[k][i];
+          automatic logic       single;
+          automatic logic       double;
+          if (i == 0) begin
+            single = value[0] & (value[1] ~^ value[2]);
+            negate[i] = ~value[2];
+          end else begin
+            single = value[0];
+            negate[i] = ~value[2] & (value[1] | value[0]);
+          end
+          double = ~value[0] & value[1];
+          term[i] = ({9{single}} & 9'(signed'(tap)) | {9{double}} & {tap, 1'b0}) ^ {9{negate[i]}};
+        end
+        negated_isi[q][k] = (11'(signed'(term[0])) + 11'(signed'(term[1])) + 11'(negate[0]))
+                          + (11'(signed'(term[2])) + 11'(negate[1]) + 11'(negate[2]) + 11'd128);
+      end
+    end
+  end
+
+  // Residuals and slicing
+  //
+  // The low byte of partial + negated_isi is r + 128. The upper bits decide
+  // whether r fits in [-128, 127], and when it does not, its sign.
+  logic [7:0][3:0][4:0][9:0]  next_entry;
+
+  always_comb begin
+    for (int q = 0; q < 8; q++) begin
+      for (int k = 0; k < 4; k++) begin
         for (int a = 0; a < 5; a++) begin
-          next_entry[q][k][a] = slice(12'(signed'(partial[k][a])) + 12'(signed'(isi[q][k])));
+          automatic logic        [8:0] sum = {1'b0, partial[k][a][7:0]} + {1'b0, negated_isi[q][k][7:0]};
+          automatic logic signed [3:0] upper = 4'(signed'(partial[k][a][9:8])) + 4'(signed'(negated_isi[q][k][10:8]));
+          automatic logic              fits = sum[8] ? upper == -4'sd1 : upper == 4'sd0;
+          next_entry[q][k][a] = slice(sum[7:0], fits, upper[3]);
         end
       end
     end
   end
 
-  // Table register. The loop reads the table only in the cycle after a valid
-  // step here, so the table loads every cycle and needs no hold.
+  // Stage control
+  logic next_zero;
+
+  assign next_zero = first_early | (valid_in ? first_in : zero_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
@@ -160,32 +146,34 @@ module tcd_lookahead (
       use_current <= 1'b0;
       use_prior <= 1'b0;
     end else begin
-      automatic logic zero = first_early | (valid_in ? first_in : zero_next);
       valid_out <= valid_in;
-      use_current <= ~zero & valid_in;
-      use_prior <= ~zero & ~valid_in;
+      use_current <= ~next_zero & valid_in;
+      use_prior <= ~next_zero & ~valid_in;
       if (valid_in) begin
         zero_next <= first_in;
       end
     end
   end
 
+  // Table register. The loop reads the table only in the cycle after a valid
+  // step here, so the table loads every cycle and needs no hold.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_out <= 1'b0;
       metric_a <= '0;
       metric_b <= '0;
-      level_a <= '0;
-      level_b <= '0;
+      outer <= '0;
+      negative <= '0;
     end else begin
       first_out <= first_in;
       for (int q = 0; q < 8; q++) begin
         for (int k = 0; k < 4; k++) begin
           for (int a = 0; a < 5; a++) begin
-            metric_a[q][k][a] <= next_entry[q][k][a][10:7];
-            metric_b[q][k][a] <= next_entry[q][k][a][6:3];
-            level_a[q][k][a] <= next_entry[q][k][a][2:1];
-            level_b[q][k][a] <= next_entry[q][k][a][0];
+            metric_a[q][k][a] <= next_entry[q][k][a][9:6];
+            metric_b[q][k][a] <= next_entry[q][k][a][5:2];
+            outer[q][k][a] <= next_entry[q][k][a][1];
+            negative[q][k][a] <= next_entry[q][k][a][0];
           end
         end
       end

@@ -11,7 +11,7 @@ module tcd_survivor #(
   input  logic                     rst_n,
   input  logic                     valid,
   input  logic [7:0][3:0]          decision,
-  input  logic [7:0][3:0][4:0]     symbol,
+  input  logic [7:0][3:0][2:0]     last_symbol,
   input  logic [7:0][9:0]          path_metric,
   output logic                     out_valid,
   output logic [11:0]              out_data
@@ -21,25 +21,13 @@ module tcd_survivor #(
   logic [DEPTH-1:0]            column_valid;
   logic [7:0]                  best_state;
 
-  // Newest symbol per state
-  logic [7:0][11:0] newest;
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      for (int k = 0; k < 4; k++) begin
-        newest[s][3 * k + 2] = symbol[s][k][0] | symbol[s][k][1];
-        newest[s][3 * k + 1] = symbol[s][k][0] | symbol[s][k][1] | symbol[s][k][4];
-        newest[s][3 * k] = symbol[s][k][1] | symbol[s][k][3];
-      end
-    end
-  end
-
-  // Exchange
+  // Exchange. The front column takes the last symbols in every cycle, and its
+  // column valid tells whether they belong to a valid step.
   logic [7:0][DEPTH-1:0][11:0] next_survivor;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      next_survivor[s][0] = newest[s];
+      next_survivor[s][0] = last_symbol[s];
       for (int i = 1; i < DEPTH; i++) begin
         next_survivor[s][i] = {12{~valid}} & survivor[s][i - 1];
         for (int d = 0; d < 4; d++) begin

@@ -96,27 +96,27 @@ module tcd_tile #(
   logic                      first_2;
   logic [7:0][3:0][4:0][3:0] metric_a;
   logic [7:0][3:0][4:0][3:0] metric_b;
-  logic [7:0][3:0][4:0][1:0] level_a;
-  logic [7:0][3:0][4:0]      level_b;
+  logic [7:0][3:0][4:0]      outer;
+  logic [7:0][3:0][4:0]      negative;
   logic                      valid_3;
   logic [7:0][3:0]           survivor_decision;
-  logic [7:0][3:0][4:0]      symbol;
+  logic [7:0][3:0][2:0]      last_symbol;
   logic [7:0][9:0]           path_metric;
   logic [7:0][3:0][1:0][2:0] history;
   logic [7:0][3:0][2:0][2:0] prior_history;
 
   tcd_tile_in u_in (
-    .clk       (core_clk),
-    .rst_n     (rst_n),
-    .accept    (accept),
-    .first     (first),
-    .in_data   (in_data),
-    .taps      (taps),
-    .valid_out (valid_1),
+    .clk         (core_clk),
+    .rst_n       (rst_n),
+    .accept      (accept),
+    .first       (first),
+    .in_data     (in_data),
+    .taps        (taps),
+    .valid_out   (valid_1),
     .first_out   (first_1),
     .first_early (first_0),
-    .partial   (partial),
-    .late_taps (late_taps)
+    .partial     (partial),
+    .late_taps   (late_taps)
   );
 
   tcd_lookahead u_lookahead (
@@ -127,15 +127,15 @@ module tcd_tile #(
     .first_early   (first_0),
     .partial       (partial),
     .late_taps     (late_taps),
-    .symbol        (symbol),
+    .last_symbol   (last_symbol),
     .history       (history),
     .prior_history (prior_history),
     .valid_out     (valid_2),
     .first_out     (first_2),
     .metric_a      (metric_a),
     .metric_b      (metric_b),
-    .level_a       (level_a),
-    .level_b       (level_b)
+    .outer         (outer),
+    .negative      (negative)
   );
 
   tcd_acs u_acs (
@@ -146,11 +146,11 @@ module tcd_tile #(
     .restart           (valid_1 & first_1),
     .metric_a          (metric_a),
     .metric_b          (metric_b),
-    .level_a           (level_a),
-    .level_b           (level_b),
+    .outer             (outer),
+    .negative          (negative),
     .valid_out         (valid_3),
     .survivor_decision (survivor_decision),
-    .symbol            (symbol),
+    .last_symbol       (last_symbol),
     .path_metric       (path_metric),
     .history           (history),
     .prior_history     (prior_history)
@@ -163,7 +163,7 @@ module tcd_tile #(
     .rst_n       (rst_n),
     .valid       (valid_3),
     .decision    (survivor_decision),
-    .symbol      (symbol),
+    .last_symbol (last_symbol),
     .path_metric (path_metric),
     .out_valid   (out_valid),
     .out_data    (out_data)

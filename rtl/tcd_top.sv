@@ -390,7 +390,9 @@ module tcd_top (
     .rdata   (ram_rdata[3])
   );
 
-  // The flow stitches the scan chains and drives these outputs.
-  assign scan_out = '0;
+  // Chains 0 to 7 leave through tile 3, and the flow stitches the top's own
+  // sym_clk registers in front of tile 0. The flow also stitches chain 8.
+  assign scan_out[7:0] = scan_chain[3];
+  assign scan_out[8]   = 1'b0;
 
 endmodule

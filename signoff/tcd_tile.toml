@@ -4,7 +4,7 @@ design = "designs/tcd_tile.json"
 
 [files]
 synth = "build/tcd_tile/synth/tcd_tile.v"
-odb = "build/tcd_tile/place/tcd_tile.odb"
+odb = "build/tcd_tile/final/tcd_tile.odb"
 gds = "build/tcd_tile/final/tcd_tile.gds"
 
 # The top's capture SRAM, which the tile's bench simulates around the tile

@@ -41,3 +41,10 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# The SRAM's Liberty gives its data outputs a capacitance limit of 6.4e-14 in a
+# library whose unit is the picofarad, a value no driver or wire can meet; its
+# own tables run to 0.064 pF, so the SDC holds these pins to 64 fF.
+[[timing.macro_pin]]
+name = ["u_ram*.u_sram/A_DOUT*"]
+reason = "the Liberty limit is 64 fF written in farads in a picofarad library; the SDC sets 0.064 pF, the range of the pin's own tables"
