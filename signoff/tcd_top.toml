@@ -4,7 +4,7 @@ design = "designs/tcd_top.json"
 
 [files]
 synth = "build/tcd_top/synth/tcd_top.v"
-odb = "build/tcd_top/place/tcd_top.odb"
+odb = "build/tcd_top/final/tcd_top.odb"
 gds = "build/tcd_top/final/tcd_top.gds"
 
 [[macro]]
@@ -12,9 +12,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "tcd_tile"
-lef = "build/tcd_tile/views/tcd_tile.lef"
+lef = "build/tcd_tile/final/tcd_tile.lef"
 gds = "build/tcd_tile/final/tcd_tile.gds"
-lib = { slow = "build/tcd_tile/views/tcd_tile_slow.lib", typical = "build/tcd_tile/views/tcd_tile_typical.lib", fast = "build/tcd_tile/views/tcd_tile_fast.lib" }
+lib = { slow = "build/tcd_tile/final/tcd_tile_slow.lib", typical = "build/tcd_tile/final/tcd_tile_typical.lib", fast = "build/tcd_tile/final/tcd_tile_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -48,3 +48,9 @@ output_ns = [0.0, 20.0]
 [[timing.macro_pin]]
 name = ["u_ram*.u_sram/A_DOUT*"]
 reason = "the Liberty limit is 64 fF written in farads in a picofarad library; the SDC sets 0.064 pF, the range of the pin's own tables"
+
+# Coverage points that no legal input reaches
+[[coverage.exclude]]
+module = "tcd_apb_regs"
+text = ["if (!psel) begin"]
+reason = "an APB3 master holds PSEL through a waiting access until PREADY rises, and the only way to abandon one is apb_rst_n, which clears wait_state itself"
