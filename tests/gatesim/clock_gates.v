@@ -1,0 +1,15 @@
+// The clock gate with test enable, which Yosys leaves out of its Liberty models
+
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input GATE;
+  input CLK;
+  input SCE;
+  reg enable;
+
+  always @*
+    if (!CLK)
+      enable = GATE | SCE;
+
+  assign GCLK = CLK & enable;
+endmodule
