@@ -262,9 +262,9 @@ text says otherwise.
        as described below. v2 follows v1.
    * - c + 4
      - E3, the loop (``tcd_acs``)
-     - Path metric, one-hot decision, one-hot last symbol and ISI histories
-       of each state, written only when v2 is 1. v3 follows v2 in each
-       cycle.
+     - Path metric, one-hot decision and the one-hot symbol of each of its
+       four branches, for each state, written only when v2 is 1. v3 follows
+       v2 in each cycle.
    * - c + 5 to c + 4 + N
      - Survivor columns 0 to N - 1 (``tcd_survivor``)
      - One column per cycle, with its column valid bit
@@ -290,13 +290,22 @@ from cleared values (path metrics 0, decision index 0, last symbol 0, zero
 histories). For each state p it selects M2[pred(p, D[p])][pair][A[p][pair]],
 where D[p] is its decision and A[p] its last symbol. For each state s and each
 of its four predecessors it forms the two coset sums, the branch metric and
-the candidate, and picks the winner as above. The new path metric, decision
-and symbol go to the registers. The new history of s is the new symbol
-followed by the first two entries of the winner's history, and Hp takes the
-whole starting history of all states. When v2 is 0 all loop registers hold.
+the candidate, and picks the winner as above. The winner loads only the new
+path metric and decision. The symbol of each branch does not depend on the
+compare, so it is registered for all four branches, and the last symbol of
+state p is then its decision AND the registered branch symbols. The history
+of s is not registered either. It is read through the decision from Hp of the
+winning predecessor (its last symbol followed by the first entry of its
+history), and Hp takes the whole starting history of all states. When v2 is 0
+all loop registers hold.
 
-The decision register is duplicated and kept through synthesis. One copy feeds
-the loop's mux trees, and the other drives the 12·N survivor mux selects.
+The winner drives about 55 loads when it also steers the histories and the
+symbols, and the buffer trees for that fanout cost about 4 ns after
+placement. The decision register is therefore kept in several copies through
+synthesis. One copy for each pair feeds that pair's entry select, one steers
+the histories, and a third drives the 12·N survivor mux selects. The
+look-ahead takes the newest symbol one-hot, so it needs no decode of its
+two's complement code.
 
 The survivors move in each cycle. Column valid bits follow v3 (cv[0] takes v3
 and cv[i] takes cv[i-1]). When v3 is 1, column 0 of state s takes A[s], the
@@ -1001,8 +1010,11 @@ the period before any wire. With 6.0 ns of cells the path takes 6.0 × 1.05 +
 decision and last symbol are registered one-hot, which makes each mux tree an
 AND-OR of 20 terms, the path metric and the four 1D metrics of each coset are
 summed in one carry-save tree, and the coset min runs in parallel with the
-path-metric add. If placed timing still misses, the loop is restructured in
-the RTL before anything else is built on it.
+path-metric add. Placed, that loop still missed by about 4 ns, because the
+winner's fanout was buffered across the whole tile and the loop's registers
+were spread over it. Timing-driven global placement, the decision copies and
+the registered branch symbols described above bring the placed tile to
+-0.38 ns (runs/tile_loop_timing.rst).
 
 
 Clock insertion
@@ -1200,9 +1212,11 @@ them. The last MSE window of the matching candidate is checked as well.
        the ADC latency, checks each port's last MSE window and gives the
        activity for power.
    * - registers
-     - Reset values, field masks, every PSLVERR case, commands written as 0,
-       refusals during a pending commit and during a sym_clk reset, MSE
-       READY, and a capture of each port with its stream stopped
+     - Reset values, field masks, every shadow register and CAP_ADDR read
+       back after writes in both orders on all ports, every PSLVERR case,
+       commands written as 0, refusals of a shadow write and a second COMMIT
+       right after each port's COMMIT and during a sym_clk reset, MSE READY,
+       and a capture of each port with its stream stopped
    * - gaps
      - Single gaps and runs of up to six on all four ports, three of them
        with unequal pair delays, and a gap right after the first beat. The
@@ -1242,13 +1256,22 @@ them. The last MSE window of the matching candidate is checked as well.
    * - noise
      - Low-SNR coded traffic and random words through steep taps, with gaps
        on all four ports. Commits land while the streams are paused, and the
-       MSE results are polled during traffic.
+       MSE results are polled during traffic. Port 0 then restarts with a
+       tap set and 22 words that drive two compared path metrics 62 or more
+       apart, which reaches the clamp of the loop's compare offsets; the
+       vector generator checks that spread in the model.
 
-At commit 0d31223 all eleven runs pass with the sign-off configurations of
-both levels (the lock, design and bench checks of the sign-off run). The
-mutation check passes at both levels as well. The testbench catches 27 of 30
-mutants of the top, 19 of the 20 in its control logic, and 27 of 30 mutants
-of the tile, 16 of the 20 in its control logic.
+All eleven runs pass with the sign-off configurations of both levels (the
+lock, design and bench checks of the sign-off run), and together they reach
+every line and branch of the RTL at both levels, with one branch excluded at
+the top (an abandoned waiting access, which APB3 does not allow). The
+testbench catches 28 of 30 mutants of the top, 19 of the 20 in its control
+logic, and 28 of 30 mutants of the tile, 15 of the 20 in its control logic.
+Four of the tile's five control survivors change the drain count that keeps
+the clock gate open after a port is disabled, and the fifth loads the input
+stage's tap register in cycles whose value nothing reads. The bench checks that
+every symbol leaves but not when the gate closes, so a drain that runs longer
+than needed passes it. This is a known gap.
 
 Short scripts of ours cover the scan shift through all chains, a four-state
 simulation after reset, flat timing across the hierarchy, pin alignment,

@@ -20,10 +20,13 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 
 # The plan of each level. Utilization is accepted from 4 points below the
 # plan to 8 above it, which leaves room for the repair buffers of placement.
+# The tile's timing-driven global placement keeps its own buffer trees, which
+# add about 22% of cell area, so its band reaches 16 points above the plan;
+# the tile routes without overflow at 0.66.
 PLANS = {
     "tcd_tile": {
         "utilization": 0.54,
-        "band": (0.50, 0.62),
+        "band": (0.50, 0.70),
         "top_layer": "Metal4",
         "chains": 8,
         "sides": {
@@ -213,7 +216,7 @@ def check_layers(block, plan, setup, report, units):
 
 
 def reached(net):
-    """Chain elements and ports that a net reaches, through buffer trees."""
+    """Chain elements and ports that a net reaches, through buffers, inverters and delay cells."""
     elements, ports, queue = [], [], [net]
     while queue:
         net = queue.pop()
@@ -227,8 +230,10 @@ def reached(net):
                 elements.append(("lock-up", inst.findITerm("Q").getNet()))
             elif master == TILE and pin.startswith("scan_in"):
                 elements.append((inst.getName(), inst.findITerm(pin.replace("scan_in", "scan_out")).getNet()))
-            elif master.startswith("sg13g2_buf") and pin == "A" and inst.findITerm("X").getNet() is not None:
-                queue.append(inst.findITerm("X").getNet())
+            elif re.match(r"sg13g2_(buf|inv|dlygate)", master) and pin == "A":
+                output = inst.findITerm("Y" if master.startswith("sg13g2_inv") else "X")
+                if output.getNet() is not None:
+                    queue.append(output.getNet())
     return elements, ports
 
 

@@ -8,7 +8,10 @@ load_stage $level pdn
 set_routing_layers -signal $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-global_placement -density $density -routability_driven
+# Timing-driven, or the loop's cells spread over the whole tile. Its repair
+# buffers stay in, since the fanout trees that repair_design builds after it
+# ignore timing and cost the loop about 3 ns.
+global_placement -density $density -routability_driven -timing_driven
 
 # Chains by location, now that the registers have their places
 foreach plan $scan_plan {

@@ -1,10 +1,12 @@
 // Select-add-compare loop of the 8-state trellis
 //
 // Every state picks its look-ahead entries with its own last decision and last
-// symbols, held together as one-hot select terms, forms the coset sums of its
-// four branches and keeps the smaller as the branch metric. The radix-4 compare
-// adds path metric differences, which are ready early, to the difference of the
-// late branch metrics, so no full-width add sits in the loop.
+// symbols, forms the coset sums of its four branches and keeps the smaller as
+// the branch metric. The radix-4 compare adds path metric differences, which
+// are ready early, to the difference of the late branch metrics, so no
+// full-width add sits in the loop. The winner only loads the decision and path
+// metric registers: the symbol of every branch is registered ahead of the
+// compare, and the histories are read through the decision afterwards.
 module tcd_acs (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -18,6 +20,7 @@ module tcd_acs (
   output logic                          valid_out,
   output logic [7:0][3:0]               survivor_decision,
   output logic [7:0][3:0][2:0]          last_symbol,
+  output logic [7:0][3:0][4:0]          last_symbol_one_hot,
   output logic [7:0][9:0]               path_metric,
   output logic [7:0][3:0][1:0][2:0]     history,
   output logic [7:0][3:0][2:0][2:0]     prior_history
@@ -27,12 +30,30 @@ module tcd_acs (
   localparam logic [7:0][3:0] COSET_B = {4'b0010, 4'b1010, 4'b1110, 4'b0110,
                                          4'b0100, 4'b1100, 4'b1000, 4'b0000};
 
+  // Loop registers: the winning branch of each state, one copy for each pair's
+  // entry select and one for the histories, and the symbol of every branch
+  (* keep *) logic [7:0][3:0][3:0] decision;
+  (* keep *) logic [7:0][3:0]      history_decision;
+  logic [7:0][3:0][3:0][4:0]       branch_choice;
+
   // Select term (d, a) of state p and pair k is set when p's last decision is
   // d and its last symbol on pair k is a - 2
   logic [7:0][3:0][3:0][4:0] select_term;
 
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int d = 0; d < 4; d++) begin
+          select_term[p][k][d] = {5{decision[p][k][d]}} & branch_choice[p][d][k];
+        end
+      end
+    end
+  end
+
   // Last symbols, one-hot and in two's complement
   logic [7:0][3:0][4:0] symbol;
+
+  assign last_symbol_one_hot = symbol;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -193,49 +214,55 @@ module tcd_acs (
     end
   end
 
-  // Select
-  logic [7:0][3:0][3:0][4:0] next_select;
-  logic [7:0][9:0]           next_metric;
-  logic [7:0][3:0][1:0][2:0] next_history;
+  // Path metric select
+  logic [7:0][9:0] next_metric;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       next_metric[s] = '0;
-      next_history[s] = '0;
+      for (int i = 0; i < 4; i++) begin
+        next_metric[s] |= {10{winner[s][i]}} & candidate[s][i];
+      end
+    end
+  end
+
+  // Histories, through the history decision from the predecessors' histories
+  // of one valid step earlier
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      history[s] = '0;
       for (int i = 0; i < 4; i++) begin
         automatic int p = 2 * i + s / 4;
-        next_metric[s] |= {10{winner[s][i]}} & candidate[s][i];
         for (int k = 0; k < 4; k++) begin
-          next_select[s][k][i] = {5{winner[s][i]}} & branch_symbol[s][i][k];
-          next_history[s][k][0] |= {3{winner[s][i]}} & last_symbol[p][k];
-          next_history[s][k][1] |= {3{winner[s][i]}} & history[p][k][0];
+          history[s][k][0] |= {3{history_decision[s][i]}} & prior_history[p][k][0];
+          history[s][k][1] |= {3{history_decision[s][i]}} & prior_history[p][k][1];
         end
       end
     end
   end
 
-  // Loop registers. A restart clears the select terms and the history one
-  // cycle ahead of the first symbol, so that the entry select needs no clear of
-  // its own. The loop is idle in that cycle: after a reset nothing is in
-  // flight, and an enable rise follows at least one cycle without input.
+  // A restart points the decisions at predecessor 0 with symbol 0 one cycle
+  // ahead of the first symbol, so that the entry select needs no clear of its
+  // own, and clears the history decision, which reads the histories as zero.
+  // The loop is idle in that cycle: after a reset nothing is in flight, and an
+  // enable rise follows at least one cycle without input.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 8; s++) begin
-        for (int k = 0; k < 4; k++) begin
-          select_term[s][k] <= {15'd0, 5'b00100};
-        end
-      end
-      history <= '0;
+      decision <= {32{4'b0001}};
+      history_decision <= '0;
+      branch_choice <= {128{5'b00100}};
     end else if (restart) begin
+      decision <= {32{4'b0001}};
+      history_decision <= '0;
+      branch_choice <= {128{5'b00100}};
+    end else if (valid) begin
       for (int s = 0; s < 8; s++) begin
         for (int k = 0; k < 4; k++) begin
-          select_term[s][k] <= {15'd0, 5'b00100};
+          decision[s][k] <= winner[s];
         end
       end
-      history <= '0;
-    end else if (valid) begin
-      select_term <= next_select;
-      history <= next_history;
+      history_decision <= winner;
+      branch_choice <= branch_symbol;
     end
   end
 

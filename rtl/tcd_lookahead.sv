@@ -13,7 +13,7 @@ module tcd_lookahead (
   input  logic                          first_early,
   input  logic [3:0][4:0][9:0]          partial,
   input  logic [3:0][2:0][7:0]          late_taps,
-  input  logic [7:0][3:0][2:0]          last_symbol,
+  input  logic [7:0][3:0][4:0]          last_symbol_one_hot,
   input  logic [7:0][3:0][1:0][2:0]     history,
   input  logic [7:0][3:0][2:0][2:0]     prior_history,
   output logic                          valid_out,
@@ -70,13 +70,22 @@ module tcd_lookahead (
   // symbols after a restart, the current one while the loop takes a valid step,
   // and the one from a valid step earlier while the loop holds a bubble. The
   // choice is registered one cycle ahead from the same terms, because it
-  // steers every history bit.
-  logic [7:0][3:0][2:0][2:0] isi_history;
+  // steers every history bit. The newest symbol comes from the loop one-hot,
+  // which gives its tap multiple without decoding the two's complement code.
+  logic [7:0][3:0][1:0][2:0] older_history;
+  logic [7:0][3:0]           newest_single;
+  logic [7:0][3:0]           newest_double;
+  logic [7:0][3:0]           newest_negative;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       for (int k = 0; k < 4; k++) begin
-        isi_history[q][k] = ({9{use_current}} & {history[q][k], last_symbol[q][k]}) | ({9{use_prior}} & prior_history[q][k]);
+        automatic logic [4:0] current = last_symbol_one_hot[q][k];
+        automatic logic [2:0] prior = prior_history[q][k][0];
+        older_history[q][k] = ({6{use_current}} & history[q][k]) | ({6{use_prior}} & prior_history[q][k][2:1]);
+        newest_single[q][k] = use_current & (current[1] | current[3]) | use_prior & prior[0] & (prior[1] ~^ prior[2]);
+        newest_double[q][k] = use_current & (current[0] | current[4]) | use_prior & ~prior[0] & prior[1];
+        newest_negative[q][k] = use_current & (current[0] | current[1]) | use_prior & prior[2];
       end
     end
   end
@@ -84,9 +93,8 @@ module tcd_lookahead (
   // Negated older ISI plus 128, per state and pair
   //
   // Each term is the tap or twice the tap, inverted for a positive symbol,
-  // and the inversion's +1 goes into the sum. The two older codes come
-  // straight from the loop's history registers, which hold legal symbols
-  // only, so they use a shorter decode than the newest one.
+  // and the inversion's +1 goes into the sum. The older codes come from the
+  // loop's histories, which hold legal symbols only, so a short decode serves.
   logic [7:0][3:0][10:0] negated_isi;
 
   always_comb begin
@@ -95,18 +103,19 @@ module tcd_lookahead (
         automatic logic [2:0][8:0] term;
         automatic logic [2:0]      negate;
         for (int i = 0; i < 3; i++) begin
-          automatic logic [2:0] value = isi_history[q][k][i];
           automatic logic [7:0] tap = late_taps[k][i];
           automatic logic       single;
           automatic logic       double;
           if (i == 0) begin
-            single = value[0] & (value[1] ~^ value[2]);
-            negate[i] = ~value[2];
+            single = newest_single[q][k];
+            double = newest_double[q][k];
+            negate[i] = ~newest_negative[q][k];
           end else begin
+            automatic logic [2:0] value = older_history[q][k][i - 1];
             single = value[0];
+            double = ~value[0] & value[1];
             negate[i] = ~value[2] & (value[1] | value[0]);
           end
-          double = ~value[0] & value[1];
           term[i] = ({9{single}} & 9'(signed'(tap)) | {9{double}} & {tap, 1'b0}) ^ {9{negate[i]}};
         end
         negated_isi[q][k] = (11'(signed'(term[0])) + 11'(signed'(term[1])) + 11'(negate[0]))

@@ -101,6 +101,7 @@ module tcd_tile #(
   logic                      valid_3;
   logic [7:0][3:0]           survivor_decision;
   logic [7:0][3:0][2:0]      last_symbol;
+  logic [7:0][3:0][4:0]      last_symbol_one_hot;
   logic [7:0][9:0]           path_metric;
   logic [7:0][3:0][1:0][2:0] history;
   logic [7:0][3:0][2:0][2:0] prior_history;
@@ -120,40 +121,41 @@ module tcd_tile #(
   );
 
   tcd_lookahead u_lookahead (
-    .clk           (core_clk),
-    .rst_n         (rst_n),
-    .valid_in      (valid_1),
-    .first_in      (first_1),
-    .first_early   (first_0),
-    .partial       (partial),
-    .late_taps     (late_taps),
-    .last_symbol   (last_symbol),
-    .history       (history),
-    .prior_history (prior_history),
-    .valid_out     (valid_2),
-    .first_out     (first_2),
-    .metric_a      (metric_a),
-    .metric_b      (metric_b),
-    .outer         (outer),
-    .negative      (negative)
+    .clk                 (core_clk),
+    .rst_n               (rst_n),
+    .valid_in            (valid_1),
+    .first_in            (first_1),
+    .first_early         (first_0),
+    .partial             (partial),
+    .late_taps           (late_taps),
+    .last_symbol_one_hot (last_symbol_one_hot),
+    .history             (history),
+    .prior_history       (prior_history),
+    .valid_out           (valid_2),
+    .first_out           (first_2),
+    .metric_a            (metric_a),
+    .metric_b            (metric_b),
+    .outer               (outer),
+    .negative            (negative)
   );
 
   tcd_acs u_acs (
-    .clk               (core_clk),
-    .rst_n             (rst_n),
-    .valid             (valid_2),
-    .first             (first_2),
-    .restart           (valid_1 & first_1),
-    .metric_a          (metric_a),
-    .metric_b          (metric_b),
-    .outer             (outer),
-    .negative          (negative),
-    .valid_out         (valid_3),
-    .survivor_decision (survivor_decision),
-    .last_symbol       (last_symbol),
-    .path_metric       (path_metric),
-    .history           (history),
-    .prior_history     (prior_history)
+    .clk                 (core_clk),
+    .rst_n               (rst_n),
+    .valid               (valid_2),
+    .first               (first_2),
+    .restart             (valid_1 & first_1),
+    .metric_a            (metric_a),
+    .metric_b            (metric_b),
+    .outer               (outer),
+    .negative            (negative),
+    .valid_out           (valid_3),
+    .survivor_decision   (survivor_decision),
+    .last_symbol         (last_symbol),
+    .last_symbol_one_hot (last_symbol_one_hot),
+    .path_metric         (path_metric),
+    .history             (history),
+    .prior_history       (prior_history)
   );
 
   tcd_survivor #(
