@@ -3,14 +3,19 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 .PHONY: FORCE
 
 PYTHON ?= python3
-# Thread counts are pinned so that runs repeat exactly
+PYTHON_EXE ?= python3
+# Thread counts are pinned so that runs repeat exactly. The tile and the top
+# are run side by side, each with its own share of the machine.
 THREADS := 8
+TILE_THREADS := 3
+threads_tcd_tile = $(TILE_THREADS)
+threads_tcd_top = $(THREADS)
 YOSYS := yosys -q
-OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit
+openroad = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(1) -exit
 
 rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
 TILE_RTL := $(call rtl,tcd_tile)
@@ -21,9 +26,9 @@ TOP_RTL := $(call rtl,tcd_top)
 # file is rewritten only when the sum differs.
 fingerprint = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-# One OpenROAD stage: its log stays beside its database
-run_openroad = mkdir -p $(@D) && $(2) $(OPENROAD) $(1) > $(@D)/$(notdir $(basename $(1))).log 2>&1 \
-	|| { tail -30 $(@D)/$(notdir $(basename $(1))).log; exit 1; }
+# One OpenROAD stage of a level: its log stays beside its database
+run_openroad = mkdir -p $(@D) && $(3) $(call openroad,$(threads_$(1))) $(2) > $(@D)/$(notdir $(basename $(2))).log 2>&1 \
+	|| { tail -30 $(@D)/$(notdir $(basename $(2))).log; exit 1; }
 
 # Synthesis
 build/tcd_tile/synth/inputs.sha: FORCE
@@ -46,52 +51,98 @@ build/$(1)/floorplan/inputs.sha: build/$(1)/synth/inputs.sha $(2) FORCE
 	@$$(call fingerprint,build/$(1)/synth/inputs.sha $(2) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/sdc/$(1).func.sdc flow/lib/views.tcl flow/lib/pins.tcl)
 
 build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/inputs.sha | build/$(1)/synth/$(1).v $(3)
-	@$$(call run_openroad,flow/$(1)/floorplan.tcl)
+	@$$(call run_openroad,$(1),flow/$(1)/floorplan.tcl)
 
 build/$(1)/pdn/inputs.sha: build/$(1)/floorplan/inputs.sha FORCE
 	@$$(call fingerprint,build/$(1)/floorplan/inputs.sha flow/$(1)/pdn.tcl)
 
 build/$(1)/pdn/$(1).odb: build/$(1)/pdn/inputs.sha | build/$(1)/floorplan/$(1).odb
-	@$$(call run_openroad,flow/$(1)/pdn.tcl)
+	@$$(call run_openroad,$(1),flow/$(1)/pdn.tcl)
 
 build/$(1)/global/inputs.sha: build/$(1)/pdn/inputs.sha FORCE
 	@$$(call fingerprint,build/$(1)/pdn/inputs.sha flow/global.tcl flow/lib/scan.tcl)
 
 build/$(1)/global/$(1).odb: build/$(1)/global/inputs.sha | build/$(1)/pdn/$(1).odb
-	@$$(call run_openroad,flow/global.tcl,LEVEL=$(1))
+	@$$(call run_openroad,$(1),flow/global.tcl,LEVEL=$(1))
 
 build/$(1)/place/inputs.sha: build/$(1)/global/inputs.sha FORCE
 	@$$(call fingerprint,build/$(1)/global/inputs.sha flow/place.tcl flow/lib/reports.tcl)
 
 build/$(1)/place/$(1).odb: build/$(1)/place/inputs.sha | build/$(1)/global/$(1).odb
-	@$$(call run_openroad,flow/place.tcl,LEVEL=$(1))
+	@$$(call run_openroad,$(1),flow/place.tcl,LEVEL=$(1))
 endef
 
 TILE_VIEWS := build/tcd_tile/views/tcd_tile.lef $(foreach corner,slow typical fast,build/tcd_tile/views/tcd_tile_$(corner).lib)
 $(eval $(call physical,tcd_tile,))
 $(eval $(call physical,tcd_top,build/tcd_tile/views/inputs.sha,$(TILE_VIEWS)))
 
-# Tile views for the top, one corner per session
-build/tcd_tile/views/inputs.sha: build/tcd_tile/place/inputs.sha FORCE
-	@$(call fingerprint,build/tcd_tile/place/inputs.sha flow/views.tcl)
+# Tile stages after placement. Each fingerprint covers the stage's own
+# script and the stage before it, so a run restarts where a script changed.
+define tile_stage
+build/tcd_tile/$(1)/inputs.sha: build/tcd_tile/$(2)/inputs.sha FORCE
+	@$$(call fingerprint,build/tcd_tile/$(2)/inputs.sha flow/tcd_tile/$(3).tcl $(4))
 
-build/tcd_tile/views/tcd_tile_%.lib: build/tcd_tile/views/inputs.sha | build/tcd_tile/place/tcd_tile.odb
-	@mkdir -p $(@D)
-	CORNER=$* QT_QPA_PLATFORM=offscreen openroad -no_init -threads 2 -exit flow/views.tcl > $(@D)/views_$*.log 2>&1 \
-		|| { tail -30 $(@D)/views_$*.log; exit 1; }
+build/tcd_tile/$(1)/tcd_tile.odb: build/tcd_tile/$(1)/inputs.sha | build/tcd_tile/$(2)/tcd_tile.odb
+	@$$(call run_openroad,tcd_tile,flow/tcd_tile/$(3).tcl)
+endef
 
-build/tcd_tile/views/tcd_tile.lef: build/tcd_tile/views/tcd_tile_slow.lib
+$(eval $(call tile_stage,clock,place,clock))
+$(eval $(call tile_stage,repair,clock,repair))
+$(eval $(call tile_stage,groute,repair,groute))
+$(eval $(call tile_stage,antenna,groute,antenna))
+$(eval $(call tile_stage,route,antenna,route,flow/lib/parasitics.tcl))
+$(eval $(call tile_stage,fill,route,fill))
+$(eval $(call tile_stage,final,fill,eco,flow/lib/parasitics.tcl))
+
+# Abstract and timing models of one tile stage, one corner per session
+define tile_views
+build/tcd_tile/$(2)/$(3): build/tcd_tile/$(1)/inputs.sha FORCE
+	@$$(call fingerprint,build/tcd_tile/$(1)/inputs.sha flow/views.tcl)
+
+build/tcd_tile/$(2)/tcd_tile_%.lib: build/tcd_tile/$(2)/$(3) | build/tcd_tile/$(1)/tcd_tile.odb
+	@mkdir -p $$(@D)
+	STAGE=$(1) OUT=$$(@D) CORNER=$$* $$(call openroad,2) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 \
+		|| { tail -30 $$(@D)/views_$$*.log; exit 1; }
+
+build/tcd_tile/$(2)/tcd_tile.lef: build/tcd_tile/$(2)/tcd_tile_slow.lib
+endef
+
+# The top is placed on views of the repaired tile, before it is routed
+$(eval $(call tile_views,repair,views,inputs.sha))
+$(eval $(call tile_views,final,final,views.sha))
+
+# Hand-off of the routed tile: GDS, abstract, models, netlist, parasitics and
+# constraints
+build/tcd_tile/final/tcd_tile.gds: build/tcd_tile/final/inputs.sha flow/lib/stream.py | build/tcd_tile/final/tcd_tile.odb
+	$(PYTHON_EXE) flow/lib/stream.py --def build/tcd_tile/final/tcd_tile.def --top tcd_tile --gds $@ \
+		> build/tcd_tile/final/stream.log 2>&1 || { tail -20 build/tcd_tile/final/stream.log; exit 1; }
+	@tail -1 build/tcd_tile/final/stream.log
+
+build/tcd_tile/final/tcd_tile.%.sdc: flow/sdc/tcd_tile.%.sdc | build/tcd_tile/final/tcd_tile.odb
+	cp $< $@
+
+TILE_HANDOFF := $(foreach view,tcd_tile.gds tcd_tile.lef tcd_tile_slow.lib tcd_tile_typical.lib tcd_tile_fast.lib \
+	tcd_tile.func.sdc tcd_tile.shift.sdc,build/tcd_tile/final/$(view))
 
 # Targets by level and stage
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
+.PHONY: tile-final tile-gds tile-final-views tile-views
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
-.PHONY: synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
+.PHONY: all synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
 
 tile-synth: build/tcd_tile/synth/tcd_tile.v
 tile-floorplan: build/tcd_tile/floorplan/tcd_tile.odb
 tile-pdn: build/tcd_tile/pdn/tcd_tile.odb
 tile-global: build/tcd_tile/global/tcd_tile.odb
 tile-place: build/tcd_tile/place/tcd_tile.odb
+tile-clock: build/tcd_tile/clock/tcd_tile.odb
+tile-repair: build/tcd_tile/repair/tcd_tile.odb
+tile-groute: build/tcd_tile/groute/tcd_tile.odb
+tile-antenna: build/tcd_tile/antenna/tcd_tile.odb
+tile-route: build/tcd_tile/route/tcd_tile.odb
+tile-final: build/tcd_tile/final/tcd_tile.odb
+tile-gds: build/tcd_tile/final/tcd_tile.gds
+tile-final-views: $(TILE_HANDOFF)
 tile-views: $(TILE_VIEWS)
 top-synth: build/tcd_top/synth/tcd_top.v
 top-floorplan: build/tcd_top/floorplan/tcd_top.odb
@@ -99,6 +150,7 @@ top-pdn: build/tcd_top/pdn/tcd_top.odb
 top-global: build/tcd_top/global/tcd_top.odb
 top-place: build/tcd_top/place/tcd_top.odb
 
+all: tile-final-views top-place
 synth: tile-synth top-synth
 floorplan: tile-floorplan top-floorplan
 place: tile-place top-place
@@ -130,9 +182,12 @@ ci:
 
 ci-function:
 	$(PYTHON) -m pytest -q tests
-	signoff run signoff/tcd_top.toml --only lock,design,bench,mutants -j 5 --out build/ci/tcd_top
-	signoff run signoff/tcd_tile.toml --only lock,design,bench,mutants -j 5 --out build/ci/tcd_tile
+	signoff run signoff/tcd_top.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/tcd_top
+	signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/tcd_tile
 
 ci-flow:
 	$(MAKE) -j2 tile-global top-synth
 	$(MAKE) -k check-tile early-tile early-top
+
+# Further stages and checks, one fragment per area
+include $(wildcard mk/*.mk)

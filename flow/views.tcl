@@ -1,35 +1,48 @@
-# Tile abstract and timing model, one corner per session: with several
-# corners loaded, every view gets the slow clock-to-output.
+# Tile abstract and timing model of one stage, one corner per session: with
+# several corners loaded, every view gets the slow clock-to-output.
 source flow/lib/views.tcl
 set corner $::env(CORNER)
-file mkdir build/tcd_tile/views
+set stage $::env(STAGE)
+set folder $::env(OUT)
+file mkdir $folder
 
 # The functional constraints without their driving cells, which the model
 # would otherwise count into every arc from the clock port
-read_db build/tcd_tile/place/tcd_tile.odb
+read_db build/tcd_tile/$stage/tcd_tile.odb
 read_libraries tcd_tile $corner
 set constraints [open flow/sdc/tcd_tile.func.sdc]
 set text [regsub -all -line {^set_driving_cell .*$} [read $constraints] ""]
 close $constraints
-set undriven [open build/tcd_tile/views/undriven_$corner.sdc w]
+set undriven [open $folder/undriven_$corner.sdc w]
 puts $undriven $text
 close $undriven
-read_sdc build/tcd_tile/views/undriven_$corner.sdc
+set ::clock_tree_built 1
+read_sdc $folder/undriven_$corner.sdc
+set_propagated_clock [all_clocks]
 
-# scan_en stays free, so that the model carries the shift arcs as well. The
-# reset gets an arrival at the clock edge, so that the model carries its
-# recovery check and the top can bound the path to it.
+# scan_en stays free and scan_out stays timed, so that the model carries the
+# shift arcs as well. The reset gets an arrival at the clock edge, so that the
+# model carries its recovery check and the top can bound the path to it.
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
 set_input_delay 0.0 -clock sym_clk [get_ports sym_rst_n]
-source $::platform/setRC.tcl
-estimate_parasitics -placement
 
-# The top adds the tile's clock latency itself, from the tile's pin
+# The routed tile has its extracted wires, an earlier stage estimates them
+# from the placement.
+if {[file exists build/tcd_tile/$stage/tcd_tile_$corner.spef]} {
+    read_spef build/tcd_tile/$stage/tcd_tile_$corner.spef
+} else {
+    source $::platform/setRC.tcl
+    estimate_parasitics -placement
+}
+
+# The model carries the tree's insertion from the clock pin; the top adds its
+# own latency up to that pin.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name tcd_tile_$corner -cell_name tcd_tile build/tcd_tile/views/tcd_tile_$corner.lib
+write_timing_model -library_name tcd_tile_$corner -cell_name tcd_tile $folder/tcd_tile_$corner.lib
 
-# Every layer that the tile uses is blocked whole, since before routing the
-# database holds only the grid's shapes
+# Every layer that the tile uses is blocked whole, so the top routes over the
+# tile on Metal5 only
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers build/tcd_tile/views/tcd_tile.lef
+    write_abstract_lef -bloat_occupied_layers $folder/tcd_tile.lef
 }

@@ -188,7 +188,7 @@ proc stitch_scan_chains {args} {
         set xs [lsort -integer [lmap flop $members { [$flop getBBox] xMin }]]
         set ys [lsort -integer [lmap flop $members { [$flop getBBox] yMin }]]
         set middle [expr {[llength $members] / 2}]
-        set driver [odb::dbInst_create $block $enable_master scan_enable_$chain]
+        set driver [odb::dbInst_create $block $enable_master scan_enable_buffer_$chain]
         [$driver findITerm A] connect [port_net $option(-enable)]
         set enable [new_net scan_enable_$chain]
         [$driver findITerm X] connect $enable
@@ -206,9 +206,11 @@ proc stitch_scan_chains {args} {
             incr length
         }
 
-        # Lock-up latch, open while the clock is low, beside the last register
-        set latch [odb::dbInst_create $block $master scan_lockup_$chain]
-        set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$chain]
+        # Lock-up latch, open while the clock is low, beside the last register.
+        # Cells and nets get different names, since a written netlist cannot
+        # give a cell and a wire one name.
+        set latch [odb::dbInst_create $block $master scan_lockup_latch_$chain]
+        set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_cell_$chain]
         set tie_net [new_net scan_lockup_tie_$chain]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net

@@ -52,6 +52,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en scan_mode}]
 set_output_delay {*}$outside -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
+# The lock-up latches drive scan_out in functional operation too, but only
+# a shifting chain is sampled there. Shift mode times these paths at 40 ns.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # The reset is asynchronous and reaches only the reset synchroniser, whose
 # two stages absorb a late release. Bound it to one cycle and leave out the
 # hold check, which has no meaning for an unclocked input.

@@ -23,11 +23,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival sym_clk]
 
 # Chain ends. The previous tile's lock-up latch launches scan_in half a cycle
-# late, so the outside takes half the shift cycle on either side.
+# late, so the outside takes half the shift cycle on either side. Our own
+# lock-up latch changes scan_out after the falling edge, so the next block
+# strobes it against that edge, with the same half cycle outside.
 set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -clock_fall -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -clock_fall -min 0.0 [get_ports {scan_out[*]}]
 
 # Functional pins, which follow the shifting registers
 set_input_delay {*}$outside -max 20.0 [get_ports {enable in_valid in_data[*] taps[*] adc_in[*]}]
