@@ -43,3 +43,38 @@ no tree yet. The tile-to-tile paths of this run are therefore not meaningful. Th
 after its clock tree, a stage that is being added to the flow and is not part of the committed Makefile yet.
 
 Not checked: the top's own clock tree, routing and extraction.
+
+On the tile's views written after its clock tree, the top's paths through the tiles became real, and the worst
+path was the end of a scan chain in functional mode::
+
+    Startpoint: u_tile3 (falling edge-triggered flip-flop clocked by sym_clk)
+    Endpoint: scan_out[6] (output port clocked by sym_clk)
+                                        -4.784   slack (VIOLATED)
+
+The lock-up latch of the last tile launches at the falling edge, and the chain then runs back across the die to
+the west pins, which no 8 ns cycle allows. Only a shifting chain is ever sampled at scan_out, so both levels'
+functional SDCs now exclude the paths to scan_out with a written reason, and the shift mode times them at 40 ns.
+The tile's views keep the arc, since the top's shift mode needs it.
+
+============================== ================= ================= =================
+Placed top                     placed-tile views clock-tree views  scan_out excepted
+============================== ================= ================= =================
+setup WNS, slow (ns)           -0.320            -4.784 (scan_out) -1.520
+setup TNS, slow (ns)           -3.273            -64.0             -15.7
+worst APB read (ns)            -0.320            -1.710            -1.520
+worst sym_clk path (ns)        -0.053            -0.82             -0.823
+hold WNS, fast (ns)            +0.022            +0.017            +0.017
+hold buffers                   358                                 1,014
+cells                          39,856            40,495            40,587
+cell area (um2)                761,427           774,377           775,084
+utilization                    0.422                               0.441
+============================== ================= ================= =================
+
+In the last run 34 endpoints fail setup: 24 APB read data outputs, the three tiles' ``in_valid`` pins (-0.82 ns
+at ``u_tile0``, from ``g_port[0].u_config.live_delay`` through the deskew's fill compare) and seven MSE
+registers by at most 0.18 ns. The tile's view leaves the top only 1.96 ns before ``in_valid``, since the tile's
+own path from that pin (the accept, the drain count and the clock gate's enable) uses more than its 3.86 ns
+budget. These paths count against the tiles' clock pins with their 2 ns of insertion, while the top's own
+registers still have ideal clocks, so the top's clock tree will move them. Hold repair now adds 1,014 delay
+cells, most of them at the SRAMs' inputs and on the ADC bus into the east register. check_floorplan.py passes
+everything except the top's utilization, and check_logs.py passes all of the stage logs.

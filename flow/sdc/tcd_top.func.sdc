@@ -58,6 +58,10 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$apb -max 16.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]
 
+# The lock-up latches drive scan_out in functional operation too, but only
+# a shifting chain is sampled there. Shift mode times these paths at 40 ns.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # Both resets are asynchronous and reach only reset synchronisers, whose two
 # stages absorb a late release. Bound each to the faster clock's cycle and
 # leave out the hold check, which has no meaning for an unclocked input.

@@ -32,17 +32,31 @@ set apb [at_mean_arrival apb_clk]
 
 # Chain ends and functional pins, half the shift cycle outside on either side
 set symbol_inputs [get_ports {eq*_valid eq*_data[*] adc_in[*] scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set symbol_outputs [get_ports {pcs*_valid pcs*_data[*] adc_out[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[8]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}]
+set symbol_outputs [get_ports {pcs*_valid pcs*_data[*] adc_out[*]}]
 set_input_delay {*}$symbol -max 20.0 $symbol_inputs
 set_input_delay {*}$symbol -min 0.0 $symbol_inputs
 set_output_delay {*}$symbol -max 20.0 $symbol_outputs
 set_output_delay {*}$symbol -min 0.0 $symbol_outputs
-set_input_delay {*}$apb -max 20.0 $apb_inputs
+set_input_delay {*}$apb -max 20.0 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[8]}]
+
+# The APB pins keep their functional budgets, since the response is decoded
+# from the address in the access cycle itself
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb -max 16.0 $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
-set_output_delay {*}$apb -max 20.0 $apb_outputs
+set_output_delay {*}$apb -max 16.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# Each chain ends in a lock-up latch, open while its clock is low, so the last
+# bit changes after the falling edge and holds until the next one. The tester
+# strobes scan_out against the falling edge, with the same half cycle outside.
+set symbol_chains [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$symbol -clock_fall -max 20.0 $symbol_chains
+set_output_delay {*}$symbol -clock_fall -min 0.0 $symbol_chains
+set_output_delay {*}$apb -clock_fall -max 20.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -clock_fall -min 0.0 [get_ports {scan_out[8]}]
 
 # The chains never mix the clocks. What still crosses while shifting (the
 # SRAM read data, the handshakes) carries no scan data, so it keeps the

@@ -13,6 +13,21 @@ read_constraints tcd_top
 # fails once the power grid exists.
 scan_replace
 
+# Synthesis ties every constant to one cell, so a tie net reaches hundreds of
+# reset pins across the die, or every BIST pin along an SRAM's pin edge, where
+# it crowds the routing. Each load gets its own tie cell instead. The new
+# ties stand at the origin beside their unplaced loads, and are left for
+# global placement like them.
+foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 2 $library/$cell/$port
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        $inst setPlacementStatus NONE
+    }
+}
+
 # Cell area of the units for each part of the floorplan. Synthesis lists its
 # modules as TYPE$tcd_top.PATH, so the cells of a unit are found by path.
 set block [ord::get_db_block]
@@ -82,7 +97,7 @@ set row_width [expr {4 * $tile_width + 3 * $channel}]
 set north [expr {ceil([dict get $area north] / $utilization / $row_width / 3.78) * 3.78}]
 set sram_area [expr {4 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set south [expr {ceil(([dict get $area south] / $utilization + $sram_area) / $row_width / 3.78) * 3.78}]
-set south [expr {max($south, ceil(($sram_height + 2 * $macro_halo + 30) / 3.78) * 3.78)}]
+set south [expr {max($south, ceil(($sram_height + 2 * $macro_halo + $capture_strip) / 3.78) * 3.78)}]
 set core_height [expr {$south + ceil($tile_height / 3.78) * 3.78 + $north}]
 set west [expr {max($zone_minimum, [dict get $area west] / $utilization / $core_height)}]
 set west [expr {ceil($west / 0.48) * 0.48}]

@@ -1,5 +1,6 @@
-# tcd_top power grid: Metal1 rails, Metal5 straps, TopMetal1 and TopMetal2,
-# with the pins on TopMetal2
+# tcd_top power grid: Metal1 rails, TopMetal1 and TopMetal2 with the pins on
+# TopMetal2, and Metal5 over the SRAMs. Metal5 straps over the whole core left
+# the rails of the zones unconnected (PDN-0179), so they run over the SRAMs only.
 source flow/lib/views.tcl
 source flow/tcd_top/setup.tcl
 

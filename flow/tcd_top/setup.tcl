@@ -9,6 +9,10 @@ set zone_minimum 150.0
 set margin_x 9.60
 set margin_y 7.56
 set macro_halo 10.0
+# Rows between each SRAM's pin edge and its tile for the capture logic and
+# the read register. With 30 um the placer packed five rows between the two
+# halos and global routing overflowed there.
+set capture_strip 70.0
 set bus_layer Metal3
 set edge_layer Metal4
 set west_units {tcd_apb_regs tcd_reset_sync}

@@ -1,0 +1,32 @@
+# tcd_top detailed route, antenna repair on the real wires, and fillers
+source flow/lib/views.tcl
+source flow/lib/reports.tcl
+source flow/tcd_top/setup.tcl
+
+set ::clock_tree_built 1
+load_stage tcd_top groute
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc build/tcd_top/route/drc.rpt -droute_end_iter 64 -verbose 1
+
+# The first route can leave a few long nets over the antenna ratio. Their
+# diodes go in beside the gates, and the router then mends the wiring.
+if {[repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
+    connect_supplies
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -output_drc build/tcd_top/route/drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file build/tcd_top/route/antenna.rpt
+
+# Fillers only, since the kit's decap cells break Metal1 spacing beside the
+# routed wires
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+connect_supplies
+
+estimate_parasitics -global_routing
+report_stage tcd_top route
+save_stage tcd_top route
+save_image -width 600 runs/tcd_top.route.png

@@ -1,0 +1,72 @@
+# tcd_top: stages after placement, hand-off views and the whole sign-off
+
+# The top runs beside the tile's flow, which takes six threads
+threads_tcd_top := 4
+
+# Stages after placement, each restartable from its own database
+define top_stage
+build/tcd_top/$(1)/inputs.sha: build/tcd_top/$(2)/inputs.sha FORCE
+	@$$(call fingerprint,build/tcd_top/$(2)/inputs.sha flow/tcd_top/$(3) $(4))
+
+build/tcd_top/$(1)/tcd_top.odb: build/tcd_top/$(1)/inputs.sha | build/tcd_top/$(2)/tcd_top.odb
+	@$$(call run_openroad,tcd_top,flow/tcd_top/$(3))
+endef
+
+$(eval $(call top_stage,clock,place,clock.tcl))
+$(eval $(call top_stage,repair,clock,repair.tcl))
+$(eval $(call top_stage,groute,repair,global_route.tcl))
+$(eval $(call top_stage,route,groute,route.tcl))
+$(eval $(call top_stage,final,route,final.tcl,flow/lib/parasitics.tcl))
+
+# GDS: the routed DEF with the layouts of the cells, the SRAM and the tile
+# merged in. The DEF names the tile's abstract that the top was built on.
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_GDS_CELLS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+	build/tcd_tile/final/tcd_tile.gds
+TOP_GDS_LEF := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+	$(KIT_SRAM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef build/tcd_tile/views/tcd_tile.lef
+
+build/tcd_top/final/tcd_top.gds: build/tcd_top/final/tcd_top.odb flow/lib/stream.py $(TOP_GDS_CELLS)
+	$(PYTHON_EXE) flow/lib/stream.py --def build/tcd_top/final/tcd_top.def --top tcd_top --gds $@ \
+		--cells $(TOP_GDS_CELLS) --lef $(TOP_GDS_LEF) > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@tail -1 $(@D)/stream.log
+
+# Hand-off: GDS, abstract and timing models (one corner per session),
+# netlist, parasitics and constraints
+build/tcd_top/final/tcd_top_%.lib: build/tcd_top/final/tcd_top.odb flow/tcd_top/views.tcl
+	CORNER=$* $(call openroad,2) flow/tcd_top/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| { tail -30 $(@D)/views_$*.log; exit 1; }
+
+build/tcd_top/final/tcd_top.lef: build/tcd_top/final/tcd_top_slow.lib
+
+build/tcd_top/final/tcd_top.%.sdc: flow/sdc/tcd_top.%.sdc | build/tcd_top/final/tcd_top.odb
+	cp $< $@
+
+TOP_HANDOFF := $(foreach view,tcd_top.gds tcd_top.lef tcd_top_slow.lib tcd_top_typical.lib tcd_top_fast.lib \
+	tcd_top.func.sdc tcd_top.shift.sdc,build/tcd_top/final/$(view))
+
+# Targets of the top's later stages
+.PHONY: top-clock top-repair top-groute top-route top-final top-gds top-views
+top-clock: build/tcd_top/clock/tcd_top.odb
+top-repair: build/tcd_top/repair/tcd_top.odb
+top-groute: build/tcd_top/groute/tcd_top.odb
+top-route: build/tcd_top/route/tcd_top.odb
+top-final: build/tcd_top/final/tcd_top.odb
+top-gds: build/tcd_top/final/tcd_top.gds
+top-views: $(TOP_HANDOFF)
+
+# Whole sign-off: both levels to GDS, the signoff command at each level (the
+# tile first, since the top's levels check reads the tile's verdict), then
+# the project's own scripts, which other fragments add as prerequisites of
+# signoff-scripts. Run it with make -k, so that every part reports.
+.PHONY: signoff signoff-levels signoff-scripts
+signoff: signoff-levels signoff-scripts
+
+signoff-levels: top-views $(TILE_HANDOFF)
+	status=0; \
+	signoff run signoff/tcd_tile.toml --out build/signoff/tcd_tile || status=1; \
+	signoff run signoff/tcd_top.toml --out build/signoff/tcd_top || status=1; \
+	exit $$status
+
+signoff-scripts: top-views $(TILE_HANDOFF)

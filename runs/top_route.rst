@@ -1,0 +1,145 @@
+Repair and routing of the top
+=============================
+
+After the clock trees (``runs/top_clock.rst``) the top goes through four
+stages, each with its own database: post-tree repair, global route with the
+antenna diodes at the tiles, detailed route with fillers, and the final
+database with its DEF, netlist and parasitics. The tile is placed by its
+abstract from the clock-tree stage of the tile, so the top's layout and
+figures rest on that abstract.
+
+Placement with the registered APB read
+--------------------------------------
+
+With the APB read data registered in the RTL, the placed top came to -0.267
+ns (MSE accumulator of port 1), and the APB outputs passed (``apb_pslverr``
++0.07 ns, ``apb_prdata[20]`` +0.82 ns). Before the change the read was the
+top's worst path at -1.52 ns (``apb_paddr[8]`` to ``apb_prdata[2]``).
+
+Post-tree repair
+----------------
+
+The constraints are read again with ``::clock_tree_built`` set, so that the
+port budgets count from the built tree's mean arrival. Design repair, then
+setup and hold repair at both corners, then legalization.
+
+The first run ended at -0.62 ns on an MSE path of port 1, whose setup repair
+had strung 48 ``sg13g2_buf_1`` one after another (``rebuffer8907`` to
+``rebuffer8957``), 5 ns of buffers on one net. Removing every buffer that
+drives another repair buffer took the legitimate buffer trees out as well,
+and the tiles' ``in_valid`` fell to -1.25 ns. The stage now removes only runs
+of five or more single-load ``sg13g2_buf_1`` and repairs again without
+buffering.
+
+========================== ============ ============== ==============
+post-tree repair           first run    all chains out runs of 5 out
+========================== ============ ============== ==============
+setup WNS / TNS, slow (ns) -0.622 / -3.4 -1.250 / -2.6 -0.263 / -0.92
+hold WNS / TNS, fast (ns)  -0.060        -0.061        -0.061 / -0.07
+cell area (um2)            854,102      853,454        853,838
+========================== ============ ============== ==============
+
+The worst paths left are the capture address of port 1 (-0.26 ns), the tiles'
+``in_valid`` (-0.24 ns at ``u_tile2``, from the live configuration through
+the deskew's fill compare, with the tile keeping more than its budget of the
+cycle) and the MSE accumulators of port 1 (-0.10 ns). The two hold misses are
+scan paths (``SCD``) in the south band of tile 3, 0.28 ns apart in clock
+arrival at the fast corner.
+
+Global route on the first floorplan
+-----------------------------------
+
+Over the tiles and the SRAMs only Metal5 is free, so every wire between the
+bands runs through a channel or a zone. The first global route, with the
+layer adjustments that halved a flat block's detailed route on this kit
+(0.65 on Metal2, 0.5 on Metal3, 0.15 above), did not converge in 14 rounds of
+30 seconds and more. With 0.35, 0.3 and 0.1 it still had overflow after 30
+rounds, took the non-default rules off the clock nets of the south band of
+tile 1 and started another 30::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_1_clock_south1
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_1_apb_south1
+
+It was stopped after 49 rounds. The cause is the strip between each SRAM's
+pin edge and its tile. The floorplan gave it 30 um above the SRAM's halo, and
+with the tile's halo that left five rows, into which the placer packed the
+capture logic, the read register and the PCS registers. The cells there
+come to 0.55 to 0.60 of the strip's whole height beside tile 1, which is
+more than the rows can hold at a routable density:
+
+================================= ==============================
+south band beside tile 1 (x um)   cell area / strip area
+================================= ==============================
+2,200 to 2,400                    0.55
+2,400 to 2,600                    0.60
+2,600 to 2,800                    0.59
+================================= ==============================
+
+The strip is now a setting of its own (``capture_strip``, 70 um), which makes
+the south band 211.68 um and the die 5,235.84 x 1,701.00 um.
+
+Global route on the second floorplan
+------------------------------------
+
+With the wider strip the placement closed to -0.022 ns, but global route
+still had overflow after 20 rounds, now in the north band above tiles 1 and
+2, where both clocks' roots stand::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_1_apb_north1
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_0_1_clock_north1
+
+Synthesis also ties every constant to one cell. One tie net reached 543
+reset pins of the registers without reset, and another the 110 BIST pins
+along each SRAM's pin edge. The floorplan now gives each load its own tie
+cell (``repair_tie_fanout``, 445 low and 3,757 high), which the placer puts
+beside it. That run was placed and repaired too, and global route again did
+not converge, so a short probe (three rounds, congestion allowed, in a
+scratch session on the repaired database) mapped the overflow:
+
+=========================== ============= ======== ===================
+where                       direction     gcells   overflow
+=========================== ============= ======== ===================
+over the tiles              vertical      9,885    10,869
+over the tiles              horizontal    527      533
+north band                  horizontal    724      974
+channels                    vertical      115      167
+=========================== ============= ======== ===================
+
+Almost all of it lies over the tiles, in gcells of zero capacity. The tile's
+abstract (``write_abstract_lef -bloat_occupied_layers``) blocks every layer
+that the tile uses whole, Metal5 included, where the tile has only the via
+stacks of its grid. Nothing can therefore cross a tile, and 199 nets do so
+anyway, because their ends lie on either side of the tile row and the
+channels (20.16 um, Metal2 and Metal4) are full. They are mostly the APB
+side of the crossings: the shadow and holding registers of the
+configuration (``shadow_taps``, ``hold_taps``), the capture's holding address
+and read result (``hold_address``, ``wait_data``) and the MSE copies
+(``mse_copy``), which the placer spreads between the APB registers in the
+north band and the capture logic in the south band.
+
+A fence for the APB slave (``u_regs``, 5,192 cells) over the whole west zone
+was tried once. Global placement honoured it, but design repair then added
+7,904 buffers on its long nets to the ports, and detailed placement failed on
+cells that belong to no group but stand in the zone, such as the APB read
+logic behind the port buffers::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The fence was taken out again. A working one must leave the port buffers,
+the ADC column and the reset synchronisers outside it.
+
+Not run: detailed route, fillers, the final database, its DEF, netlist,
+parasitics and views, and the GDS. The stages are in ``flow/tcd_top/`` and
+``mk/top.mk`` but none of them has run yet.
+
+Next steps, in order:
+
+1. The tile's abstract must leave Metal5 free outside its via stacks, as
+   the plan intends (top signals may cross the tiles on Metal5). An abstract
+   of the routed tile, or one written without whole-layer blockage on
+   Metal5, gives horizontal crossings back.
+2. The north and south bands must meet through the zones and channels only.
+   Keeping the capture's APB-side registers in the south band and the
+   configuration's in the north band (placement regions), and the channels
+   at the plan's 25 um, takes the 199 crossings off the tiles.
+3. Global route then has to converge before detailed route is started.
