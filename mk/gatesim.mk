@@ -2,6 +2,10 @@
 # the top's four-state run after reset
 
 GATESIM := build/gatesim
+# The whole sign-off simulates the final databases
+ifneq ($(filter signoff signoff-scripts,$(MAKECMDGOALS)),)
+GATESIM_STAGE ?= final
+endif
 GATESIM_STAGE ?= place
 SCAN_SIM_FILES := tests/gatesim/scan_sim.py tests/gatesim/netlist.py tests/gatesim/scan_tb.sv tests/gatesim/clock_gates.v
 XSIM_FILES := tests/gatesim/xsim.py tests/gatesim/netlist.py tests/gatesim/xsim_tb.sv
@@ -48,3 +52,5 @@ xsim-broken: $(XSIM_NETLISTS)
 	$(PYTHON) tests/gatesim/xsim.py --netlist $(word 1,$^) --tile-netlist $(word 2,$^) --out $(GATESIM)/xsim_broken --broken
 
 gatesim: scan-sim-tile scan-sim-top xsim
+
+signoff-scripts: gatesim
