@@ -1,10 +1,41 @@
-run,level,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),overflow,DRC,cell area (um2),record
-first synthesis,tcd_tile,synthesis,,,,,,968674,first_synthesis.rst
-first synthesis,tcd_top,synthesis,,,,,,618778,first_synthesis.rst
-global timing-driven,tcd_tile,global placement,-2.508,,,,,1034502,tile_global_placement.rst
-global routability only,tcd_tile,global placement,,,,,,1034502,tile_global_placement.rst
-placement first run,tcd_tile,setup repair (stopped),-17.003,-18681.5,,,,,tile_placement.rst
-placement bounded repair,tcd_tile,detailed placement,-5.491,-7894.114,0.099,,,1084434,tile_placement.rst
-placement RTL 17:45,tcd_tile,detailed placement,-4.447,-7277.187,0.087,,,929140,tile_placement.rst
-placement RTL 18:35 scan enable per chain,tcd_tile,detailed placement,-3.965,-6610.565,0.086,,,923613,tile_placement.rst
-placement on placed tile views,tcd_top,detailed placement,-0.320,-3.273,0.022,,,761427,top_placement.rst
+run,level,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS fast (ns),overflow,DRC,cells,cell area (um2),record
+first synthesis,tcd_tile,synthesis,,,,,,,968674,first_synthesis.rst
+first synthesis,tcd_top,synthesis,,,,,,,618778,first_synthesis.rst
+global timing-driven,tcd_tile,global placement,-2.508,,,,,,1034502,tile_global_placement.rst
+global routability only,tcd_tile,global placement,,,,,,,1034502,tile_global_placement.rst
+placement first run,tcd_tile,setup repair (stopped),-17.003,-18681.5,,,,,,tile_placement.rst
+placement bounded repair,tcd_tile,detailed placement,-5.491,-7894.114,0.099,,,95039,1084434,tile_placement.rst
+placement RTL 17:45,tcd_tile,detailed placement,-4.447,-7277.187,0.087,,,75969,929140,tile_placement.rst
+placement RTL 18:35 scan enable per chain,tcd_tile,detailed placement,-3.965,-6610.565,0.086,,,75766,923613,tile_placement.rst
+placement on placed tile views,tcd_top,detailed placement,-0.320,-3.273,0.022,,,,761427,top_placement.rst
+placement RTL 20:10,tcd_tile,detailed placement,-4.355,-6890.219,0.095,,,71345,903254,tile_clock.rst
+clock tree RTL 20:10,tcd_tile,clock tree and hold repair,-4.477,-7310.489,0.020,,,72521,956133,tile_clock.rst
+placement on clock-tree views,tcd_top,detailed placement,-4.784,-64.004,0.017,,,,774377,top_placement.rst
+placement scan_out excepted,tcd_top,detailed placement,-1.520,-15.731,0.017,,,40587,775084,top_placement.rst
+placement RTL 21:05,tcd_tile,detailed placement,-4.638,-6694.578,0.086,,,68963,873017,tile_clock.rst
+clock tree buf_8 branches,tcd_tile,clock tree,-4.729,-7010.196,-0.031,,,70109,900331,tile_clock.rst
+post-tree repair with setup pass,tcd_tile,setup repair (stopped),-4.729,-7010.8,,,,,,tile_clock.rst
+post-tree repair hold only,tcd_tile,post-tree repair,-4.729,-7010.481,0.050,,,70123,900572,tile_clock.rst
+global route,tcd_tile,global route,-6.558,-10069.543,-0.006,0,,70123,900572,tile_route.rst
+antenna repair on global routes,tcd_tile,antenna repair,-6.558,-10060.140,-0.007,0,,70123,900572,tile_route.rst
+detailed route,tcd_tile,detailed route (stalled at iteration 27),,,,0,6,,,tile_route.rst
+placement registered APB read,tcd_top,detailed placement,-0.267,-0.523,0.001,,,40961,776580,top_route.rst
+clock tree builder alone,tcd_top,clock tree,-1.289,-65.302,-0.536,,,42645,852966,top_clock.rst
+clock designed trunk,tcd_top,clock tree,-0.894,-9.208,-0.270,,,42701,850277,top_clock.rst
+post-tree repair chains of five removed,tcd_top,post-tree repair,-0.263,-0.918,-0.061,,,42888,853838,top_route.rst
+global route 30 um capture strip,tcd_top,global route (stopped after 49 rounds),,,,not converged,,,,top_route.rst
+placement 70 um capture strip,tcd_top,detailed placement,-0.022,-0.039,0.020,,,41021,778358,top_route.rst
+global route 70 um capture strip,tcd_top,global route (stopped after 20 rounds),,,,not converged,,,,top_route.rst
+placement one tie per load,tcd_top,detailed placement,-0.439,-1.651,0.020,,,45075,806724,top_route.rst
+clock one tie per load,tcd_top,clock tree,-0.799,-13.675,-0.210,,,46777,878899,top_clock.rst
+post-tree repair one tie per load,tcd_top,post-tree repair,-0.799,-1.393,0.020,,,46957,882562,top_route.rst
+global route probe 3 rounds,tcd_top,global route (scratch),,,,12543 in 11251 gcells,,,,top_route.rst
+placement APB slave fenced,tcd_top,detailed placement (failed DPL-0036),,,,,,,,top_route.rst
+placement 3 threads before the loop rework,tcd_tile,detailed placement,-4.638,-6694.578,0.086,,,68963,873017,tile_loop_timing.rst
+placement timing-driven global,tcd_tile,detailed placement,-0.799,-791,0.091,,,86655,1037753,tile_loop_timing.rst
+placement decision copies and one-hot symbol,tcd_tile,detailed placement,-0.377,-144.887,0.087,,,85731,1017476,tile_loop_timing.rst
+clock tree decision copies,tcd_tile,clock tree,-0.572,-299.969,-0.033,,,86805,1043113,tile_loop_timing.rst
+post-tree repair decision copies,tcd_tile,post-tree repair,-0.572,-301.122,0.048,,,86846,1043783,tile_loop_timing.rst
+global route decision copies,tcd_tile,global route,-2.046,-1954.174,0.035,0,,86846,1043783,tile_loop_timing.rst
+antenna repair decision copies,tcd_tile,antenna repair,-2.046,-1958.393,0.035,0,,86846,1043783,tile_loop_timing.rst
+detailed route decision copies,tcd_tile,detailed route (stopped in its first optimization pass),,,,0,,,,tile_loop_timing.rst

@@ -62,3 +62,15 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Scan flops, chains and lock-up latches are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops before placement and stitches the chains by location"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "each chain ends in a lock-up latch that holds its last bit for half a cycle across the tile or block edge"

@@ -35,9 +35,16 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
-# Scan shift at 25 MHz: half the period on each side of every port
+# Scan shift at 25 MHz: half the period on each side of every port except
+# the APB pins, which keep their functional budgets of the specification
 [[timing.port]]
-name = ["*"]
+name = ["apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["eq*", "pcs*", "adc_in*", "adc_out*", "scan_in*", "scan_out*", "scan_en", "scan_mode"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
@@ -54,3 +61,15 @@ reason = "the Liberty limit is 64 fF written in farads in a picofarad library; t
 module = "tcd_apb_regs"
 text = ["if (!psel) begin"]
 reason = "an APB3 master holds PSEL through a waiting access until PREADY rises, and the only way to abandon one is apb_rst_n, which clears wait_state itself"
+
+# Scan flops, chains and lock-up latches are added by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops before placement and stitches the chains by location"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "each chain ends in a lock-up latch that holds its last bit for half a cycle across the tile or block edge"

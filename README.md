@@ -13,46 +13,57 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The RTL, the model and the testbench are complete and agree bit for bit; both levels are
-synthesized and placed on their floorplans at 8 ns. The top meets its placed timing target. The tile's
-select-add-compare loop misses its budget by about 4 ns at placement, and both levels are larger than the plan
-estimated. Nothing has been routed yet. The figures below come from the runs and commits named in the table;
-runs/runs.csv lists every run.
+Not signed off. The RTL, the model and the testbench agree bit for bit, and the bench reaches every line and
+branch of the RTL at both levels. With the loop rebuilt for placement (runs/tile_loop_timing.rst), the tile
+places at -0.377 ns of setup slack at the slow corner, inside the -0.4 ns target. The top places at
+-0.439 ns, just outside it, since each constant got a tie cell of its own. Neither level is routed: the tile's detailed route of the previous RTL stalled at six Metal2 shorts
+beside clock nets, the current tile's route was stopped unfinished, and the top's global route has overflow
+in the strips between the SRAMs and the tiles. No GDS and no whole sign-off run exist yet. The figures below
+come from the runs and commits named in the table; runs/runs.csv lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 1.0 Gb/s | 1.000 Gb/s | bench `workload`, commit 5d4f3a2 |
-| Decoder latency, tile input to decision | at most 22 cycles | 19 cycles (depth 14) | bench `workload`, commit 5d4f3a2 |
-| ADC bus pass-through | exactly 6 cycles | 6 cycles | bench `workload`, commit 5d4f3a2 |
-| Bench runs, both levels | all pass | 11 of 11 | `signoff --only lock,design,bench`, commit 5d4f3a2 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 27/30, 19/20; tile 27/30, 14/20 | `signoff --only mutants`, commit ddfda65 |
-| Tile size at synthesis | 19,000 cells planned, 57,000 ceiling | 68,535 cells, 787,000 um2 | flow synthesis of commit 5d4f3a2 |
-| Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | about 38,700 cells | runs/top_placement.rst |
-| Tile setup WNS at placement, slow corner | no worse than -0.4 ns | -3.965 ns (TNS -6,611 ns) | runs/tile_placement.rst |
-| Tile hold WNS at placement, fast corner | at least 0 | +0.086 ns | runs/tile_placement.rst |
-| Top setup WNS at placement, slow corner | no worse than -0.4 ns | -0.320 ns (hold +0.022 ns) | runs/top_placement.rst |
-| Clock insertion and skew | at most 4.6 ns and 0.6 ns | not measured (no clock tree yet) | |
+| Throughput per port | at least 1.0 Gb/s | 1.000 Gb/s | bench `workload`, commit 8fc4e48 |
+| Decoder latency, tile input to decision | at most 22 cycles | 19 cycles (depth 14) | bench `workload`, commit 8fc4e48 |
+| ADC bus pass-through | exactly 6 cycles | 6 cycles | bench `workload`, commit 8fc4e48 |
+| Bench runs, both levels | all pass | 11 of 11 | `signoff --only lock,design,bench`, commit 8fc4e48 |
+| Coverage, both levels | 90% of lines and branches | 100% and 100% (one branch excluded at the top) | `signoff --only coverage`, commit 8fc4e48 |
+| Mutants caught | 26 of 30, 14 of 20 control | top 28/30, 19/20; tile 28/30, 15/20 | `signoff --only mutants`, commit 8fc4e48 |
+| Tile size at synthesis | 19,000 cells planned, 57,000 ceiling | 64,066 cells, 757,000 um2 | flow synthesis, commit 8fc4e48 |
+| Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells | flow synthesis, commit 8fc4e48 |
+| Tile setup WNS at placement, slow corner | no worse than -0.4 ns | -0.377 ns (TNS -145 ns) | runs/tile_loop_timing.rst, commit 8fc4e48 |
+| Tile hold WNS at placement, fast corner | at least 0 | +0.087 ns | runs/tile_loop_timing.rst, commit 8fc4e48 |
+| Tile setup WNS after the clock tree | 0 at sign-off | -0.572 ns (hold +0.048 ns) | runs/tile_loop_timing.rst, commit 8fc4e48 |
+| Top setup WNS at placement, slow corner | no worse than -0.4 ns | -0.439 ns (-0.022 ns before each constant got a tie cell of its own) | runs/top_route.rst (previous tile views) |
+| Top setup WNS after the post-tree repair | 0 at sign-off | -0.799 ns (hold +0.020 ns) | runs/top_route.rst (previous tile views) |
+| Clock insertion, flat, slow corner | at most 4.6 ns | 3.91 ns | `make clock-flat`, placement parasitics |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.618 ns | `make clock-flat`, placement parasitics |
+| Hold-buffer area | under 8% of cell area | tile 0.26%, top 2.11% | `make check-hold-area`, placed databases |
+| Scan chains | every chain shifts | tile 8 of 600, top 9 (2,991 to 2,992 and 1,934) | `make scan-sim-tile scan-sim-top`, placed databases of commit b3ea463 |
+| Four-state run after reset | no unknown control output | none in 1,546 sym_clk cycles | `make xsim`, commit b3ea463 |
 | Static IR drop | 1.5% per level | not measured | |
-| DRC, LVS, routing | clean | not run | |
+| DRC, LVS, routing | clean | not routed | |
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact Python model and its tests, the RTL of both levels, the eleven bench
-runs at both levels, the mutants bars at both levels, the constraints of both modes at both levels, the
-floorplans and power grids, and placement of both levels.
+runs, coverage and the mutants bars at both levels, the constraints of both modes at both levels, the
+floorplans and power grids, scan stitching with its flush simulation, the tile's placement within the timing
+target, the clock trees of both levels, and the own scripts (flat timing, flat clock, pin alignment,
+hold-buffer area, pin order, scan flush, four-state run).
 
-Open, in the order they block sign-off:
+Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. Tile timing. The loop (decision and last-symbol registers, mux trees, branch metrics, path-metric compare,
-   winner select) arrives at about 11.8 ns against 7.4 ns required at placement. See runs/tile_placement.rst.
-2. Size. The tile synthesizes to about three times the planned 19,000 cells, most of it in the look-ahead
-   table (160 residual subtractors and slicers) and the loop's mux trees; the top's own logic is about twice
-   its plan, most of it in the MSE monitors. The corrected sizes are in the specification.
-3. Scan stitching, clock trees, routing, GDS, hand-off views and the whole sign-off run are not done. The own
-   scripts for scan shift, four-state simulation, flat timing, pin alignment, insertion and skew are not built.
-4. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few phases).
-
-signoff/pending is not written yet, since no whole sign-off run has been made.
+1. Routing. The tile must route with the current RTL; the last route of the previous RTL stalled at six
+   Metal2 shorts between clock-tree and signal nets (runs/tile_route.rst). The top's global route overflows
+   beside the SRAMs (runs/top_route.rst), and the top still places on views of the previous tile.
+2. Timing after the tree: tile -0.572 ns, top -0.799 ns, both before routing and extraction; the flat skew
+   is 0.618 ns against 0.6 ns.
+3. Size. The tile synthesizes to 64,066 cells, above the sign-off ceiling of 57,000, most of it in the
+   look-ahead's residual slicers and the loop's mux trees; the specification gives the corrected size.
+4. GDS, hand-off views from routed databases and the whole sign-off run at both levels; then the RTL freeze.
+5. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
+   phases). The bench does not observe when a tile's clock gate closes after a disable.
 
 ## Tools
 
@@ -66,13 +77,16 @@ The test command is
 
     make ci
 
-which runs the model and check tests (pytest), `signoff run --only lock,design,bench,mutants` at both levels,
-the tile's flow through global placement with the floorplan check, and `signoff run --early` on the tile's
-placed database and the top's synthesized netlist. `.ci/run` installs what it needs and calls it.
+which runs the model and script tests (pytest), `signoff run --only lock,design,bench,coverage,mutants` at
+both levels, the tile's flow through global placement with the floorplan check, and `signoff run --early` on
+the tile's placed database and the top's synthesized netlist. `.ci/run` installs what it needs and calls it.
 
-`make tile-place`, `make top-place` and `make views` build the levels stage by stage under `build/`; each
-stage saves a database and reruns only when the content of its inputs changes. `python3 tests/make_cases.py`
-regenerates the bench vectors in `tests/cases/` from the model.
+Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
+`tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-gds`, `top-views`); each stage
+saves a database and reruns only when the content of its inputs changes. `make signoff` builds both levels to
+GDS, runs `signoff` on each level and then the project's own scripts (`flat-timing`, `clock-flat`,
+`check-pins`, `check-hold-area`, `pin-order`, `gatesim`). `python3 tests/make_cases.py` regenerates the
+bench vectors in `tests/cases/` from the model.
 
 ## Layout of the repository
 
@@ -80,8 +94,9 @@ regenerates the bench vectors in `tests/cases/` from the model.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | model/ | Bit-exact Python model and stimulus generator |
-| tb/, tests/ | Testbench of `tcd_top`, vector generator and vectors, pytest tests |
-| flow/ | Synthesis script, Tcl library, per-level setup, floorplan and power-grid scripts, SDC, checks |
+| tb/, tests/ | Testbench of `tcd_top`, vector generator and vectors, gate-level simulations, pytest tests |
+| flow/ | Synthesis script, Tcl library, per-level stage scripts, SDC, floorplan check |
+| scripts/, mk/ | Own sign-off scripts and their make fragments |
 | designs/, signoff/ | Design descriptions and sign-off configurations (the limits files are the specification's) |
 | doc/ | Specification, interface, review table |
 | runs/ | Table of runs, run records, layout pictures |
