@@ -61,6 +61,9 @@ builder in one session fails its characterization (CTS-0065), so all regions
 are built in one call. The capture logic above each SRAM is packed, and the
 legalizer's default reach of 240 um does not get past the SRAM's end
 (DPL-0036), so the stages after placement legalize with a reach of 1,300 um.
+The first version named each new buffer and its net alike, which a netlist
+written from the layout cannot express (``runs/top_signoff.rst``), so the
+nets now carry an ``_out`` suffix.
 
 Results
 -------

@@ -92,8 +92,9 @@ Synthesis also ties every constant to one cell. One tie net reached 543
 reset pins of the registers without reset, and another the 110 BIST pins
 along each SRAM's pin edge. The floorplan now gives each load its own tie
 cell (``repair_tie_fanout``, 445 low and 3,757 high), which the placer puts
-beside it. That run was placed and repaired too, and global route again did
-not converge, so a short probe (three rounds, congestion allowed, in a
+beside it. That run was placed and repaired too (-0.799 ns at ``u_tile1/in_valid``,
+TNS -1.39 ns, hold +0.020 ns, 46,957 cells, 882,562 um2), and global route
+again did not converge, so a short probe (three rounds, congestion allowed, in a
 scratch session on the repaired database) mapped the overflow:
 
 =========================== ============= ======== ===================

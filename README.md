@@ -17,8 +17,8 @@ Not signed off. The RTL, the model and the testbench agree bit for bit, and the 
 branch of the RTL at both levels. With the loop rebuilt for placement (runs/tile_loop_timing.rst), the tile
 places at -0.377 ns of setup slack at the slow corner, inside the -0.4 ns target. The top places at
 -0.439 ns, just outside it, since each constant got a tie cell of its own. Neither level is routed: the tile's detailed route of the previous RTL stalled at six Metal2 shorts
-beside clock nets, the current tile's route was stopped unfinished, and the top's global route has overflow
-in the strips between the SRAMs and the tiles. No GDS and no whole sign-off run exist yet. The figures below
+beside clock nets, the current tile's route was stopped unfinished, and the top's global route overflows
+over the tiles, whose abstract blocks Metal5. No GDS and no whole sign-off run exist yet. The figures below
 come from the runs and commits named in the table; runs/runs.csv lists every run.
 
 | Target | Specification | Measured | Run |
@@ -55,8 +55,11 @@ hold-buffer area, pin order, scan flush, four-state run).
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
 1. Routing. The tile must route with the current RTL; the last route of the previous RTL stalled at six
-   Metal2 shorts between clock-tree and signal nets (runs/tile_route.rst). The top's global route overflows
-   beside the SRAMs (runs/top_route.rst), and the top still places on views of the previous tile.
+   Metal2 shorts between clock-tree and signal nets (runs/tile_route.rst). The top's global route does not
+   converge: the tile's abstract blocks the whole of Metal5, since the grid's via stacks from Metal1 to
+   TopMetal1 touch it, so about 199 nets between the north and south bands must share the 20 um channels
+   (runs/top_route.rst). The abstract must keep only the real Metal5 shapes. The top still places on views
+   of the previous tile.
 2. Timing after the tree: tile -0.572 ns, top -0.799 ns, both before routing and extraction; the flat skew
    is 0.618 ns against 0.6 ns.
 3. Size. The tile synthesizes to 64,066 cells, above the sign-off ceiling of 57,000, most of it in the
