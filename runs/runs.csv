@@ -18,7 +18,7 @@ post-tree repair with setup pass,tcd_tile,setup repair (stopped),-4.729,-7010.8,
 post-tree repair hold only,tcd_tile,post-tree repair,-4.729,-7010.481,0.050,,,70123,900572,tile_clock.rst
 global route,tcd_tile,global route,-6.558,-10069.543,-0.006,0,,70123,900572,tile_route.rst
 antenna repair on global routes,tcd_tile,antenna repair,-6.558,-10060.140,-0.007,0,,70123,900572,tile_route.rst
-detailed route,tcd_tile,detailed route (stalled at iteration 27),,,,0,6,,,tile_route.rst
+detailed route,tcd_tile,detailed route (stopped at iteration 43 of 64),,,,0,5,,,tile_route.rst
 placement registered APB read,tcd_top,detailed placement,-0.267,-0.523,0.001,,,40961,776580,top_route.rst
 clock tree builder alone,tcd_top,clock tree,-1.289,-65.302,-0.536,,,42645,852966,top_clock.rst
 clock designed trunk,tcd_top,clock tree,-0.894,-9.208,-0.270,,,42701,850277,top_clock.rst

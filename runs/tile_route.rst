@@ -54,9 +54,16 @@ iteration violations time (min)
 9         57         3.9
 13        7          15.8
 19        6
+42        5
 ========= ========== =========
 
 A typical remaining pair is a short on Metal2 between a loop net and a clock-tree net
 (``delaynet_2_sym_clk``, ``clknet_2_1_1_core_clk``). From iteration 13 the router alternates ordinary, guide
-and "stubborn tile" passes of about 3, 0.2 and 10 minutes, so its default limit of 64 iterations would take
-over three hours more.
+and "stubborn tile" passes of about 3, 0.2 and 10 minutes. At iteration 43, 3 h 45 min after the start, five
+markers were left, and the default limit of 64 iterations was still about 1.5 hours away. The route stage
+should bound the router (``-droute_end_iter``) and leave any last markers to a scripted repair, as the final
+stage already does for its own round.
+
+The route was stopped at iteration 43, for the end of the session. Not reached: the end of detailed routing,
+the post-route antenna check, extraction and routed timing, fill, the final stage, the GDS and the hand-off
+views.

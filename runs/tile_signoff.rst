@@ -25,7 +25,7 @@ check            figure                                       cause
 ================ ============================================ =====================================
 slack            setup -4.7 ns after the tree (slow, func)    the select-add-compare loop, in the RTL
 size             61,914 synthesized cells against 38,000      the look-ahead and loop trees
-routing          6 router markers on Metal2 at iteration 27   stalled detailed route, see tile_route.rst
+routing          5 router markers on Metal2 at iteration 42   stalled detailed route, see tile_route.rst
 ================ ============================================ =====================================
 
 Not run: every check of the whole run (function, logic, layout, decks, timing with extracted parasitics).

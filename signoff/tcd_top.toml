@@ -2,6 +2,9 @@
 include = "signoff/tcd_top.limits.toml"
 design = "designs/tcd_top.json"
 
+# Four tiles and 40,000 own cells: every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/tcd_top/synth/tcd_top.v"
 odb = "build/tcd_top/final/tcd_top.odb"

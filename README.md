@@ -15,11 +15,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Not signed off. The RTL, the model and the testbench agree bit for bit, and the bench reaches every line and
 branch of the RTL at both levels. With the loop rebuilt for placement (runs/tile_loop_timing.rst), the tile
-places at -0.377 ns of setup slack at the slow corner, inside the -0.4 ns target. The top places at
--0.439 ns, just outside it, since each constant got a tie cell of its own. Neither level is routed: the tile's detailed route of the previous RTL stalled at six Metal2 shorts
-beside clock nets, the current tile's route was stopped unfinished, and the top's global route overflows
-over the tiles, whose abstract blocks Metal5. No GDS and no whole sign-off run exist yet. The figures below
-come from the runs and commits named in the table; runs/runs.csv lists every run.
+places at -0.377 ns of setup slack at the slow corner, inside the -0.4 ns target. The top places at -0.439 ns,
+just outside it, after each constant got a tie cell of its own. Neither level is routed: the tile's detailed
+route of the previous RTL was left with five Metal2 shorts beside clock nets after 43 iterations, the current
+tile's route was stopped unfinished, and the top's global route overflows over the tiles, whose abstract
+blocks Metal5. No GDS and no whole sign-off run exist yet. The figures below come from the runs and commits
+named in the table; runs/runs.csv lists every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,8 +55,9 @@ hold-buffer area, pin order, scan flush, four-state run).
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. Routing. The tile must route with the current RTL; the last route of the previous RTL stalled at six
-   Metal2 shorts between clock-tree and signal nets (runs/tile_route.rst). The top's global route does not
+1. Routing. The tile must route with the current RTL; the last route of the previous RTL was left with five
+   Metal2 shorts between clock-tree and signal nets after 43 iterations (runs/tile_route.rst), so the route
+   stage needs a bound on the router's iterations and a scripted repair. The top's global route does not
    converge: the tile's abstract blocks the whole of Metal5, since the grid's via stacks from Metal1 to
    TopMetal1 touch it, so about 199 nets between the north and south bands must share the 20 um channels
    (runs/top_route.rst). The abstract must keep only the real Metal5 shapes. The top still places on views
