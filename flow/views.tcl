@@ -41,8 +41,27 @@ if {[file exists build/tcd_tile/$stage/tcd_tile_$corner.spef]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tcd_tile_$corner -cell_name tcd_tile $folder/tcd_tile_$corner.lib
 
-# Every layer that the tile uses is blocked whole, so the top routes over the
-# tile on Metal5 only
+# Every layer that the tile routes on is blocked whole. Metal5 carries only the
+# grid's via pads from Metal1 to TopMetal1, which would block it whole too, so
+# its obstructions are the pads themselves and the top routes over the tile
+# between them.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $folder/tcd_tile.lef
+    write_abstract_lef -bloat_occupied_layers $folder/tcd_tile.bloated.lef
+    write_abstract_lef -bloat_factor 0 $folder/tcd_tile.exact.lef
+    set block_pattern {\n    LAYER Metal5 ;\n.*?(?=\n    LAYER |\n  END\n)}
+    foreach name {bloated exact} {
+        set handle [open $folder/tcd_tile.$name.lef]
+        set lef_text($name) [read $handle]
+        close $handle
+        set start [string first "\n  OBS\n" $lef_text($name)]
+        if {$start < 0 || ![regexp -indices -start $start $block_pattern $lef_text($name) range]} {
+            error "$folder/tcd_tile.$name.lef has no Metal5 obstruction"
+        }
+        set lef_range($name) $range
+    }
+    set pads [string range $lef_text(exact) {*}$lef_range(exact)]
+    set handle [open $folder/tcd_tile.lef w]
+    puts -nonewline $handle [string replace $lef_text(bloated) {*}$lef_range(bloated) $pads]
+    close $handle
+    file delete $folder/tcd_tile.bloated.lef $folder/tcd_tile.exact.lef
 }

@@ -144,3 +144,15 @@ Next steps, in order:
    configuration's in the north band (placement regions), and the channels
    at the plan's 25 um, takes the 199 crossings off the tiles.
 3. Global route then has to converge before detailed route is started.
+
+Tile abstract with Metal5 open
+------------------------------
+
+The tile's abstract is now written twice: with occupied layers bloated, and with the exact shapes. The
+Metal5 obstruction of the first is replaced by that of the second, so Metal5 is blocked only at the via pads
+of the grid's stacks from Metal1 to TopMetal1. Written from the tile's post-tree repair database (previous
+RTL) and read back in OpenROAD::
+
+    obstructions Metal1 1 Metal2 1 Metal3 1 Metal4 1 Metal5 5208 TopMetal1 1
+
+Not run yet: the top's global route on this abstract.

@@ -18,8 +18,8 @@ branch of the RTL at both levels. With the loop rebuilt for placement (runs/tile
 places at -0.377 ns of setup slack at the slow corner, inside the -0.4 ns target. The top places at -0.439 ns,
 just outside it, after each constant got a tie cell of its own. Neither level is routed: the tile's detailed
 route of the previous RTL was left with five Metal2 shorts beside clock nets after 43 iterations, the current
-tile's route was stopped unfinished, and the top's global route overflows over the tiles, whose abstract
-blocks Metal5. No GDS and no whole sign-off run exist yet. The figures below come from the runs and commits
+tile's route was stopped unfinished, and the top's global route overflowed over the tiles, whose abstract
+blocked Metal5. No GDS and no whole sign-off run exist yet. The figures below come from the runs and commits
 named in the table; runs/runs.csv lists every run.
 
 | Target | Specification | Measured | Run |
@@ -60,8 +60,8 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    stage needs a bound on the router's iterations and a scripted repair. The top's global route does not
    converge: the tile's abstract blocks the whole of Metal5, since the grid's via stacks from Metal1 to
    TopMetal1 touch it, so about 199 nets between the north and south bands must share the 20 um channels
-   (runs/top_route.rst). The abstract must keep only the real Metal5 shapes. The top still places on views
-   of the previous tile.
+   (runs/top_route.rst). The abstract now keeps only the grid's via pads on Metal5; the top's global route
+   has not been run on it. The top still places on views of the previous tile.
 2. Timing after the tree: tile -0.572 ns, top -0.799 ns, both before routing and extraction; the flat skew
    is 0.618 ns against 0.6 ns.
 3. Size. The tile synthesizes to 64,066 cells, above the sign-off ceiling of 57,000, most of it in the
