@@ -14,7 +14,9 @@ detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns $repair_tns -max_iterations $setup_iterations
-repair_timing -hold -hold_margin $hold_margin
+if {$place_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 connect_supplies

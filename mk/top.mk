@@ -18,6 +18,10 @@ $(eval $(call top_stage,groute,repair,global_route.tcl))
 $(eval $(call top_stage,route,groute,route.tcl))
 $(eval $(call top_stage,final,route,final.tcl,flow/lib/parasitics.tcl))
 
+# The top's detailed route overlaps the tile's and takes the rest of the
+# machine
+build/tcd_top/route/tcd_top.odb: private threads_tcd_top := 7
+
 # GDS: the routed DEF with the layouts of the cells, the SRAM and the tile
 # merged in. The DEF names the tile's abstract that the top was built on.
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell

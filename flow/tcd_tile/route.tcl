@@ -12,8 +12,11 @@ if {![grt::have_routes]} {
 }
 file mkdir build/tcd_tile/route
 
+# The router's last passes moved a handful of Metal2 shorts beside clock nets
+# for hours without clearing them, so it is bounded here, and markers that
+# remain go to the final stage's own round.
 set route_args [list -output_drc build/tcd_tile/route/drc.rpt \
-    -drc_report_iter_step 10 -verbose 1]
+    -drc_report_iter_step 4 -droute_end_iter 16 -verbose 1]
 detailed_route {*}$route_args
 
 # Wires can run longer than their guides, so a net that breaks the antenna

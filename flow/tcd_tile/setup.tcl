@@ -20,6 +20,7 @@ set signal_layers Metal2-Metal4
 set density 0.66
 set scan_chains 8
 set hold_margin 0.02
+set place_hold_repair 1
 
 # The kit allows 2.5 ns transitions, so repair aims at 40% of that.
 set slew_margin 60

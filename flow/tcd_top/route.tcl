@@ -8,15 +8,15 @@ load_stage tcd_top groute
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc build/tcd_top/route/drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc build/tcd_top/route/drc.rpt -drc_report_iter_step 4 \
+    -droute_end_iter 16 -verbose 1]
+detailed_route {*}$route_args
 
 # The first route can leave a few long nets over the antenna ratio. Their
 # diodes go in beside the gates, and the router then mends the wiring.
 if {[repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
     connect_supplies
-    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-        -output_drc build/tcd_top/route/drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route {*}$route_args
 }
 check_antennas -report_file build/tcd_top/route/antenna.rpt
 

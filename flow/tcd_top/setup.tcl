@@ -29,6 +29,9 @@ set strap_offset 13.6
 set signal_layers Metal2-Metal5
 set density 0.60
 set hold_margin 0.02
+# The tiles' pins carry about 2 ns of clock insertion that ideal clocks at
+# placement leave out, so hold is repaired only once the tree is built.
+set place_hold_repair 0
 set slew_margin 60
 set cap_margin 20
 set repair_tns 100
