@@ -148,7 +148,6 @@ module tcd_capture (
     .rise  (read_rise)
   );
 
-  assign busy = sampling | ram_write;
   assign accept_start = start_rise & ~busy;
   assign accept_read = read_rise & ~busy & ~start_rise;
 
@@ -185,6 +184,7 @@ module tcd_capture (
     if (!sym_rst_n) begin
       sampling <= 1'b0;
       finished <= 1'b0;
+      busy <= 1'b0;
       ram_write <= 1'b0;
       ram_read <= 1'b0;
       ram_address <= '0;
@@ -201,6 +201,15 @@ module tcd_capture (
       end else if (ram_write && !sampling) begin
         finished <= 1'b1;
       end
+
+      // BUSY equals sampling | ram_write in every cycle. It is a register of
+      // its own so that its synchroniser is fed by exactly one flop.
+      if (accept_start) begin
+        busy <= 1'b1;
+      end else if (ram_write && !sampling) begin
+        busy <= 1'b0;
+      end
+
       if (accept_start) begin
         ram_address <= '0;
       end else if (accept_read) begin
