@@ -74,3 +74,11 @@ reason = "the flow swaps in scan flops before placement and stitches the chains 
 what = "latch"
 names = ["scan_lockup_latch_*"]
 reason = "each chain ends in a lock-up latch that holds its last bit for half a cycle across the tile or block edge"
+
+# Reset synchroniser
+[[crossing]]
+scheme = "reset"
+from = ["sym_rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "sym_rst_n is asserted asynchronously and released through the two flops of tcd_reset_sync. Shift mode holds it released."

@@ -76,3 +76,67 @@ reason = "the flow swaps in scan flops before placement and stitches the chains 
 what = "latch"
 names = ["scan_lockup_latch_*"]
 reason = "each chain ends in a lock-up latch that holds its last bit for half a cycle across the tile or block edge"
+
+# Reset synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["sym_rst_n", "apb_rst_n"]
+to = ["u_sym_reset.stage", "u_apb_reset.stage", "u_sym_state.stage"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through the two flops of a tcd_reset_sync in their domain. u_sym_state records the sym_clk reset in apb_clk and is followed by a tcd_sync_cell. Shift mode holds both resets released."
+
+# Tile reset pins
+[[crossing]]
+scheme = "other"
+from = ["sym_rst_n"]
+to = ["u_tile*.sym_rst_n"]
+modes = ["func"]
+reason = "Each tile synchronises the raw reset in its own tcd_reset_sync (u_reset_sync), which the tile's sign-off checks as a reset crossing."
+
+# Commit handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_config.req", "g_port[*].u_config.ack"]
+reason = "Four-phase commit handshake with the level request and the level acknowledge each passing a tcd_sync_cell."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_config.hold_*"]
+to = ["g_port[*].u_config.live_*"]
+reason = "Holding registers of CTRL and TAPS_A to TAPS_D, loaded by the commit at least one apb_clk cycle before the request rises and unchanged until the handshake ends. The live configuration loads on the synchronised request edge."
+
+# Capture start and read
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_capture.start_req", "g_port[*].u_capture.start_ack", "g_port[*].u_capture.read_req", "g_port[*].u_capture.read_ack"]
+reason = "Four-phase start and read handshakes with each level request and level acknowledge passing a tcd_sync_cell."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_capture.hold_address"]
+to = ["g_port[*].u_capture.ram_address"]
+reason = "Copy of CAP_ADDR taken when the read starts, one apb_clk cycle before the read request rises. ram_address loads it on the synchronised request edge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_capture.start_error", "g_port[*].u_capture.read_error", "u_ram*.rdata"]
+to = ["u_regs.wait_error", "u_regs.wait_data", "u_regs.data_high"]
+reason = "The refusal bits and the read word in the register beside the SRAM are loaded before the acknowledge rises and hold until the next request. The APB side takes them while the synchronised acknowledge is high."
+
+# Capture status
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_capture.finished", "g_port[*].u_capture.busy"]
+reason = "BUSY and DONE status levels, each a register of its own through a tcd_sync_cell."
+
+# MSE snapshot handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_mse.req", "u_regs.mse_ack"]
+reason = "Four-phase snapshot handshake with the level request and the level acknowledge each passing a tcd_sync_cell."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_mse.result"]
+to = ["u_regs.mse_copy"]
+reason = "Four window results in a holding register, loaded at least one sym_clk cycle before the request rises and unchanged until the acknowledge falls. MSE_A to MSE_D load on the synchronised request edge."
