@@ -92,7 +92,7 @@ $(eval $(call tile_stage,groute,repair,groute))
 $(eval $(call tile_stage,antenna,groute,antenna))
 $(eval $(call tile_stage,route,antenna,route,flow/lib/parasitics.tcl))
 $(eval $(call tile_stage,fill,route,fill))
-$(eval $(call tile_stage,final,fill,eco,flow/lib/parasitics.tcl))
+$(eval $(call tile_stage,final,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
 
 # Detailed routing is most of the tile's run and scales with threads, so its
 # stages get a larger share, pinned as well. Private keeps the earlier

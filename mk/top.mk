@@ -15,8 +15,13 @@ endef
 $(eval $(call top_stage,clock,place,clock.tcl))
 $(eval $(call top_stage,repair,clock,repair.tcl))
 $(eval $(call top_stage,groute,repair,global_route.tcl))
-$(eval $(call top_stage,route,groute,route.tcl))
-$(eval $(call top_stage,final,route,final.tcl,flow/lib/parasitics.tcl))
+$(eval $(call top_stage,route,groute,route.tcl,flow/lib/parasitics.tcl))
+$(eval $(call top_stage,final,route,final.tcl,flow/lib/parasitics.tcl flow/lib/eco.tcl build/tcd_tile/final/views.sha))
+
+# The last repairs read the routed tile's models, as sign-off does
+TILE_FINAL_LIBS := $(foreach corner,slow typical fast,build/tcd_tile/final/tcd_tile_$(corner).lib)
+build/tcd_top/final/inputs.sha: build/tcd_tile/final/views.sha
+build/tcd_top/final/tcd_top.odb: | $(TILE_FINAL_LIBS)
 
 # The top's detailed route overlaps the tile's and takes the rest of the
 # machine

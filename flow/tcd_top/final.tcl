@@ -1,11 +1,31 @@
-# tcd_top final database, DEF, netlist and parasitics
+# tcd_top last repairs against the routed tile's views, then the final
+# database, DEF, netlist and parasitics
 source flow/lib/views.tcl
+source flow/lib/reports.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/eco.tcl
+source flow/tcd_top/setup.tcl
 
-read_db build/tcd_top/route/tcd_top.odb
-
+# The routed tile's models, which sign-off reads as well
+set tile_views build/tcd_tile/final
+set ::clock_tree_built 1
+load_stage tcd_top route
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir build/tcd_top/final
-write_db build/tcd_top/final/tcd_top.odb
+
+read_parasitics build/tcd_top/route/tcd_top {slow fast}
+set fillers {sg13g2_fill_2 sg13g2_fill_1}
+repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $hold_margin
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+save_stage tcd_top final
 write_def build/tcd_top/final/tcd_top.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} build/tcd_top/final/tcd_top.v
+write_verilog -remove_cells $fillers build/tcd_top/final/tcd_top.v
+
 write_parasitics build/tcd_top/final/tcd_top
+read_parasitics build/tcd_top/final/tcd_top {slow fast}
+report_stage tcd_top final

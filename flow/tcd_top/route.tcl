@@ -1,6 +1,7 @@
 # tcd_top detailed route, antenna repair on the real wires, and fillers
 source flow/lib/views.tcl
 source flow/lib/reports.tcl
+source flow/lib/parasitics.tcl
 source flow/tcd_top/setup.tcl
 
 set ::clock_tree_built 1
@@ -26,7 +27,10 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 connect_supplies
 
-estimate_parasitics -global_routing
-report_stage tcd_top route
 save_stage tcd_top route
 save_image -width 600 runs/tcd_top.route.png
+
+# Timing on the extracted wires, after the database is saved
+write_parasitics build/tcd_top/route/tcd_top
+read_parasitics build/tcd_top/route/tcd_top {slow fast}
+report_stage tcd_top route

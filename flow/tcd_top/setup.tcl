@@ -4,7 +4,11 @@
 # the zones hold the west and east logic, and the bands above and below the
 # tiles follow the area of the units that they hold.
 set utilization 0.52
-set channel 20.16
+# Channels between the tiles carry every wire between the north and south
+# bands, since only Metal5 crosses a tile and it runs east-west. About 215
+# such nets (capture read data and control to the registers) overflowed
+# 20 um channels at global route.
+set channel 40.32
 set zone_minimum 150.0
 set margin_x 9.60
 set margin_y 7.56
@@ -37,10 +41,13 @@ set cap_margin 20
 set repair_tns 100
 set setup_iterations 1000
 
-# Scan: eight symbol-clock chains through the top's own registers and then
+# Scan: each chain walks columns about one tile wide, so that a chain whose
+# band holds registers both north and south of the tiles crosses the tile
+# row about once a column. With 20 um columns 101 chain links crossed it.
+# Eight symbol-clock chains through the top's own registers and then
 # the same chain of each tile, and one chain of the APB registers
 set scan_chains 9
 set scan_plan {
-    {-clock sym_clk -chains 8 -enable scan_en -loop 1 -block_master tcd_tile}
-    {-clock apb_clk -chains 1 -first 8 -enable scan_en}
+    {-clock sym_clk -chains 8 -enable scan_en -loop 1 -block_master tcd_tile -column 1260}
+    {-clock apb_clk -chains 1 -first 8 -enable scan_en -column 1260}
 }

@@ -3,6 +3,7 @@
 source flow/lib/views.tcl
 source flow/lib/parasitics.tcl
 set corner $::env(CORNER)
+set tile_views build/tcd_tile/final
 set folder build/tcd_top/final
 
 read_db $folder/tcd_top.odb

@@ -1,0 +1,64 @@
+# Last repairs on a routed database: hold and the electrical limits are
+# mended with new cells, and only their nets and the nets that they split are
+# routed again. Setup misses are left to the report.
+proc repair_routed {folder fillers slew_margin cap_margin hold_margin} {
+    set hold_before [sta::worst_slack -corner fast -min]
+    set slew_before [sta::max_slew_violation_count]
+    set cap_before [sta::max_capacitance_violation_count]
+    puts [format "Routed: hold %.3f ns at fast, %d slew and %d capacitance misses" $hold_before $slew_before $cap_before]
+    if {$hold_before >= 0 && !$slew_before && !$cap_before} {
+        return
+    }
+
+    # Every cell that exists now stays where it is
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    remove_fillers
+    global_route -start_incremental
+    if {$slew_before || $cap_before} {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+    if {$hold_before < 0} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Each net that reaches a new or resized cell loses its wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    # A few markers can outlive every later pass of the router, so the round
+    # is bounded. Any that remain show in the router's report and at sign-off.
+    detailed_route -output_drc $folder/drc.rpt -droute_end_iter 12 -verbose 1
+    check_antennas -report_file $folder/antennas.rpt
+    filler_placement $fillers
+    check_placement -verbose
+    connect_supplies
+}
