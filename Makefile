@@ -60,7 +60,7 @@ build/$(1)/pdn/$(1).odb: build/$(1)/pdn/inputs.sha | build/$(1)/floorplan/$(1).o
 	@$$(call run_openroad,$(1),flow/$(1)/pdn.tcl)
 
 build/$(1)/global/inputs.sha: build/$(1)/pdn/inputs.sha FORCE
-	@$$(call fingerprint,build/$(1)/pdn/inputs.sha flow/global.tcl flow/lib/scan.tcl)
+	@$$(call fingerprint,build/$(1)/pdn/inputs.sha flow/global.tcl flow/lib/scan.tcl $(wildcard flow/$(1)/scan_order.tcl))
 
 build/$(1)/global/$(1).odb: build/$(1)/global/inputs.sha | build/$(1)/pdn/$(1).odb
 	@$$(call run_openroad,$(1),flow/global.tcl,LEVEL=$(1))

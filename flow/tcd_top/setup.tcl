@@ -41,13 +41,16 @@ set cap_margin 20
 set repair_tns 100
 set setup_iterations 1000
 
-# Scan: each chain walks columns about one tile wide, so that a chain whose
-# band holds registers both north and south of the tiles crosses the tile
-# row about once a column. With 20 um columns 101 chain links crossed it.
-# Eight symbol-clock chains through the top's own registers and then
+# Scan: eight symbol-clock chains through the top's own registers and then
 # the same chain of each tile, and one chain of the APB registers
 set scan_chains 9
 set scan_plan {
-    {-clock sym_clk -chains 8 -enable scan_en -loop 1 -block_master tcd_tile -column 1260}
-    {-clock apb_clk -chains 1 -first 8 -enable scan_en -column 1260}
+    {-clock sym_clk -chains 8 -enable scan_en -loop 1 -block_master tcd_tile}
+    {-clock apb_clk -chains 1 -first 8 -enable scan_en}
+}
+
+# The chains avoid the tile row (flow/tcd_top/scan_order.tcl). With the
+# library's order alone, 101 chain links crossed it.
+if {[info procs stitch_scan_chains] ne ""} {
+    source flow/tcd_top/scan_order.tcl
 }
