@@ -119,14 +119,27 @@ proc build_regions {prefix net} {
     return $names
 }
 
+# The tree builder can clone a region root, and the clone then stays on the
+# clock's port, about 3.5 ns ahead of its root. A clone follows its root
+# wherever the root's input moves.
+proc move_root {root input} {
+    set block [ord::get_db_block]
+    foreach inst [concat [list $root] [lmap clone [$block getInsts] {
+        if {![string match "clone_*_[$root getName]" [$clone getName]]} continue
+        set clone
+    }]] {
+        [$inst findITerm A] disconnect
+        [$inst findITerm A] connect $input
+    }
+}
+
 # Each region root moves from the clock's port onto its tap
 proc join_trunk {prefix net} {
     set taps [build_trunk $prefix $net]
     dict for {region tap} $taps {
         set root [[ord::get_db_block] findInst ${prefix}_$region]
         if {$root eq "NULL"} continue
-        [$root findITerm A] disconnect
-        [$root findITerm A] connect $tap
+        move_root $root $tap
     }
     return $taps
 }
@@ -303,11 +316,10 @@ foreach clock {sym_clk apb_clk} {
             set root [$block findInst $group]
             set input [[$root findITerm A] getNet]
             lassign [$root getLocation] x y
-            [$root findITerm A] disconnect
             for {set index 0} {$index < $count} {incr index} {
                 set input [clock_buffer ${group}_delay_${round}_$index $delay_master $x $y $input]
             }
-            [$root findITerm A] connect $input
+            move_root $root $input
             incr added $count
         }
         puts "Round $round: $added delay buffers"

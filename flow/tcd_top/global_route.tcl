@@ -80,20 +80,6 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-# The channels have no rows, so no pin needs their vertical tracks
-set tile_boxes [lsort -integer -index 0 [lmap tile [$block getInsts] {
-    if {[[$tile getMaster] getName] ne "tcd_tile"} continue
-    set box [$tile getBBox]
-    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
-}]]
-foreach west [lrange $tile_boxes 0 end-1] east [lrange $tile_boxes 1 end] {
-    set region [lmap value [list [lindex $west 1] [lindex $west 2] [lindex $east 0] [lindex $east 3]] {
-        expr {double($value) / $units}
-    }]
-    foreach layer {Metal2 Metal4} {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment 0.05
-    }
-}
 global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file build/tcd_top/groute/congestion.rpt
 
