@@ -75,12 +75,14 @@ connect_supplies
 # on Metal2 and Metal4 only, since the tiles and the SRAMs block Metal1 to
 # Metal4. The vertical layers are therefore reserved lightly. The route is
 # allowed to end with overflow, so that its congestion report shows where.
+# It never converges on this floorplan: it disables the clock nets' rules and
+# starts over, round after round, so each round is held to 10 iterations.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file build/tcd_top/groute/congestion.rpt
 estimate_parasitics -global_routing
 report_stage tcd_top groute_before_repair
@@ -95,7 +97,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $reach
 check_placement -verbose
 connect_supplies
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
     -congestion_report_file build/tcd_top/groute/congestion_repair.rpt
 
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -9,8 +9,10 @@ load_stage tcd_top groute
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-set route_args [list -output_drc build/tcd_top/route/drc.rpt -drc_report_iter_step 4 \
-    -droute_end_iter 16 -verbose 1]
+# The global routes end with overflow, so the router meets thousands of
+# markers; four passes give a first layout and a marker report in a few hours.
+set route_args [list -output_drc build/tcd_top/route/drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 4 -verbose 1]
 detailed_route {*}$route_args
 
 # The first route can leave a few long nets over the antenna ratio. Their
