@@ -75,8 +75,18 @@ connect_supplies
 # on Metal2 and Metal4 only, since the tiles and the SRAMs block Metal1 to
 # Metal4. The vertical layers are therefore reserved lightly. The route is
 # allowed to end with overflow, so that its congestion report shows where.
-# It never converges on this floorplan: it disables the clock nets' rules and
-# starts over, round after round, so each round is held to 10 iterations.
+# It never converges on this floorplan. Each round that ends with overflow
+# drops the non-default rule of a few clock nets and starts again, which went
+# on for over an hour, so the clock nets take the default rule from the start
+# and a single round is held to 10 iterations.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "Default rule on $ndr_nets clock nets"
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
