@@ -16,8 +16,11 @@ set route_args [list -output_drc build/tcd_top/route/drc.rpt -drc_report_iter_st
 detailed_route {*}$route_args
 
 # The first route can leave a few long nets over the antenna ratio. Their
-# diodes go in beside the gates, and the router then mends the wiring.
-if {[repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
+# diodes go in beside the gates, and the router then mends the wiring. While
+# the route still has markers, that would only route the same shorts again.
+set markers [regexp -all {violation type:} [exec cat build/tcd_top/route/drc.rpt]]
+puts "Detailed route: $markers markers"
+if {!$markers && [repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10]} {
     connect_supplies
     detailed_route {*}$route_args
 }
