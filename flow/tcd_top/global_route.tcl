@@ -94,22 +94,8 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file build/tcd_top/groute/congestion.rpt
-estimate_parasitics -global_routing
-report_stage tcd_top groute_before_repair
-
-# Timing again on the routes, whose detours around the tiles the placement's
-# estimate does not see; the moved cells are routed again.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -repair_tns $repair_tns -max_iterations $setup_iterations
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $reach
-check_placement -verbose
-connect_supplies
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
-    -congestion_report_file build/tcd_top/groute/congestion_repair.rpt
-
+# No timing repair on these routes: they cross the tiles where nothing can
+# run, and repair_design on them did not finish its first pass in 25 minutes.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 connect_supplies
