@@ -39,3 +39,16 @@ post-tree repair decision copies,tcd_tile,post-tree repair,-0.572,-301.122,0.048
 global route decision copies,tcd_tile,global route,-2.046,-1954.174,0.035,0,,86846,1043783,tile_loop_timing.rst
 antenna repair decision copies,tcd_tile,antenna repair,-2.046,-1958.393,0.035,0,,86846,1043783,tile_loop_timing.rst
 detailed route decision copies,tcd_tile,detailed route (stopped in its first optimization pass),,,,0,,,,tile_loop_timing.rst
+global route repaired on the routes,tcd_tile,global route with setup and hold repair,-1.221,-1584.149,0.035,0,,86994,1046983,tile_route.rst
+antenna repair frozen RTL,tcd_tile,antenna repair,-1.225,-1590.210,0.035,0,,86994,1046983,tile_route.rst
+detailed route frozen RTL,tcd_tile,detailed route (extracted),-1.259,-1026.783,0.043,0,0,86994,1046983,tile_route.rst
+final frozen RTL,tcd_tile,final (no ECO needed),-1.259,-1026.783,0.043,0,0,86994,1046983,tile_route.rst
+placement 40 um channels,tcd_top,detailed placement,-0.194,-0.194,-0.641,,,42934,756275,top_route.rst
+clock root copies follow their root,tcd_top,clock tree,-0.400,-1.335,-0.768,,,44978,837830,top_route.rst
+post-tree repair 40 um channels,tcd_top,post-tree repair,-0.325,-0.329,0.019,,,45704,849854,top_route.rst
+global route 40 um channels,tcd_top,global route (stopped in its third round),,,,not converged,,,,top_route.rst
+global route probe 40 um channels,tcd_top,global route (scratch; 3 iterations),,,,27526,,,,top_route.rst
+placement APB slave fenced with adoption,tcd_top,detailed placement (scratch),-0.603,-1.671,-0.615,,,44416,779123,top_route.rst
+post-tree repair APB slave fenced,tcd_top,post-tree repair (scratch),-0.744,-2.907,0.019,,,47002,871761,top_route.rst
+global route probe APB slave fenced,tcd_top,global route (scratch; 3 iterations),,,,81665,,,,top_route.rst
+global route default clock rules,tcd_top,global route (10 iterations),-2.356,-14.566,-0.837,18473,,45704,849854,top_route.rst

@@ -1,69 +1,73 @@
 Routing of the tile
 ===================
 
-The repaired tile (70,123 cells, 900,572 um2, 60% of the core) is routed on Metal2 to Metal4, with Metal1 for
-pin access only. The floorplan's tracks (0.48 um in x, 0.42 um in y on Metal1 to Metal5) lie on the cells'
-grid. Global routing takes 65% of Metal2 away for pin access in the rows and 15% of Metal3 and Metal4, since
-the tile has no Metal5 above them.
+Run of 2026-12-21 on the frozen RTL (commit 4b5cf86), flow of commit e94cd71: the post-tree repair of the
+tile (86,846 cells, 1,043,783 um2, setup -0.572 ns, hold +0.048 ns) is routed on Metal2 to Metal4, with
+Metal1 for pin access only. Global routing takes 65% of Metal2 for pin access in the rows and 15% of Metal3
+and Metal4. The stages run at 3 threads, detailed routing and the final stage at 8.
 
-Global route
-------------
+Global route and its repair
+---------------------------
 
-The router needed 16 of its extra iterations and then ended without overflow::
+The global route ends without overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    Metal2          134751        101301           75.18%             0 /  0 /  0
-    Metal3          405015        264332           65.26%             0 /  0 /  0
-    Metal4          332939        164275           49.34%             0 /  0 /  0
-    Total           872705        529908           60.72%             0 /  0 /  0
-    [INFO GRT-0018] Total wirelength: 5132160 um
-    [INFO GRT-0303] Global routing runtime = 00:03:30
+    Metal2          138316        107966           78.06%             0 /  0 /  0
+    Metal3          414578        261720           63.13%             0 /  0 /  0
+    Metal4          342042        148472           43.41%             0 /  0 /  0
+    Total           894936        518158           57.90%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 5108587 um
 
-Setup estimated on the global routes reads -6.558 ns, 1.8 ns worse than after the tree, and hold -0.006 ns at
-the fast corner.
+On the global routes setup reads -2.046 ns (TNS -1,954 ns), 1.5 ns worse than the placement's estimate, so
+the stage now repairs setup and hold again on the routes and routes the moved cells again (commit
+e94cd71). The repair resized 410 cells, added 129 buffers and swapped 173 pins in 682 moves:
 
-Antenna repair
---------------
+========================== ============ ============ ===========
+global route               setup (ns)   TNS (ns)     hold (ns)
+========================== ============ ============ ===========
+before the repair          -2.046       -1,954.2     +0.035
+after the repair           -1.221       -1,584.1     +0.035
+========================== ============ ============ ===========
 
-Antennas are repaired in a stage of their own on the saved global routes. 145 nets broke the rule with the
-20% margin, and 180 diodes and 11 jumpers cleared them::
-
-    [INFO GRT-0015] Inserted 180 diodes.
-    [INFO GRT-0302] Inserted 11 jumpers for 10 nets.
-    [INFO GRT-0012] Found 0 antenna violations.
+Antenna repair on the global routes: 81 nets broke the rule, 132 diodes and then 15 jumpers on 12 nets
+cleared them (``Found 0 antenna violations``).
 
 Detailed route
 --------------
 
-The first detailed route stopped at once, since this OpenROAD takes the layers from set_routing_layers
-only::
+The router is bounded at 16 iterations (``-droute_end_iter``). It reached 0 markers at its eighth:
 
-    [ERROR DRT-0510] -top_routing_layer is deprecated. Use set_routing_layers command instead.
+========= ============ ============
+iteration markers      time (min)
+========= ============ ============
+0         26,109       18.2
+1         10,574       17.5
+2         10,178       15.5
+3         468          5.7
+4         12           0.7
+5 to 6    3
+7         0
+========= ============ ============
 
-The second converged through its first iterations and then stalled on a handful of Metal2 markers beside
-clock nets, which the router's later passes move but do not clear:
+Wires can leave their guides, so the post-route antenna check runs next: 33 nets broke the rule, got 42
+diodes and were routed again (1,167 markers, 0 after five iterations); two more rounds of one net and one
+diode each ended with::
 
-========= ========== =========
-iteration violations time (min)
-========= ========== =========
-0         about 30,000 24.5
-1         12,898     21.7
-2         12,573     16.4
-3         1,675      11.2
-7         70         1.9
-9         57         3.9
-13        7          15.8
-19        6
-42        5
-========= ========== =========
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO ANT-0001] Found 0 pin violations.
 
-A typical remaining pair is a short on Metal2 between a loop net and a clock-tree net
-(``delaynet_2_sym_clk``, ``clknet_2_1_1_core_clk``). From iteration 13 the router alternates ordinary, guide
-and "stubborn tile" passes of about 3, 0.2 and 10 minutes. At iteration 43, 3 h 45 min after the start, five
-markers were left, and the default limit of 64 iterations was still about 1.5 hours away. The route stage
-should bound the router (``-droute_end_iter``) and leave any last markers to a scripted repair, as the final
-stage already does for its own round.
+Detailed routing took 1 h 54 min at 8 threads. Wire length: Metal2 907,108 um, Metal3 1,855,673 um and
+Metal4 1,051,276 um, 3.81 m in all.
 
-The route was stopped at iteration 43, for the end of the session. Not reached: the end of detailed routing,
-the post-route antenna check, extraction and routed timing, fill, the final stage, the GDS and the hand-off
-views.
+Timing on the extracted wires (OpenRCX with the platform's rules, slow and fast corners)::
+
+    setup_wns_ns -1.259
+    setup_tns_ns -1026.783
+    hold_wns_ns 0.043
+
+The worst endpoints are the loop's path metrics and decisions (``u_acs.path_metric[35]`` -1.26 ns,
+``u_acs.kept_registers_0.decision[81]`` -1.16 ns), the add-compare-select loop that the RTL rework of
+runs/tile_loop_timing.rst brought from -4.7 ns to -0.57 ns at placement.
+
+.. image:: tcd_tile.route.png
+   :alt: The routed tile, Metal2 to Metal4, with the grid's TopMetal1 straps

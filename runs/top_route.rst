@@ -155,4 +155,96 @@ RTL) and read back in OpenROAD::
 
     obstructions Metal1 1 Metal2 1 Metal3 1 Metal4 1 Metal5 5208 TopMetal1 1
 
-Not run yet: the top's global route on this abstract.
+The top's global route on this abstract follows below.
+
+Global route with 40 um channels
+--------------------------------
+
+Commits e60747f to a11f16f widened the channels to 40.32 um, ordered the scan chains so that only one link
+crosses the tile row (101 before), and moved any copy that the tree builder makes of a region's root along
+with the root. That last fault had left a copy of the south root of tile 1 on the clock port: the MSE level
+registers behind it saw 0.9 ns of insertion, -0.305 ns of setup and chains of hold buffers 8 ns long. With
+it mended (run of 2026-12-21, commit a11f16f, tile views of the post-tree repair):
+
+============================ ============= ============= =============
+stage                        setup (ns)    hold (ns)     cells
+============================ ============= ============= =============
+detailed placement           -0.194        -0.641        42,934
+clock trees                  -0.400        -0.768        44,978
+post-tree repair             -0.325        +0.019        45,704
+============================ ============= ============= =============
+
+Hold is repaired only after the trees, since the tiles' pins carry about 2 ns of insertion that ideal clocks
+leave out. Global route did not converge: after two rounds of 30 iterations it had disabled the
+non-default rules of four clock nets and started a third, and the run was stopped. A probe of three
+iterations on the same database (scratch session, same layer adjustments) mapped the overflow by part of
+the floorplan:
+
+=============== ============ ======== =========
+where           direction    gcells   overflow
+=============== ============ ======== =========
+over tile 0     horizontal   1,744    1,744
+over tile 1     horizontal   5,251    5,408
+over tile 1     vertical     6,958    7,301
+over tile 2     horizontal   1,512    1,514
+over tile 2     vertical     2,721    2,951
+over tile 3     horizontal   784      784
+north band      horizontal   619      857
+channels        vertical     320      445
+=============== ============ ======== =========
+
+Total overflow 27,526 (Metal2 9,413, Metal3 10,260, Metal4 7,116, Metal5 737). Nearly all of it lies over the
+tiles, in gcells of zero capacity, in both directions.
+
+Metal5 over the tiles
+---------------------
+
+The tile's abstract leaves Metal5 open apart from the via pads of its grid, yet the global router gives
+Metal5 no capacity over a tile. On the whole top, Metal5 has 842,702 resources with only the tiles placed
+and 2,853,358 with the tiles removed. A test design of one tile in a 1,300 x 1,400 um die, with one net,
+shows which obstruction does it (``global_route -verbose``, Metal5 resources):
+
+=================================================== =====================
+abstract                                            Metal5 resources
+=================================================== =====================
+no tile                                             596,607
+as written (Metal1 to Metal4 whole, Metal5 pads)    78,999
+without the Metal5 pads                             78,999
+without the Metal5 pads, TopMetal1 and supply pins  78,999
+Metal1 and Metal2 whole only                        596,607
+Metal1 to Metal3 whole only                         596,607 (Metal4 free)
+Metal1 to Metal4 whole, TopMetal1 as top layer      325,959
+=================================================== =====================
+
+So the router takes Metal5 away over any macro whose Metal4 is blocked whole, whatever the abstract says of
+Metal5. Horizontal wires therefore cannot cross a tile in global routing, and the overflow over the tiles is
+the router's attempt to do so. The detailed router reads the real obstructions and would find Metal5 open.
+
+A fence for the APB slave
+-------------------------
+
+Most of the vertical overflow over tiles 1 and 2 comes from the APB slave, which the placer splits between
+the north band (read data) and the south band (capture hold address and read results). A fence over the west
+zone for ``u_regs`` was tried again in a scratch copy of the flow, now taking every cell that stands in the
+zone, in its margins or nearer to the zone than to a band over tile 0 into the fence's group before each
+legalization, so that detailed placement succeeds. It made the route worse: every net of the slave then
+leaves the zone, which is 150 um wide, and runs over tile 0.
+
+=========================== ============== ==============
+three-iteration probe       no fence       fence
+=========================== ============== ==============
+setup after post-tree repair -0.325 ns      -0.744 ns
+total overflow              27,526         81,665
+over tile 0, both ways      1,745          25,691
+west zone, vertical         0              3,364
+=========================== ============== ==============
+
+The fence was not kept. The floorplan needs either Metal5 over the tiles in the global router or more
+room between the bands (wider channels, or the APB slave and the capture's APB side in one band).
+
+Routing with overflow
+---------------------
+
+So that the top reaches a layout and a GDS at all, its global route now runs in rounds of 10 iterations
+and ends with overflow, and the detailed route is held to four passes. Its figures follow once the run
+ends.
