@@ -23,9 +23,9 @@ TILE_FINAL_LIBS := $(foreach corner,slow typical fast,build/tcd_tile/final/tcd_t
 build/tcd_top/final/inputs.sha: build/tcd_tile/final/views.sha
 build/tcd_top/final/tcd_top.odb: | $(TILE_FINAL_LIBS)
 
-# The top's detailed route overlaps the tile's and takes the rest of the
-# machine
-build/tcd_top/route/tcd_top.odb: private threads_tcd_top := 7
+# The top's detailed route and its continuation in the final stage overlap
+# the tile's and take the rest of the machine
+build/tcd_top/route/tcd_top.odb build/tcd_top/final/tcd_top.odb: private threads_tcd_top := 7
 
 # GDS: the routed DEF with the layouts of the cells, the SRAM and the tile
 # merged in. The DEF names the tile's abstract that the top was built on.
