@@ -245,6 +245,43 @@ room between the bands (wider channels, or the APB slave and the capture's APB s
 Routing with overflow
 ---------------------
 
-So that the top reaches a layout and a GDS at all, its global route now runs in rounds of 10 iterations
-and ends with overflow, and the detailed route is held to four passes. Its figures follow once the run
-ends.
+So that the top reaches a layout and a GDS at all, its global route now ends with overflow after one round
+of 10 iterations, and the detailed route is held to five passes (``-droute_end_iter 4``). Each round that
+ended with overflow had dropped the non-default rule of a few clock nets and started again, for over an
+hour, so the 79 clock nets that carry one take the default rule from the start. Timing repair and antenna
+repair on these routes are left out: ``repair_design`` on them did not finish its first pass in 25 minutes,
+and the antenna repair's incremental reroute of 427 nets did not end in 15.
+
+Run of 2026-12-21, commits a11f16f to 5294e35 (global route) and d60cc85 (detailed route):
+
+============================ ==================================================
+global route                 18,473 overflow in 17,539 gcells (Metal2 5,447, Metal3 7,812,
+                             Metal4 3,902, Metal5 1,312), 3 min
+setup / hold on its routes   -2.356 ns / -0.837 ns (slow / fast)
+============================ ==================================================
+
+The detailed router reads the real obstructions, finds Metal5 open over the tiles and converges far better
+than the global route suggests:
+
+========= ============ ============
+pass      markers      time (min)
+========= ============ ============
+0         61,854       13.0
+1         7,899        11.9
+2         7,092        9.8
+3         1,162        5.7
+4         988          1.2
+========= ============ ============
+
+Of the 988 markers, 971 are shorts, 952 on Metal5 over tiles 1 (710) and 2 (232), nearly all between two
+signal nets. They are the wires between the bands that cross a tile: with Metal4 blocked there, a net can
+only jog north-south on Metal5 against its direction, across the east-west wires. Wire length 4.82 m
+(Metal2 846,806 um, Metal3 1,726,965 um, Metal4 456,558 um, Metal5 1,791,981 um).
+
+Timing on the extracted wires of this route (the route stage's report): setup -1.634 ns (TNS -45.9 ns) at
+the slow corner, worst at the APB read data output (``apb_prdata[12]`` -1.63 ns) and the MSE accumulators of
+ports 1 and 2 (``g_port[1].u_mse.g_pair[3].partial_q`` -1.47 ns), and hold -0.180 ns (TNS -2.3 ns) at the fast corner, with no repair since the post-tree stage.
+
+.. image:: tcd_top.route.png
+   :alt: The top after five routing passes: Metal5 wires and their north-south jogs over tiles 1 and 2
+

@@ -13,62 +13,72 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Not signed off. The RTL, the model and the testbench agree bit for bit, and the bench reaches every line and
-branch of the RTL at both levels. With the loop rebuilt for placement (runs/tile_loop_timing.rst), the tile
-places at -0.377 ns of setup slack at the slow corner, inside the -0.4 ns target. The top places at -0.439 ns,
-just outside it, after each constant got a tie cell of its own. Neither level is routed: the tile's detailed
-route of the previous RTL was left with five Metal2 shorts beside clock nets after 43 iterations, the current
-tile's route was stopped unfinished, and the top's global route overflowed over the tiles, whose abstract
-blocked Metal5. No GDS and no whole sign-off run exist yet. The figures below come from the runs and commits
-named in the table; runs/runs.csv lists every run.
+Not signed off. The RTL is frozen at commit 4b5cf86 (runs/rtl_freeze.rst): every layout and sign-off figure
+below comes from that RTL. The tile is routed without a marker or an antenna violation and has its GDS and
+hand-off views; its whole sign-off run passes every check but two, which stay open: its size (64,056 cells
+against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-select loop at the slow
+corner, functional mode). The top is placed, has its clock trees and is repaired to -0.325 ns on placement
+parasitics, but its global route ends with overflow: the global router gives Metal5 no capacity over a
+macro whose Metal4 is blocked whole, so in global routing no wire crosses a tile, and the channels and
+bands cannot carry all the wires between the bands (runs/top_route.rst). Its detailed route is held to four
+passes to give a first layout. The figures below come from the runs and commits named in the table;
+runs/runs.csv lists every run and runs/signoff.csv the recorded sign-off runs.
+
+![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput per port | at least 1.0 Gb/s | 1.000 Gb/s | bench `workload`, commit 8fc4e48 |
-| Decoder latency, tile input to decision | at most 22 cycles | 19 cycles (depth 14) | bench `workload`, commit 8fc4e48 |
-| ADC bus pass-through | exactly 6 cycles | 6 cycles | bench `workload`, commit 8fc4e48 |
-| Bench runs, both levels | all pass | 11 of 11 | `signoff --only lock,design,bench`, commit 8fc4e48 |
-| Coverage, both levels | 90% of lines and branches | 100% and 100% (one branch excluded at the top) | `signoff --only coverage`, commit 8fc4e48 |
-| Mutants caught | 26 of 30, 14 of 20 control | top 28/30, 19/20; tile 28/30, 15/20 | `signoff --only mutants`, commit 8fc4e48 |
-| Tile size at synthesis | 19,000 cells planned, 57,000 ceiling | 64,066 cells, 757,000 um2 | flow synthesis, commit 8fc4e48 |
+| Throughput per port | at least 1.0 Gb/s | 1.000 Gb/s | tile sign-off `bench`, RTL 4b5cf86 |
+| Decoder latency, tile input to decision | at most 22 cycles | 19 cycles | tile sign-off `bench`, RTL 4b5cf86 |
+| ADC bus pass-through | exactly 6 cycles | 6 cycles | tile sign-off `bench`, RTL 4b5cf86 |
+| Bench runs | all pass | tile 14 of 14, top 15 of 15 | tile sign-off; `make ci` at commit a11f16f |
+| Coverage | 90% of lines and branches | passes at both levels (one top branch excluded) | tile sign-off; `make ci` at commit a11f16f |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | tile sign-off; `make ci` at commit a11f16f |
+| Tile size | 38,000 cells planned, 57,000 ceiling | 64,056 cells (open) | tile sign-off `size` |
 | Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells | flow synthesis, commit 8fc4e48 |
-| Tile setup WNS at placement, slow corner | no worse than -0.4 ns | -0.377 ns (TNS -145 ns) | runs/tile_loop_timing.rst, commit 8fc4e48 |
-| Tile hold WNS at placement, fast corner | at least 0 | +0.087 ns | runs/tile_loop_timing.rst, commit 8fc4e48 |
-| Tile setup WNS after the clock tree | 0 at sign-off | -0.572 ns (hold +0.048 ns) | runs/tile_loop_timing.rst, commit 8fc4e48 |
-| Top setup WNS at placement, slow corner | no worse than -0.4 ns | -0.439 ns (-0.022 ns before each constant got a tie cell of its own) | runs/top_route.rst (previous tile views) |
-| Top setup WNS after the post-tree repair | 0 at sign-off | -0.799 ns (hold +0.020 ns) | runs/top_route.rst (previous tile views) |
-| Clock insertion, flat, slow corner | at most 4.6 ns | 3.91 ns | `make clock-flat`, placement parasitics |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.618 ns | `make clock-flat`, placement parasitics |
-| Hold-buffer area | under 8% of cell area | tile 0.26%, top 2.11% | `make check-hold-area`, placed databases |
-| Scan chains | every chain shifts | tile 8 of 600, top 9 (2,991 to 2,992 and 1,934) | `make scan-sim-tile scan-sim-top`, placed databases of commit b3ea463 |
-| Four-state run after reset | no unknown control output | none in 1,546 sym_clk cycles | `make xsim`, commit b3ea463 |
-| Static IR drop | 1.5% per level | not measured | |
-| DRC, LVS, routing | clean | not routed | |
+| Tile setup WNS, extracted, slow corner | at least 0 | -1.259 ns, TNS -1,027 ns (open) | tile sign-off `slack`; runs/tile_route.rst |
+| Tile hold WNS, extracted | at least 0 | +0.030 ns | tile sign-off `slack` |
+| Tile DRC, LVS, antennas | clean | clean | tile sign-off `drc`, `lvs`, `antenna` |
+| Tile static IR drop | 1.5% | passes | tile sign-off `ir` |
+| Tile power | | 77.6 mW (the run's `power_mw` figure) | tile sign-off `power` |
+| Top setup WNS after the post-tree repair | 0 at sign-off | -0.325 ns (hold +0.019 ns) | runs/top_route.rst |
+| Top global route | no overflow | 18,473 overflow (open) | runs/top_route.rst |
+| Clock insertion, flat, slow corner | at most 4.6 ns | 5.191 ns (open) | `make clock-flat`, routed tile, top on placement parasitics |
+| Clock skew, flat, slow corner | at most 0.6 ns | 1.604 ns (open); neighbouring tiles within 0.112 ns | `make clock-flat`, same |
+| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.35% | `make check-hold-area`, final tile, repaired top |
+| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 40.37% (open) | `make check-hold-area`, same |
+| Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
+| Scan chains | every chain shifts | tile 8 of 8 chains of 596 (final netlist); top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 (post-tree repair) | `make scan-sim-tile`, `make scan-sim-top GATESIM_STAGE=repair` |
+| Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
+
+The tile's sign-off figures come from the whole run recorded in runs/tile_signoff.rst (flow of commit
+e94cd71). The top's figures are in runs/top_route.rst.
 
 ## What is closed and what is open
 
-Closed: the specification, the bit-exact Python model and its tests, the RTL of both levels, the eleven bench
-runs, coverage and the mutants bars at both levels, the constraints of both modes at both levels, the
-floorplans and power grids, scan stitching with its flush simulation, the tile's placement within the timing
-target, the clock trees of both levels, and the own scripts (flat timing, flat clock, pin alignment,
-hold-buffer area, pin order, scan flush, four-state run).
+Closed: the specification, the bit-exact Python model and its tests, the RTL of both levels (frozen), the
+bench, coverage and mutants bars at both levels, the constraints of both modes at both levels, the floorplans
+and power grids, scan stitching with its flush simulation, the clock trees of both levels, the tile's route
+with its GDS and hand-off views (GDS, abstract, Liberty at three corners each written in a session of its
+own, netlist, SPEF, SDC), every check of the tile's sign-off but size and slack, and the own scripts (flat
+timing, flat clock, pin alignment, hold-buffer area and utilization, pin order, scan flush, four-state run).
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. Routing. The tile must route with the current RTL; the last route of the previous RTL was left with five
-   Metal2 shorts between clock-tree and signal nets after 43 iterations (runs/tile_route.rst), so the route
-   stage needs a bound on the router's iterations and a scripted repair. The top's global route does not
-   converge: the tile's abstract blocks the whole of Metal5, since the grid's via stacks from Metal1 to
-   TopMetal1 touch it, so about 199 nets between the north and south bands must share the 20 um channels
-   (runs/top_route.rst). The abstract now keeps only the grid's via pads on Metal5; the top's global route
-   has not been run on it. The top still places on views of the previous tile.
-2. Timing after the tree: tile -0.572 ns, top -0.799 ns, both before routing and extraction; the flat skew
-   is 0.618 ns against 0.6 ns.
-3. Size. The tile synthesizes to 64,066 cells, above the sign-off ceiling of 57,000, most of it in the
-   look-ahead's residual slicers and the loop's mux trees; the specification gives the corrected size.
-4. GDS, hand-off views from routed databases and the whole sign-off run at both levels; then the RTL freeze.
+1. The top's routing. The global router counts Metal5 as blocked over every tile (runs/top_route.rst shows
+   the test designs), so the wires between the north and south bands have only the three 40 um channels and
+   the two zones, and the overflow lies over tiles 1 and 2 where the placer splits the APB slave between the
+   bands. A fence that holds the slave in the west zone made it three times worse. The floorplan needs room
+   for those wires, or the global router must see Metal5 open over the tiles. Until then the top has no
+   clean route, no final database, no GDS, no views and no whole sign-off run.
+2. The tile's setup slack: -1.259 ns in the add-compare-select loop after repair on the global routes; the
+   RTL is frozen, so the next gains must come from the loop's placement and from sizing on the routes.
+3. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
+4. The flat clock: the MSE level registers of port 1 arrive 1.6 ns apart at the slow corner, on the
+   top's placement parasitics; utilization is outside the accepted band at both levels.
 5. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
-   phases). The bench does not observe when a tile's clock gate closes after a disable.
+   phases). The bench does not observe when a tile's clock gate closes after a disable; four of the tile's
+   five control-mutant survivors change that drain count.
 
 ## Tools
 
