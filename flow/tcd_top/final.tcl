@@ -17,22 +17,13 @@ file mkdir build/tcd_top/final
 
 read_parasitics build/tcd_top/route/tcd_top {slow fast}
 set fillers {sg13g2_fill_2 sg13g2_fill_1}
-# The route stage is held to a few passes, so the router first goes on from
-# where it stopped while markers remain. The ECO then routes its nets again
-# among the others, which is only worth doing on a clean route. A route that
-# still has markers goes to the final database as it is, so that sign-off
-# reports on its layout; its opens, if any, show there in LVS.
+# The ECO routes its nets again among the others, which is only worth doing
+# on a clean route. A route that still has markers goes to the final
+# database as it is, so that sign-off reports on its layout; its opens, if
+# any, show there in LVS. Going on with the router from the route stage's
+# 988 markers left them at 988 after three more passes: they are shorts of
+# wires that can only cross a tile on Metal5 (runs/top_route.rst).
 set markers [regexp -all {violation type:} [exec cat build/tcd_top/route/drc.rpt]]
-puts "Route stage: $markers markers"
-if {$markers} {
-    if {[catch {detailed_route -output_drc build/tcd_top/final/drc_continued.rpt -drc_report_iter_step 4 \
-            -droute_end_iter 12 -verbose 1} message]} {
-        puts "WARNING: the continued route stopped: $message"
-    } else {
-        set markers [regexp -all {violation type:} [exec cat build/tcd_top/final/drc_continued.rpt]]
-        puts "Continued route: $markers markers"
-    }
-}
 if {$markers} {
     puts "Detailed route left $markers markers: no ECO"
     if {![design_is_routed]} {
