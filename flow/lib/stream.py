@@ -40,7 +40,13 @@ def main():
     for cell in layout.each_cell():
         if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
             cell.clear()
+    # A cell that is empty in the library it comes from (the SRAM's GDS has
+    # four such bit-kit cells) is not an abstract that was left in place.
+    empty_in_library = set()
     for path in arguments.cells:
+        library = db.Layout()
+        library.read(path)
+        empty_in_library.update(cell.name for cell in library.each_cell() if cell.is_empty())
         layout.read(path)
 
     streamed = db.Layout()
@@ -50,7 +56,9 @@ def main():
 
     problems = []
     for cell in streamed.each_cell():
-        if cell.is_empty():
+        if cell.is_empty() and cell.name in empty_in_library:
+            print(f"note: cell {cell.name} is empty in its library")
+        elif cell.is_empty():
             problems.append(f"cell {cell.name} is empty")
         elif cell.name != arguments.top and cell.parent_cells() == 0:
             problems.append(f"cell {cell.name} is placed nowhere")
