@@ -1,55 +1,89 @@
-Sign-off of the top on the repaired database
-============================================
+Sign-off of the top
+===================
 
-No routed database of the top exists yet (``runs/top_route.rst``), so the
-whole sign-off could only be run on the database after the clock trees and
-their repair, from a scratch copy of ``signoff/tcd_top.toml`` whose
-``files.odb`` names ``build/tcd_top/repair/tcd_top.odb``::
+The whole sign-off of the top, on the frozen RTL (commit 4b5cf86), the routed tile's final views and the top's
+final database of runs/top_route.rst: five detailed-routing passes that left 988 markers, no ECO, no hold or
+antenna repair after the route (flow of commit 54ff63e)::
 
-    signoff run build/tcd_top/signoff/tcd_top.repair.toml -j 4 --out build/signoff/tcd_top
+    signoff run signoff/tcd_top.toml --out build/signoff/tcd_top --record -j 8
 
-The run was stopped in the bench, after every check that reads the layout
-had reported. The verdict would have been SIGNOFF FAIL. The checks that need
-wires, parasitics or a GDS fail as expected:
+Run of 2026-12-21, with signoff/pending of commit 54ff63e. Its result, check by check, as far as it had got
+when this record was written:
 
-=========== ======= ==========================================================
-check       result  figure or cause
-=========== ======= ==========================================================
-lock        PASS
+=========== ======= ==============================================================================
+check       result  figure
+=========== ======= ==============================================================================
+lock        PASS    2 of 2
 design      PASS    14 of 14
-size        PASS    cells inside the tiles not counted
-parasitics  ERROR   extraction found no routed net
-slack       ERROR   (no parasitics)
-clocks      ERROR   (no parasitics)
-electrical  ERROR   (no parasitics)
-sdc         ERROR   (no parasitics)
-constrained ERROR   (no parasitics)
-exceptions  ERROR   (no parasitics)
-corners     ERROR   6 of 7, the seventh needs parasitics
-routing     FAIL    48,192 of 48,199 signal nets open (not routed)
-drc, lvs    ERROR   no file build/tcd_top/final/tcd_top.gds
-rtl         ERROR   the netlist written from the layout does not read back
-structure   ERROR   (same)
-crossings   ERROR   (same)
-equiv       ERROR   (same)
-power, ir   ERROR   (same)
-=========== ======= ==========================================================
+size        PASS    2 of 2 (cells inside the tiles not counted)
+structure   PASS    7 of 7
+crossings   PASS    12 of 12
+antenna     FAIL    155 nets break an antenna rule (no antenna repair since the global route, which
+                    had overflow); the tiles' inputs are not checked, for want of ANTENNAGATEAREA
+grid        PASS    7 of 7
+placement   PASS    3 of 3
+bench       PASS    15 of 15
+parasitics  PASS    3 of 3
+electrical  FAIL    7 of 19: slew up to 9.98 ns at the antenna diodes beside the tiles
+                    (``antenna_tile_995/A``, limit 2.507 ns) and load up to 804.5 fF at placement
+                    buffers (``place15543/X``, limit 600 fF), with no repair after the route
+slack       OPEN    27 of 36: setup -1.468 ns (func, slow) from ``g_port[1].u_config.live_delay[10]``
+                    to the MSE accumulator ``g_port[1].u_mse.g_pair[3].partial_q[10]``, 52 of 14,781
+                    endpoints; output setup -1.634 ns, ``apb_paddr[3]`` to ``apb_prdata[12]``, 30 of
+                    214; hold -0.155 ns at the fast corner (MSE level to magnitude of port 1), 59
+                    endpoints, and -0.143 ns at the slow corner from ``eq3_data[24]``
+corners     PASS    12 of 12
+macros      PASS    11 of 11
+clocks      PASS    16 of 16
+constrained PASS    19 of 19
+exceptions  PASS    3 of 3
+sdc         PASS    21 of 21
+gatesim     PASS    22 of 22
+power       PASS    4 of 4
+coverage    PASS    4 of 4
+equiv       FAIL    5 of 6: 8 of 2,080 macro inputs differ from the synthesized netlist, the scan
+                    inputs of ``u_tile0``, which the stitched chains now drive through lock-up latches
+routing     OPEN    4 of 13: 950 shorts on Metal5, 11 on Metal2, 7 on Metal4 and 2 on Metal3, and 17
+                    spacing markers, nearly all over tiles 1 and 2 or at the channel beside tile 2
+rtl         FAIL    4 of 6: the same 8 tile scan inputs, and 159 of 6,694 registers whose next state
+                    the proof left undecided (MSE partial sums of port 0 and others)
+ir          FAIL    1 of 2: static drop 3.32% on VDD (limit 1.5%), 39.8 mV at (4,425.84, 207.39) um,
+                    in the south band beside tile 3
+mutants     PASS    2 of 2 (survivors 1 and 4 of all; control mutants all caught)
+lvs         OPEN    10 of 12: 14 shorts between supply or signal nets at the channel beside tile 2
+                    (under the pending row); and the tile is taken as unproven inside, since the
+                    tile's own sign-off is not a pass
+=========== ======= ==============================================================================
 
-The netlist problem is real and will stay after routing. The scan stitching
-gives each lock-up latch and the net behind it one name, which Verilog
-cannot tell apart::
+The pending rows for slack, routing and lvs hold the route's figures, so those show as open; antenna,
+electrical, equiv, rtl and ir had no row and fail, and signoff/pending now lists each of them with its
+figure. DRC (six decks on the 230 MB GDS), levels and record had not reported when the session's time ran
+out, after 38 minutes, and the run was stopped there; it wrote no figures to runs/signoff.csv. The top is
+not signed off.
 
-    final.v:187889: ERROR: Failed to detect width for identifier \scan_lockup_0!
+Own scripts on the final databases
+----------------------------------
 
-    wire scan_lockup_0;
-    sg13g2_dllrq_1 scan_lockup_0 (.D(\ram_wdata[0] ),
-        .Q(scan_lockup_0));
+Run on the final databases of both levels (``TILE_STAGE=final TOP_STAGE=final``):
 
-The scan enable buffers and the latches' tie cells are named the same way,
-and so were the clock buffers of the first version of the top's clock
-stage. The top's clock nets now carry an ``_out`` suffix. The scan stitching
-is shared by both levels, so the tile's netlist has the same fault.
+================== ===========================================================================
+script             result
+================== ===========================================================================
+check-hold-area    hold buffers pass (tile 0.26%, top 1.35%); utilization fails at both levels:
+                   tile 68.20% (50% to 62%), top 40.37% (48% to 60%)
+pin-order          passes; tcd_top 232 west and 128 east pins, tcd_tile 136 and 136
+clock-flat         fails: slow insertion 5.242 ns (4.6 ns) and skew 1.606 ns (0.6 ns), fast skew
+                   0.670 ns, at the top's MSE registers; ADC hops between neighbouring tiles
+                   -0.059 to +0.057 ns (0.15 ns)
+flat-timing        fails 32 items: flat setup -1.634 ns (slow), hold -0.180 ns (fast); the tile's
+                   views read hop setup up to 0.234 ns more optimistic than flat timing
+scan-sim-top       passes: 8 sym_clk chains of 2,976 to 2,977 through the four tiles, the apb_clk
+                   chain of 1,934
+================== ===========================================================================
 
-Not run: bench, coverage, mutants, gatesim, placement, macros, grid,
-antenna, levels, goals and the rest after the bench. ``make signoff``
-(``mk/top.mk``) was not run, since neither level has a GDS.
+The tile scan inputs in ``equiv`` and ``rtl``: the stitching connects each top chain's last register to a
+tile's ``scan_in`` through a lock-up latch, so the tile's input no longer equals the synthesized one. The
+checks compare with ``scan_en`` and ``scan_mode`` at 0, where the tile does not read ``scan_in``, but they see
+the tile as a box and compare its inputs. The scan shift simulation of the final netlists (``make
+scan-sim-top GATESIM_STAGE=final``) shifts every chain through the four tiles and stands in for these eight
+inputs; the row ``tcd_top:equiv`` names it.
