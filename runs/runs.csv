@@ -52,3 +52,6 @@ placement APB slave fenced with adoption,tcd_top,detailed placement (scratch),-0
 post-tree repair APB slave fenced,tcd_top,post-tree repair (scratch),-0.744,-2.907,0.019,,,47002,871761,top_route.rst
 global route probe APB slave fenced,tcd_top,global route (scratch; 3 iterations),,,,81665,,,,top_route.rst
 global route default clock rules,tcd_top,global route (10 iterations),-2.356,-14.566,-0.837,18473,,45704,849854,top_route.rst
+detailed route five passes,tcd_top,detailed route (extracted),-1.634,-45.850,-0.180,18473,988,45704,849854,top_route.rst
+continued route in the final stage,tcd_top,final (stopped after three passes at 988 markers),,,,,988,,,top_route.rst
+final without ECO,tcd_top,final,-1.634,-45.819,-0.180,,988,45704,849854,top_signoff.rst

@@ -275,7 +275,10 @@ pass      markers      time (min)
 
 Of the 988 markers, 971 are shorts, 952 on Metal5 over tiles 1 (710) and 2 (232), nearly all between two
 signal nets. They are the wires between the bands that cross a tile: with Metal4 blocked there, a net can
-only jog north-south on Metal5 against its direction, across the east-west wires. Wire length 4.82 m
+only jog north-south on Metal5 against its direction, across the east-west wires. The final stage was given the
+router for up to 12 more passes on the saved route: after three the markers stood at 988 still, and the
+continuation was taken out again (commit 21ddeee). The final database is the route as it is, without an
+ECO, since the ECO's own reroute needs a clean route. Wire length 4.82 m
 (Metal2 846,806 um, Metal3 1,726,965 um, Metal4 456,558 um, Metal5 1,791,981 um).
 
 Timing on the extracted wires of this route (the route stage's report): setup -1.634 ns (TNS -45.9 ns) at

@@ -35,11 +35,11 @@ runs/runs.csv lists every run and runs/signoff.csv the recorded sign-off runs.
 | Throughput per port | at least 1.0 Gb/s | 1.000 Gb/s | tile sign-off `bench`, RTL 4b5cf86 |
 | Decoder latency, tile input to decision | at most 22 cycles | 19 cycles | tile sign-off `bench`, RTL 4b5cf86 |
 | ADC bus pass-through | exactly 6 cycles | 6 cycles | tile sign-off `bench`, RTL 4b5cf86 |
-| Bench runs | all pass | tile 14 of 14, top 15 of 15 | tile sign-off; `make ci` at commit a11f16f |
-| Coverage | 90% of lines and branches | passes at both levels (one top branch excluded) | tile sign-off; `make ci` at commit a11f16f |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | tile sign-off; `make ci` at commit a11f16f |
+| Bench runs | all pass | tile 14 of 14, top 15 of 15 | tile and top sign-off |
+| Coverage | 90% of lines and branches | passes at both levels (one top branch excluded) | tile and top sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | tile and top sign-off |
 | Tile size | 38,000 cells planned, 57,000 ceiling | 64,056 cells (open) | tile sign-off `size` |
-| Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells | flow synthesis, commit 8fc4e48 |
+| Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells (the top's `size` check passes) | flow synthesis, commit 8fc4e48; top sign-off `size` |
 | Tile setup WNS, extracted, slow corner | at least 0 | -1.259 ns, TNS -1,027 ns (open) | tile sign-off `slack`; runs/tile_route.rst |
 | Tile hold WNS, extracted | at least 0 | +0.030 ns | tile sign-off `slack` |
 | Tile DRC, LVS, antennas | clean | clean | tile sign-off `drc`, `lvs`, `antenna` |
@@ -57,7 +57,7 @@ runs/runs.csv lists every run and runs/signoff.csv the recorded sign-off runs.
 | Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 40.37% (open) | `make check-hold-area`, same |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
-| Scan chains | every chain shifts | tile 8 of 8 chains of 596 (final netlist); top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 (post-tree repair) | `make scan-sim-tile`, `make scan-sim-top GATESIM_STAGE=repair` |
+| Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
 
 The tile's sign-off figures come from the whole run recorded in runs/tile_signoff.rst (flow of commit
