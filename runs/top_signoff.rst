@@ -57,8 +57,8 @@ lvs         OPEN    10 of 12: 14 shorts between supply or signal nets at the cha
 
 The pending rows for slack, routing and lvs hold the route's figures, so those show as open; antenna,
 electrical, equiv, rtl and ir had no row and fail, and signoff/pending now lists each of them with its
-figure. DRC (six decks on the 230 MB GDS), levels and record had not reported when the session's time ran
-out, after 38 minutes, and the run was stopped there; it wrote no figures to runs/signoff.csv. The top is
+figure. DRC (the KLayout decks on the 230 MB GDS), levels and record had not reported after an hour, when the run
+was stopped; none of DRC's decks had finished, and the run wrote no figures to runs/signoff.csv. The top is
 not signed off.
 
 Own scripts on the final databases
