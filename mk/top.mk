@@ -1,7 +1,8 @@
 # tcd_top: stages after placement, hand-off views and the whole sign-off
 
-# The top runs beside the tile's flow, which takes six threads
-threads_tcd_top := 4
+# The top's stages up to the global route run at six threads, beside the
+# tile's flow
+threads_tcd_top := 6
 
 # Stages after placement, each restartable from its own database
 define top_stage

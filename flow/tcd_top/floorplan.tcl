@@ -48,6 +48,11 @@ foreach inst [$block getInsts] {
         if {[string first "$path." $name] == 0} {
             if {$type in $west_units} {
                 set part west
+                foreach prefix $north_registers {
+                    if {[string first "$path.$prefix" $name] == 0} {
+                        set part north
+                    }
+                }
             } elseif {$type in $north_units} {
                 set part north
             }
@@ -89,12 +94,13 @@ while {[llength $order] < [llength $tiles]} {
 }
 puts "Tiles from west to east: [lmap inst $order { $inst getName }]"
 
-# Outline. The north band takes the deskew, MSE and configuration units over
-# the width of the tile row. The south band holds each SRAM with its halo
+# Outline. The north band takes the deskew, MSE and configuration units and
+# the APB slave's per-port copies over the width of the tile row, with room
+# for what placement adds to them. The south band holds each SRAM with its halo
 # and the capture logic, and the west zone the APB and reset logic, each at
 # the planned utilization and never narrower than the zone minimum.
 set row_width [expr {4 * $tile_width + 3 * $channel}]
-set north [expr {ceil([dict get $area north] / $utilization / $row_width / 3.78) * 3.78}]
+set north [expr {ceil([dict get $area north] * $placement_growth / $utilization / $row_width / 3.78) * 3.78}]
 set sram_area [expr {4 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
 set south [expr {ceil(([dict get $area south] / $utilization + $sram_area) / $row_width / 3.78) * 3.78}]
 set south [expr {max($south, ceil(($sram_height + 2 * $macro_halo + $capture_strip) / 3.78) * 3.78)}]
@@ -174,6 +180,71 @@ foreach inst [$block getInsts] {
     }
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# The rows that meet the tiles' halos from the north and the south keep one
+# rail that no TopMetal1 strap can reach: a strap's via pad there would stand
+# closer to the halo than TopMetal1's spacing, so the grid ends one rail short.
+# With that row in place, the top row of the south band drew its current
+# along 1.2 mm of Metal1 and dropped 39.8 mV (3.3%) beside tile 3. Rows whose
+# rail lies within the clearance of a tile's halo are therefore cut along the
+# tile row.
+set rail_clearance 3.0
+set row_x0 1e12
+set row_x1 -1e12
+foreach inst $order {
+    set box [$inst getBBox]
+    set row_x0 [expr {min($row_x0, [$box xMin] - $halo)}]
+    set row_x1 [expr {max($row_x1, [$box xMax] + $halo)}]
+    set tile_bottom [$box yMin]
+    set tile_top [$box yMax]
+}
+set south_limit [expr {$tile_bottom - $halo - int($rail_clearance * $units)}]
+set north_limit [expr {$tile_top + $halo + int($rail_clearance * $units)}]
+set cut_row_count 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set below [expr {[$box yMax] > $south_limit && [$box yMin] < $tile_bottom}]
+    set above [expr {[$box yMin] < $north_limit && [$box yMax] > $tile_top}]
+    if {!($below || $above) || [$box xMax] <= $row_x0 || [$box xMin] >= $row_x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set x_min [$box xMin]
+    set x_max [$box xMax]
+    odb::dbRow_destroy $row
+    set left [expr {($row_x0 - $x_min) / $site_width}]
+    if {$left > 0} {
+        odb::dbRow_create $block ${name}_w $site $x_min $y $orient HORIZONTAL $left $site_width
+    }
+    set first [expr {$x_min + int(ceil(double($row_x1 - $x_min) / $site_width)) * $site_width}]
+    set right [expr {($x_max - $first) / $site_width}]
+    if {$right > 0} {
+        odb::dbRow_create $block ${name}_e $site $first $y $orient HORIZONTAL $right $site_width
+    }
+    incr cut_row_count
+}
+puts "Rows cut along the tile row for the rail clearance: $cut_row_count"
+
+# The channels between the tiles carry the wires between the bands on
+# Metal2 and Metal4 and hold no cells. With rows there, the placer put about
+# 550 configuration and APB cells into them, whose pins took the channels'
+# Metal2, and the global route overflowed at the channel between tiles 1 and
+# 2, where the APB's read and capture wires cross (run of 2026-12-21).
+set channel_rows 0
+foreach west_tile [lrange $order 0 end-1] east_tile [lrange $order 1 end] {
+    set x0 [[$west_tile getBBox] xMax]
+    set x1 [[$east_tile getBBox] xMin]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $tile_top + $halo && [$box yMax] > $tile_bottom - $halo} {
+            odb::dbRow_destroy $row
+            incr channel_rows
+        }
+    }
+}
+puts "Rows taken out of the channels: $channel_rows"
 
 # West and east: the ADC bus at the offsets of the first and the last tile's
 # bus pins, so that it runs straight through the edge registers

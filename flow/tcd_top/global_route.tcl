@@ -73,12 +73,12 @@ connect_supplies
 
 # Every wire between the bands crosses the tile row in a channel or a zone,
 # on Metal2 and Metal4 only, since the tiles and the SRAMs block Metal1 to
-# Metal4. The vertical layers are therefore reserved lightly. The route is
-# allowed to end with overflow, so that its congestion report shows where.
-# It never converges on this floorplan. Each round that ends with overflow
-# drops the non-default rule of a few clock nets and starts again, which went
-# on for over an hour, so the clock nets take the default rule from the start
-# and a single round is held to 10 iterations.
+# Metal4. The channels hold no rows, so their Metal2 serves those wires. The
+# route is allowed to end with overflow, so that its congestion report shows
+# where. On the first floorplans it never converged, and each round that
+# ended with overflow dropped the non-default rule of a few clock nets and
+# started again for over an hour, so the clock nets take the default rule
+# from the start and a round is held to 30 iterations.
 set ndr_nets 0
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -92,15 +92,29 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-    -congestion_report_file build/tcd_top/groute/congestion.rpt
-# No timing repair on these routes: they cross the tiles where nothing can
-# run, and repair_design on them did not finish its first pass in 25 minutes.
-# Antenna repair waits for routes without overflow as well, since its
-# incremental reroute of 427 nets did not end in 15 minutes.
-set overflow [regexp -all {violation type:} [exec cat build/tcd_top/groute/congestion.rpt]]
+# The router writes its congestion report only when it ends with overflow.
+set congestion build/tcd_top/groute/congestion.rpt
+file delete $congestion
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $congestion
+set overflow [expr {[file exists $congestion] ? [regexp -all {violation type:} [exec cat $congestion]] : 0}]
 puts "Global route: $overflow congested gcells"
+estimate_parasitics -global_routing
+report_stage tcd_top groute_before_repair
+
+# On routes without overflow, setup, hold and the electrical limits are
+# repaired again on the global routes, the moved cells are routed again, and
+# the antennas get their diodes. On routes with overflow both are left out:
+# repair_design on such routes did not finish its first pass in 25 minutes,
+# and the antenna repair's incremental reroute of 427 nets did not end in 15.
 if {!$overflow} {
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -repair_tns $repair_tns -max_iterations $setup_iterations
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement -max_displacement $reach
+    check_placement -verbose
+    connect_supplies
+    global_route -end_incremental -congestion_report_file build/tcd_top/groute/congestion_repair.rpt
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
     check_placement -verbose
     connect_supplies

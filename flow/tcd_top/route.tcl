@@ -9,10 +9,14 @@ load_stage tcd_top groute
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# The global routes end with overflow, so the router meets thousands of
-# markers; four passes give a first layout and a marker report in a few hours.
+# On global routes with overflow the router met thousands of markers, and
+# five passes gave a first layout and a marker report. On clean global routes
+# it runs until no marker is left, bounded so that a route that does not
+# converge still ends with its report.
+set congestion build/tcd_top/groute/congestion.rpt
+set overflow [expr {[file exists $congestion] ? [regexp -all {violation type:} [exec cat $congestion]] : 0}]
 set route_args [list -output_drc build/tcd_top/route/drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 4 -verbose 1]
+    -droute_end_iter [expr {$overflow ? 4 : 40}] -verbose 1]
 detailed_route {*}$route_args
 
 # The first route can leave a few long nets over the antenna ratio. Their

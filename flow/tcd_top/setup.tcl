@@ -21,6 +21,16 @@ set bus_layer Metal3
 set edge_layer Metal4
 set west_units {tcd_apb_regs tcd_reset_sync}
 set north_units {tcd_deskew tcd_mse tcd_config_cdc}
+# The north band also holds the APB slave's shadow configuration and the
+# MSE copies of each port, above the port that they serve, as the plan has it.
+set north_registers {shadow_ mse_copy port_data_q}
+# Scan flops, tie cells and the tree and repair buffers add about a fifth to
+# the synthesized area. With the north band sized on the synthesized area of
+# its units alone (189 um), its placed cells filled 0.66 of it, above the
+# placer's target density, and about 80,000 um2 of MSE logic spilled into the
+# zones, the channels and the south band: 161 nets then spanned the tile
+# row, 74 of them inside one tile's width (run of 2026-12-21).
+set placement_growth 1.2
 
 # Power grid
 set rail_width 0.44
