@@ -55,3 +55,10 @@ global route default clock rules,tcd_top,global route (10 iterations),-2.356,-14
 detailed route five passes,tcd_top,detailed route (extracted),-1.634,-45.850,-0.180,18473,988,45704,849854,top_route.rst
 continued route in the final stage,tcd_top,final (stopped after three passes at 988 markers),,,,,988,,,top_route.rst
 final without ECO,tcd_top,final,-1.634,-45.819,-0.180,,988,45704,849854,top_signoff.rst
+third floorplan global route with channel rows,tcd_top,global route (10 iterations),-0.074,-0.074,-0.184,541,,45310,848462,top_route.rst
+third floorplan placement,tcd_top,detailed placement,0.575,0.000,-0.635,,,42285,748825,top_route.rst
+third floorplan post-tree repair,tcd_top,post-tree repair,0.516,0.000,0.020,,,44903,837542,top_route.rst
+third floorplan global route,tcd_top,global route (repaired on its routes),-0.092,-0.530,0.019,0,,44983,839311,top_route.rst
+third floorplan detailed route,tcd_top,detailed route (extracted),0.364,0.000,-0.193,0,0,44983,839311,top_route.rst
+channels 24.96 um global route,tcd_top,global route (scratch; repaired),0.054,0.000,0.027,0,,45109,841296,top_route.rst
+channels 24.96 um detailed route,tcd_top,detailed route (scratch; stopped in pass 4),,,,0,79,,,top_route.rst

@@ -288,3 +288,82 @@ ports 1 and 2 (``g_port[1].u_mse.g_pair[3].partial_q`` -1.47 ns), and hold -0.18
 .. image:: tcd_top.route.png
    :alt: The top after five routing passes: Metal5 wires and their north-south jogs over tiles 1 and 2
 
+
+Third floorplan: the north band sized for its placed cells
+----------------------------------------------------------
+
+Run of 2026-12-21, RTL 4b5cf86, commit 008a9ee. A census of the post-tree repair database of the run above
+by part of the floorplan (scratch script, cell area by unit) showed where the wires between the bands came
+from. The north band, sized on the synthesized area of its units at 52% (189 um), held 605,000 um2 of
+placed cells in about 886,000 um2 of rows, 0.68 of it, above the placer's target density of 0.60. About
+80,000 um2 of the MSE monitors had spilled into the west zone (39,000 um2), the south band (21,000 um2), the
+east zone and the channels, and the APB slave's shadow configuration and MSE copies (94,000 um2) stood in
+the north band although the floorplan had counted them in the west zone. Every spilled MSE cell is a wire
+back to the north band; 161 nets spanned the tile row, 74 of them inside one tile's width.
+
+The floorplan now counts the APB slave's per-port copies (``shadow_*``, ``mse_copy``, ``port_data_q``) in
+the north band, as the plan places them, and grows the band's cell area by a fifth for scan, ties and
+buffers (``placement_growth``). The band is 275.94 um (189.00 before) and the die 5,271.84 x 1,791.72 um.
+After global placement the MSE monitors stand in the north band whole, and 107 nets span the tile row,
+mostly the APB's capture read and control wires near the channel between tiles 1 and 2 and the scan
+chains' ends at the west edge.
+
+Two more changes came from reading the first global route on this floorplan and the IR map of the
+previous sign-off run:
+
+- The channels had rows, into which the placer put about 550 configuration and APB cells. Their pins took
+  the channels' Metal2, and the global route ended with 541 overflow (467 gcells), 186 of it vertical in
+  the channels and the rest over tiles 1 and 2 next to the channel between them. The channels now hold no
+  rows (1,023 row pieces taken out); wires cross them, cells don't.
+- The sign-off run's IR drop of 3.32% (39.8 mV) lay along the top row of the south band only, growing from
+  11 mV under tile 0 to 40 mV under tile 3. That row's VDD rail reaches no TopMetal1 strap: the straps end
+  one rail short of the tile's halo (at y = 200.97 um, the rail at 207.90 um), since a via pad there would
+  stand closer to the halo than TopMetal1's spacing. The rail drew its current along 1.2 mm of Metal1. The
+  bottom row of the north band had the same fault on VSS (10 mV). Rows whose rail lies within 3 um of a
+  tile's halo are now cut along the tile row (20 pieces).
+
+======================= ================= ================= ======================
+stage                   setup (ns)        hold (ns)         cells
+======================= ================= ================= ======================
+detailed placement      +0.575            -0.635            42,285
+clock trees             +0.516            -0.466            44,119
+post-tree repair        +0.516            +0.020            44,903
+global route            -0.358 / -0.863   -0.183            44,903 (before repair)
+global route repaired   -0.092 / -0.530   +0.019            44,983
+======================= ================= ================= ======================
+
+Setup is WNS / TNS at the slow corner, hold the fast corner's WNS. The global route ended without overflow
+(30 iterations allowed, 1 min 40 s), so design, setup and hold repair ran on its routes with incremental
+rerouting, and antenna repair took the violations from 67 to 0 in three rounds. Usage: Metal2 19%, Metal3
+35%, Metal4 4%, Metal5 22%.
+
+Detailed route on clean global routes
+-------------------------------------
+
+Same run, 7 threads:
+
+========= ============ ============
+pass      markers      time (min)
+========= ============ ============
+0         15,173       8.1
+1         3,794        7.0
+2         2,870        6.6
+3         29           2.9
+4         0            0.0
+========= ============ ============
+
+Antenna check on the routed wires then found 18 violations; one round of diodes and a reroute of five passes
+(737, 48, 16, 0 markers) left none. Wire length 3.80 m (Metal2 697,000 um, Metal3 1,578,000 um, Metal4
+210,000 um, Metal5 1,315,000 um), against 4.82 m on the previous floorplan. Extracted timing of the route
+stage: setup +0.364 ns (slow), hold -0.193 ns (fast, TNS -9.1 ns), before the final stage's ECO.
+
+Channels of 24.96 um
+--------------------
+
+The specification holds the channels to 25 um, and the layout above keeps the 40.32 um of the earlier
+floorplans. The same flow was run once with 24.96 um channels (scratch copy of the flow, 6 threads up to
+the global route): die 5,225.76 x 1,795.50 um, placement +0.922 ns, post-tree repair +0.748 / +0.025 ns,
+global route without overflow and +0.054 / +0.027 ns after its repair, antennas 0. Its detailed route went
+15,734, 3,587, 3,012 and 79 markers in four passes, and the fifth pass then stood at 80% with 33 markers on
+one worker for 30 minutes; it was stopped, so this floorplan has no routed layout yet. The channel width
+stays a listed miss of the top's floorplan check.

@@ -10,7 +10,10 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin} {
         return
     }
 
-    # Every cell that exists now stays where it is
+    # Every cell that exists now stays where it is. The fillers come out
+    # first: remove_fillers leaves locked fillers in place, and the new cells
+    # then find no free site.
+    remove_fillers
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -19,7 +22,6 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin} {
             $inst setPlacementStatus LOCKED
         }
     }
-    remove_fillers
     global_route -start_incremental
     if {$slew_before || $cap_before} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -27,7 +29,10 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin} {
     if {$hold_before < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
-    detailed_placement
+    # Only the new and resized cells move. A hold buffer beside a tile pin
+    # in a channel without rows finds its row in a band, up to about 170 rows
+    # away at the top.
+    detailed_placement -max_displacement {1000 400}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
