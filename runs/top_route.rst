@@ -367,3 +367,25 @@ global route without overflow and +0.054 / +0.027 ns after its repair, antennas 
 15,734, 3,587, 3,012 and 79 markers in four passes, and the fifth pass then stood at 80% with 33 markers on
 one worker for 30 minutes; it was stopped, so this floorplan has no routed layout yet. The channel width
 stays a listed miss of the top's floorplan check.
+
+ECO on the clean route
+----------------------
+
+The final stage's ECO (``flow/lib/eco.tcl``) ran for the first time on this route, and it showed three
+faults of its own, each mended before the next try:
+
+1. Every new cell failed legalization (``DPL-0036``, 226 of 226). The ECO locked every placed cell and only
+   then removed the fillers, and ``remove_fillers`` leaves locked fillers in place, so no site was free
+   (a scratch test placed one delay cell only with the fillers removed first). The fillers now come out
+   before the cells are locked, and the new cells may move up to 1,000 sites and 400 rows, since a cell
+   that the repair puts into a channel, which has no rows, finds its row in a band.
+2. The resized cells stayed locked where they had grown and overlapped their neighbours: the ECO's route
+   ended its passes at 66 markers (Metal1 spacing and shorts on Metal1, Via1 and Metal2). Resized cells now
+   move with the new ones.
+3. With both mended, the ECO routed clean (16,065, 1,341, 1,154, 3 and 0 markers), but design repair on the
+   routed top works from wire-load estimates (``EST-0027``): it counted 626 slew misses where the extraction
+   has 11, resized 515 cells and added 121 buffers, some of them in the channels, which the legalizer moved
+   up to 400 um. The sym_clk reset to the south band then ran through two ``sg13g2_buf_1`` driving 0.2 and
+   0.4 pF (2.3 ns), and recovery missed by 1.956 ns (TNS -175.8 ns) at the capture and PCS registers of
+   port 0; hold was -0.016 ns. The top's ECO now mends hold only, and the route's slew and load misses
+   (the reset and ``sym_up`` nets, the SRAM read outputs) stay listed.

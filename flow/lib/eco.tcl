@@ -1,11 +1,17 @@
 # Last repairs on a routed database: hold and the electrical limits are
 # mended with new cells, and only their nets and the nets that they split are
 # routed again. Setup misses are left to the report.
-proc repair_routed {folder fillers slew_margin cap_margin hold_margin} {
+# With design_repair 0 only hold is mended, and the slew and load misses are
+# left to the report.
+proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_repair 1}} {
     set hold_before [sta::worst_slack -corner fast -min]
     set slew_before [sta::max_slew_violation_count]
     set cap_before [sta::max_capacitance_violation_count]
     puts [format "Routed: hold %.3f ns at fast, %d slew and %d capacitance misses" $hold_before $slew_before $cap_before]
+    if {!$design_repair} {
+        set slew_before 0
+        set cap_before 0
+    }
     if {$hold_before >= 0 && !$slew_before && !$cap_before} {
         return
     }
@@ -29,9 +35,17 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin} {
     if {$hold_before < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
-    # Only the new and resized cells move. A hold buffer beside a tile pin
-    # in a channel without rows finds its row in a band, up to about 170 rows
-    # away at the top.
+    # Only the new and resized cells move: a resized cell that stayed locked
+    # overlapped its neighbours, and the router then ended with Metal1 shorts
+    # that no pass could mend (66 markers at the top). A hold buffer beside a
+    # tile pin in a channel without rows finds its row in a band, up to about
+    # 170 rows away at the top.
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $before $name] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
     detailed_placement -max_displacement {1000 400}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {

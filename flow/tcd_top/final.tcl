@@ -30,7 +30,13 @@ if {$markers} {
         puts "WARNING: nets are left unrouted"
     }
 } else {
-    repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $hold_margin
+    # Design repair on the routed top has only wire-load estimates
+    # (EST-0027): it counted 626 slew misses where the extraction has 11,
+    # resized 515 cells and put wire buffers into the channels, which hold
+    # no rows, and the legalizer moved them up to 400 um away. The sym_clk
+    # reset then missed recovery by 1.96 ns. The top's ECO mends hold only,
+    # and its slew and load misses stay in the report.
+    repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $hold_margin 0
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }
