@@ -61,4 +61,8 @@ third floorplan post-tree repair,tcd_top,post-tree repair,0.516,0.000,0.020,,,44
 third floorplan global route,tcd_top,global route (repaired on its routes),-0.092,-0.530,0.019,0,,44983,839311,top_route.rst
 third floorplan detailed route,tcd_top,detailed route (extracted),0.364,0.000,-0.193,0,0,44983,839311,top_route.rst
 channels 24.96 um global route,tcd_top,global route (scratch; repaired),0.054,0.000,0.027,0,,45109,841296,top_route.rst
-channels 24.96 um detailed route,tcd_top,detailed route (scratch; stopped in pass 4),,,,0,79,,,top_route.rst
+channels 24.96 um detailed route,tcd_top,detailed route (scratch; stopped in its fifth pass),,,,0,79,,,top_route.rst
+ECO with locked fillers,tcd_top,final (stopped: DPL-0036 on all 226 new cells),,,,0,,,,top_route.rst
+ECO with locked resized cells,tcd_top,final (stopped at 66 markers in the seventh pass),,,,0,66,,,top_route.rst
+ECO with design repair,tcd_top,final,-1.956,-175.798,-0.016,0,0,45209,843491,top_route.rst
+final with hold ECO,tcd_top,final,0.368,0.000,0.015,0,0,45083,840944,top_signoff.rst

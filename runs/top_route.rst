@@ -285,8 +285,7 @@ Timing on the extracted wires of this route (the route stage's report): setup -1
 the slow corner, worst at the APB read data output (``apb_prdata[12]`` -1.63 ns) and the MSE accumulators of
 ports 1 and 2 (``g_port[1].u_mse.g_pair[3].partial_q`` -1.47 ns), and hold -0.180 ns (TNS -2.3 ns) at the fast corner, with no repair since the post-tree stage.
 
-.. image:: tcd_top.route.png
-   :alt: The top after five routing passes: Metal5 wires and their north-south jogs over tiles 1 and 2
+(The picture of that route was replaced by the one of the third floorplan below.)
 
 
 Third floorplan: the north band sized for its placed cells
@@ -356,6 +355,10 @@ Antenna check on the routed wires then found 18 violations; one round of diodes 
 (737, 48, 16, 0 markers) left none. Wire length 3.80 m (Metal2 697,000 um, Metal3 1,578,000 um, Metal4
 210,000 um, Metal5 1,315,000 um), against 4.82 m on the previous floorplan. Extracted timing of the route
 stage: setup +0.364 ns (slow), hold -0.193 ns (fast, TNS -9.1 ns), before the final stage's ECO.
+
+.. image:: tcd_top.route.png
+   :alt: The top on its third floorplan after detailed route, commit 008a9ee
+
 
 Channels of 24.96 um
 --------------------

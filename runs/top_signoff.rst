@@ -1,6 +1,85 @@
 Sign-off of the top
 ===================
 
+Second whole run
+----------------
+
+The whole sign-off of the top on the frozen RTL (commit 4b5cf86), the routed tile's final views and the
+top's final database of the third floorplan (runs/top_route.rst: global route without overflow, detailed
+route to 0 markers, antenna repair, hold-only ECO; flow of commit 1e1612a)::
+
+    signoff run signoff/tcd_top.toml --out build/signoff/tcd_top --record -j 8
+
+Run of 2026-12-21, with signoff/pending of commit 1e1612a. The tile's GDS had been streamed again after the
+tile's whole run, so its drc and lvs were run once more on that file
+(``signoff run signoff/tcd_tile.toml --only drc,lvs --out build/signoff/tcd_tile_decks``: both pass, drc
+in 3,038 s and lvs in 934 s), and the top's decks take the tile as a black box on that run.
+
+=========== ======= ==============================================================================
+check       result  figure
+=========== ======= ==============================================================================
+lock        PASS    2 of 2
+design      PASS    14 of 14
+size        PASS    2 of 2 (cells inside the tiles not counted)
+structure   PASS    7 of 7
+crossings   PASS    12 of 12
+antenna     PASS    1 of 1 (the tiles' inputs are not checked, for want of ANTENNAGATEAREA)
+parasitics  PASS    3 of 3
+placement   PASS    3 of 3
+electrical  OPEN    9 of 19: slew up to 8.757 ns at ``antenna_tile_978/A`` (limit 2.507 ns) on the
+                    sym_clk reset, 11 pins at the slow corner and 8 at the typical; SRAM read outputs up
+                    to 76.18 fF (limit 64 fF), 8 pins; fanout up to 17 (limit 8)
+slack       PASS    36 of 36
+corners     PASS    12 of 12
+grid        PASS    7 of 7
+bench       PASS    15 of 15
+exceptions  PASS    3 of 3
+macros      PASS    11 of 11
+constrained PASS    19 of 19
+clocks      FAIL    15 of 16: port skew 0.872 ns (limit 0.5 ns), func, slow, sym_clk:
+                    ``pcs1_valid`` clocked at 3.812 ns against a mean of 4.684 ns, 53 of 448 port
+                    registers over; this run had no pending row for it
+sdc         PASS    21 of 21
+coverage    PASS    4 of 4
+routing     PASS    6 of 6
+gatesim     PASS    22 of 22
+power       PASS    4 of 4 (the tile's power only as far as its Liberty states it)
+equiv       OPEN    5 of 6: the same 8 tile scan inputs as in the first run, under the 'tool:' row
+rtl         OPEN    4 of 6: those 8 inputs, and 159 of 6,694 registers' next states undecided
+ir          PASS    2 of 2
+mutants     PASS    2 of 2 (survivors 1 and 4 of all; control mutants all caught)
+lvs         PASS    11 of 11 (the tile and the SRAM as black boxes)
+DRC_ROW
+=========== ======= ==============================================================================
+
+RESULT_PARAGRAPH
+
+Own scripts on the final databases
+----------------------------------
+
+Run on the final databases of both levels of the second run (``TILE_STAGE=final TOP_STAGE=final``):
+
+================== ===========================================================================
+script             result
+================== ===========================================================================
+check-hold-area    hold buffers pass (tile 0.26%, top 1.74%); utilization fails at both levels:
+                   tile 68.20% (50% to 62%), top 32.83% (48% to 60%)
+pin-order          passes; tcd_top 232 west and 128 east pins, tcd_tile 136 and 136
+check-pins         passes: 128 ADC and 8 scan bits at identical offsets
+clock-flat         fails: slow insertion 4.886 ns (4.6 ns) and skew 1.074 ns (0.6 ns), the earliest
+                   the south band's capture registers of port 3 (3.812 ns); ADC hops between
+                   neighbouring tiles within 0.06 ns
+flat-timing        fails 29 items: flat setup -1.259 ns (slow, func), the tiles' own loop, with every
+                   top path met; flat hold met (+0.002 ns fast, +0.064 ns slow); the tile's views
+                   read ADC hop setup up to 0.228 ns and hold up to 0.136 ns more optimistic than flat
+                   timing, and sym_rst_n setup up to 2.152 ns
+scan-sim-top       passes: 8 sym_clk chains of 2,976 to 2,977 through the four tiles, the apb_clk
+                   chain of 1,934 (3,721 shift cycles)
+================== ===========================================================================
+
+First whole run
+---------------
+
 The whole sign-off of the top, on the frozen RTL (commit 4b5cf86), the routed tile's final views and the top's
 final database of runs/top_route.rst: five detailed-routing passes that left 988 markers, no ECO, no hold or
 antenna repair after the route (flow of commit 54ff63e)::
@@ -61,10 +140,10 @@ figure. DRC (the KLayout decks on the 230 MB GDS), levels and record had not rep
 was stopped; none of DRC's decks had finished, and the run wrote no figures to runs/signoff.csv. The top is
 not signed off.
 
-Own scripts on the final databases
-----------------------------------
+Own scripts on the first final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run on the final databases of both levels (``TILE_STAGE=final TOP_STAGE=final``):
+Run on the final databases of both levels of the first run (``TILE_STAGE=final TOP_STAGE=final``):
 
 ================== ===========================================================================
 script             result

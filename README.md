@@ -17,18 +17,17 @@ Not signed off. The RTL is frozen at commit 4b5cf86 (runs/rtl_freeze.rst): every
 below comes from that RTL. The tile is routed without a marker or an antenna violation and has its GDS and
 hand-off views; its whole sign-off run passes every check but two, which stay open: its size (64,056 cells
 against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-select loop at the slow
-corner, functional mode). The top has a first layout, GDS and hand-off views, but it is far from clean. Its global route ends with
-overflow, since the global router gives Metal5 no capacity over a macro whose Metal4 is blocked whole, so
-in global routing no wire crosses a tile; the detailed router, which finds Metal5 open there, ends five
-passes with 988 markers, nearly all Metal5 shorts over tiles 1 and 2 where wires between the bands jog
-north-south (runs/top_route.rst). With markers left, the flow makes no timing, electrical or antenna repair
-after the tree, and the top's whole sign-off run fails in antenna, electrical, equivalence, RTL, IR and
-routing (runs/top_signoff.rst). The figures below come from the runs and commits named in the table;
-runs/runs.csv lists every run and runs/signoff.csv the recorded sign-off runs.
+corner, functional mode). The top is routed without a marker or an antenna violation on its third
+floorplan, whose north band is sized for its placed cells and whose channels hold no rows: global route
+without overflow, five detailed-routing passes to 0 markers, and a hold ECO (runs/top_route.rst). Its
+setup and hold are met in the final stage's report (+0.368 ns, +0.015 ns). What stays open at the top is
+listed below and in signoff/pending: slew on the reset nets, channels of 40.32 um against 25, and the
+tile's own sign-off. The figures below come from the runs and commits named in the table; runs/runs.csv
+lists every run and runs/signoff.csv the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
 
-![The top after five routing passes: Metal5 wires and their north-south jogs over tiles 1 and 2](runs/tcd_top.route.png)
+![The routed top: four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,53 +44,58 @@ runs/runs.csv lists every run and runs/signoff.csv the recorded sign-off runs.
 | Tile DRC, LVS, antennas | clean | clean | tile sign-off `drc`, `lvs`, `antenna` |
 | Tile static IR drop | 1.5% | passes | tile sign-off `ir` |
 | Tile power | | 77.6 mW (the run's `power_mw` figure) | tile sign-off `power` |
-| Top setup WNS after the post-tree repair | 0 at sign-off | -0.325 ns (hold +0.019 ns) | runs/top_route.rst |
-| Top global route | no overflow | 18,473 overflow (open) | runs/top_route.rst |
-| Top detailed route | no marker | 988 markers after five passes (open) | runs/top_route.rst |
-| Top setup and hold WNS, extracted | at least 0 | setup -1.468 ns, output -1.634 ns, hold -0.155 ns (open) | top sign-off `slack` |
-| Top static IR drop | 1.5% | 3.32% on VDD (open) | top sign-off `ir` |
-| Top antennas | clean | 155 nets (open) | top sign-off `antenna` |
-| Clock insertion, flat, slow corner | at most 4.6 ns | 5.242 ns (open) | `make clock-flat`, final databases of both levels |
-| Clock skew, flat, slow corner | at most 0.6 ns | 1.606 ns (open); neighbouring tiles within 0.059 ns | `make clock-flat`, same |
-| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.35% | `make check-hold-area`, final databases |
-| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 40.37% (open) | `make check-hold-area`, same |
+| Top setup WNS after the post-tree repair | 0 at sign-off | +0.516 ns (hold +0.020 ns) | runs/top_route.rst, commit 008a9ee |
+| Top global route | no overflow | 0 overflow; -0.092 ns / +0.019 ns after repair on its routes | runs/top_route.rst, commit 008a9ee |
+| Top detailed route | no marker | 0 markers after five passes, 0 after the antenna reroute and the hold ECO | runs/top_route.rst; top sign-off `routing` |
+| Top setup and hold WNS, extracted | at least 0 | passes (final stage's report: setup +0.368 ns, hold +0.015 ns) | top sign-off `slack`, 36 of 36 |
+| Top static IR drop | 1.5% | passes | top sign-off `ir` |
+| Top antennas | clean | clean | top sign-off `antenna` |
+| Top slew, load and fanout | Liberty and SDC limits | 10 of 19 items fail: slew up to 8.76 ns on the reset nets, fanout up to 17, SRAM read outputs up to 76 fF (open) | top sign-off `electrical` |
+| Top port skew | at most 0.5 ns | 0.872 ns at the south band's port registers (open) | top sign-off `clocks` |
+| Top LVS | clean | clean (tile black-boxed on its own passing run) | top sign-off `lvs` |
+| Clock insertion, flat, slow corner | at most 4.6 ns | 4.886 ns (open) | `make clock-flat`, final databases of both levels |
+| Clock skew, flat, slow corner | at most 0.6 ns | 1.074 ns (open); neighbouring tiles within 0.06 ns | `make clock-flat`, same |
+| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.74% | `make check-hold-area`, final databases |
+| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 32.83% (open) | `make check-hold-area`, same |
+| Channels between tiles | at most 25 um | 40.32 um (open; a 24.96 um run did not finish its detailed route) | runs/top_route.rst |
+| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.002 ns; views up to 0.228 ns optimistic on ADC hops (open) | `make flat-timing` |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
 | Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
 
 The tile's sign-off figures come from the whole run recorded in runs/tile_signoff.rst (flow of commit
-e94cd71), the top's from the run in runs/top_signoff.rst (flow of commit 54ff63e); the own scripts ran on the
-final databases of the same commits.
+e94cd71; its GDS, streamed again after that run with commit 54ff63e, passed drc and lvs in a run of its own);
+the top's from the second whole run in runs/top_signoff.rst (flow of commit 1e1612a); the own scripts ran on
+the final databases of the same commits.
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact Python model and its tests, the RTL of both levels (frozen), the
 bench, coverage and mutants bars at both levels, the constraints of both modes at both levels, the floorplans
-and power grids, scan stitching with its flush simulation, the clock trees of both levels, the tile's route
-with its GDS and hand-off views (GDS, abstract, Liberty at three corners each written in a session of its
-own, netlist, SPEF, SDC), every check of the tile's sign-off but size and slack, the top's first layout with
-its GDS and views, and the own scripts (flat timing, flat clock, pin alignment, hold-buffer area and
-utilization, pin order, scan flush, four-state run).
+and power grids, scan stitching with its flush simulation, the clock trees of both levels, the routes of both
+levels with their GDS and hand-off views (GDS, abstract, Liberty at three corners each written in a session
+of its own, netlist, SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing,
+antennas, slack, IR drop and LVS, and the own scripts (flat timing, flat clock, pin alignment, hold-buffer
+area and utilization, pin order, scan flush, four-state run).
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. The top's routing. The global router counts Metal5 as blocked over every tile (runs/top_route.rst shows
-   the test designs), so it sends the wires between the north and south bands over tiles 1 and 2, where the
-   placer splits the APB slave between the bands; a fence that holds the slave in the west zone made the
-   overflow three times worse. The detailed router uses Metal5 over the tiles and ends with 988 markers, the
-   north-south jogs of those wires. The floorplan needs room for them (wider channels, or the APB slave and
-   the capture's APB side in one band), or the global router must see Metal5 open over the tiles. After a
-   clean route come the ECO (hold, slew, load), antenna repair, the IR drop beside tile 3 (3.32%) and a
-   whole sign-off run of the top; its equivalence checks compare the tiles' scan inputs, which the
-   stitching changes (a 'tool:' row; the scan simulation stands in).
-2. The tile's setup slack: -1.259 ns in the add-compare-select loop after repair on the global routes; the
-   RTL is frozen, so the next gains must come from the loop's placement and from sizing on the routes.
-3. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
-4. The flat clock: on the final databases the top's own registers arrive 1.6 ns apart at the slow corner
-   (insertion up to 5.242 ns), at the MSE registers of ports 1 and 2; the tiles and the ADC hops between
-   neighbouring tiles are within 0.06 ns. Utilization is outside the accepted band at both levels.
-5. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
+1. The tile's setup slack: -1.259 ns in the add-compare-select loop after repair on the global routes; the
+   RTL is frozen, so the next gains must come from the loop's placement and from sizing on the routes. The
+   top's `levels` check waits for the tile's sign-off, and flat timing shows the same loop.
+2. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
+3. The top's slew, load and fanout misses (runs/top_route.rst): the reset nets reach up to 8.76 ns at the
+   tiles' reset pins, four repair buffers drive up to 17 loads, and eight SRAM read outputs carry up to
+   76 fF. Design repair in the top's ECO works from wire-load estimates and broke reset recovery, so the
+   ECO mends hold only; these nets need buffering of their own on the routed database.
+4. The top's clocks: port skew 0.872 ns at the south band's port registers (sign-off `clocks`), flat
+   insertion 4.886 ns and skew 1.074 ns; the ADC hops between neighbouring tiles are within 0.06 ns. Not
+   diagnosed.
+5. The floorplan: channels of 40.32 um against at most 25 um (a run at 24.96 um routed globally without
+   overflow and met timing there, but its detailed route stopped in its fifth pass), and utilization
+   outside the accepted band at both levels.
+6. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
    phases). The bench does not observe when a tile's clock gate closes after a disable; four of the tile's
    five control-mutant survivors change that drain count.
 
