@@ -31,13 +31,13 @@ and the tiles' ``in_valid`` fell to -1.25 ns. The stage now removes only runs
 of five or more single-load ``sg13g2_buf_1`` and repairs again without
 buffering.
 
-========================== ============ ============== ==============
-post-tree repair           first run    all chains out runs of 5 out
-========================== ============ ============== ==============
-setup WNS / TNS, slow (ns) -0.622 / -3.4 -1.250 / -2.6 -0.263 / -0.92
-hold WNS / TNS, fast (ns)  -0.060        -0.061        -0.061 / -0.07
-cell area (um2)            854,102      853,454        853,838
-========================== ============ ============== ==============
+========================== ============= ============== ==============
+post-tree repair           first run     all chains out runs of 5 out
+========================== ============= ============== ==============
+setup WNS / TNS, slow (ns) -0.622 / -3.4 -1.250 / -2.6  -0.263 / -0.92
+hold WNS / TNS, fast (ns)  -0.060        -0.061         -0.061 / -0.07
+cell area (um2)            854,102       853,454        853,838
+========================== ============= ============== ==============
 
 The worst paths left are the capture address of port 1 (-0.26 ns), the tiles'
 ``in_valid`` (-0.24 ns at ``u_tile2``, from the live configuration through
@@ -230,14 +230,14 @@ zone, in its margins or nearer to the zone than to a band over tile 0 into the f
 legalization, so that detailed placement succeeds. It made the route worse: every net of the slave then
 leaves the zone, which is 150 um wide, and runs over tile 0.
 
-=========================== ============== ==============
-three-iteration probe       no fence       fence
-=========================== ============== ==============
+============================ ============== ==============
+three-iteration probe        no fence       fence
+============================ ============== ==============
 setup after post-tree repair -0.325 ns      -0.744 ns
-total overflow              27,526         81,665
-over tile 0, both ways      1,745          25,691
-west zone, vertical         0              3,364
-=========================== ============== ==============
+total overflow               27,526         81,665
+over tile 0, both ways       1,745          25,691
+west zone, vertical          0              3,364
+============================ ============== ==============
 
 The fence was not kept. The floorplan needs either Metal5 over the tiles in the global router or more
 room between the bands (wider channels, or the APB slave and the capture's APB side in one band).

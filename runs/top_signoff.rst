@@ -49,10 +49,20 @@ rtl         OPEN    4 of 6: those 8 inputs, and 159 of 6,694 registers' next sta
 ir          PASS    2 of 2
 mutants     PASS    2 of 2 (survivors 1 and 4 of all; control mutants all caught)
 lvs         PASS    11 of 11 (the tile and the SRAM as black boxes)
-DRC_ROW
+drc         --      not reported: stopped after 88 minutes with extra decks 0, 3 and 4 still running;
+                    of the decks that had ended, the main decks (front, back, wells) and extra decks
+                    1 and 2 had no marker, and extra deck 5 had 20 markers of M3.d (Metal3 area
+                    under 0.144 um2), five in each tile at the same tile coordinates, 3.2 um inside its
+                    west edge, with the tile as a black box
+levels      --      not reported
+record      --      not reported
 =========== ======= ==============================================================================
 
-RESULT_PARAGRAPH
+The run was stopped at 17:56, 105 minutes in, so that the session's work could land; drc, levels and
+record had not reported, and the run wrote no figures to runs/signoff.csv. The clocks check failed with no
+pending row, and signoff/pending now lists it (``tcd_top:clocks``), as it does the M3.d markers
+(``tcd_top:drc``), for the next whole run. ``tcd_top:levels`` stays open while the tile's own sign-off is
+not a pass. The top is not signed off.
 
 Own scripts on the final databases
 ----------------------------------

@@ -20,9 +20,12 @@ against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-s
 corner, functional mode). The top is routed without a marker or an antenna violation on its third
 floorplan, whose north band is sized for its placed cells and whose channels hold no rows: global route
 without overflow, five detailed-routing passes to 0 markers, and a hold ECO (runs/top_route.rst). Its
-setup and hold are met in the final stage's report (+0.368 ns, +0.015 ns). What stays open at the top is
-listed below and in signoff/pending: slew on the reset nets, channels of 40.32 um against 25, and the
-tile's own sign-off. The figures below come from the runs and commits named in the table; runs/runs.csv
+setup and hold are met in the final stage's report (+0.368 ns, +0.015 ns). Its second whole sign-off run
+(runs/top_signoff.rst) passed routing, antenna, slack, IR, LVS and every function check, left electrical,
+equiv and rtl open under their rows and failed clocks (port skew 0.872 ns); it was stopped before DRC
+ended (no marker in the main decks, 20 Metal3 min-area markers in one extra deck), so it recorded no
+figures. What stays open at the top is listed below and in signoff/pending: slew on the reset nets, port
+skew, the extra deck's markers, channels of 40.32 um against 25, and the tile's own sign-off. The figures below come from the runs and commits named in the table; runs/runs.csv
 lists every run and runs/signoff.csv the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
@@ -53,6 +56,7 @@ lists every run and runs/signoff.csv the recorded sign-off runs.
 | Top slew, load and fanout | Liberty and SDC limits | 10 of 19 items fail: slew up to 8.76 ns on the reset nets, fanout up to 17, SRAM read outputs up to 76 fF (open) | top sign-off `electrical` |
 | Top port skew | at most 0.5 ns | 0.872 ns at the south band's port registers (open) | top sign-off `clocks` |
 | Top LVS | clean | clean (tile black-boxed on its own passing run) | top sign-off `lvs` |
+| Top DRC | clean | main decks clean; 20 M3.d markers in extra deck 5; extra decks 0, 3 and 4 not finished (open) | top sign-off `drc`, stopped run |
 | Clock insertion, flat, slow corner | at most 4.6 ns | 4.886 ns (open) | `make clock-flat`, final databases of both levels |
 | Clock skew, flat, slow corner | at most 0.6 ns | 1.074 ns (open); neighbouring tiles within 0.06 ns | `make clock-flat`, same |
 | Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.74% | `make check-hold-area`, final databases |
@@ -90,12 +94,15 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    76 fF. Design repair in the top's ECO works from wire-load estimates and broke reset recovery, so the
    ECO mends hold only; these nets need buffering of their own on the routed database.
 4. The top's clocks: port skew 0.872 ns at the south band's port registers (sign-off `clocks`), flat
-   insertion 4.886 ns and skew 1.074 ns; the ADC hops between neighbouring tiles are within 0.06 ns. Not
-   diagnosed.
-5. The floorplan: channels of 40.32 um against at most 25 um (a run at 24.96 um routed globally without
+   insertion 4.886 ns and skew 1.074 ns; the ADC hops between neighbouring tiles are within 0.06 ns. The
+   south band below tile 1 has no delay chain in its tree and is clocked at 3.62 ns (scratch timing of the
+   final database) against the tiles' 4.7 ns; not diagnosed further.
+5. The top's DRC: a whole run of the decks to the end, and the 20 M3.d markers that extra deck 5 finds
+   five to a tile, 3.2 um inside each tile's west edge, with the tile as a black box.
+6. The floorplan: channels of 40.32 um against at most 25 um (a run at 24.96 um routed globally without
    overflow and met timing there, but its detailed route stopped in its fifth pass), and utilization
    outside the accepted band at both levels.
-6. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
+7. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
    phases). The bench does not observe when a tile's clock gate closes after a disable; four of the tile's
    five control-mutant survivors change that drain count.
 
