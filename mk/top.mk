@@ -17,16 +17,18 @@ $(eval $(call top_stage,clock,place,clock.tcl))
 $(eval $(call top_stage,repair,clock,repair.tcl))
 $(eval $(call top_stage,groute,repair,global_route.tcl))
 $(eval $(call top_stage,route,groute,route.tcl,flow/lib/parasitics.tcl))
-$(eval $(call top_stage,final,route,final.tcl,flow/lib/parasitics.tcl flow/lib/eco.tcl build/tcd_tile/final/views.sha))
+$(eval $(call top_stage,eco,route,eco.tcl,flow/lib/parasitics.tcl build/tcd_tile/final/views.sha))
+$(eval $(call top_stage,final,eco,final.tcl,flow/lib/parasitics.tcl flow/lib/eco.tcl build/tcd_tile/final/views.sha))
 
-# The last repairs read the routed tile's models, as sign-off does
+# The targeted and the last repairs read the routed tile's models, as
+# sign-off does
 TILE_FINAL_LIBS := $(foreach corner,slow typical fast,build/tcd_tile/final/tcd_tile_$(corner).lib)
-build/tcd_top/final/inputs.sha: build/tcd_tile/final/views.sha
-build/tcd_top/final/tcd_top.odb: | $(TILE_FINAL_LIBS)
+build/tcd_top/eco/inputs.sha build/tcd_top/final/inputs.sha: build/tcd_tile/final/views.sha
+build/tcd_top/eco/tcd_top.odb build/tcd_top/final/tcd_top.odb: | $(TILE_FINAL_LIBS)
 
 # The top's detailed route and its continuation in the final stage overlap
 # the tile's and take the rest of the machine
-build/tcd_top/route/tcd_top.odb build/tcd_top/final/tcd_top.odb: private threads_tcd_top := 7
+build/tcd_top/route/tcd_top.odb build/tcd_top/eco/tcd_top.odb build/tcd_top/final/tcd_top.odb: private threads_tcd_top := 7
 
 # GDS: the routed DEF with the layouts of the cells, the SRAM and the tile
 # merged in. The DEF names the tile's abstract that the top was built on.
@@ -37,9 +39,16 @@ TOP_GDS_CELLS := $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(KIT_SRAM)/gds/RM_IHPSG13_
 TOP_GDS_LEF := $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
 	$(KIT_SRAM)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef build/tcd_tile/views/tcd_tile.lef
 
+# The tile's GDS names each wire's net in a property of its shapes. Sign-off's
+# DRC keeps the whole of each of a black box's shapes that lies near the top's
+# metal, merged property by property, so a via pad near the tile's edge came
+# without the wire that it sits on and broke M3.d (20 markers, Metal3 area,
+# in the run of 2026-12-21). The top reads its cells' layouts without their
+# properties; the shapes are the same.
 build/tcd_top/final/tcd_top.gds: build/tcd_top/final/tcd_top.odb flow/lib/stream.py $(TOP_GDS_CELLS)
 	$(PYTHON_EXE) flow/lib/stream.py --def build/tcd_top/final/tcd_top.def --top tcd_top --gds $@ \
-		--cells $(TOP_GDS_CELLS) --lef $(TOP_GDS_LEF) > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+		--cells $(TOP_GDS_CELLS) --lef $(TOP_GDS_LEF) --no-cell-properties > $(@D)/stream.log 2>&1 \
+		|| { tail -20 $(@D)/stream.log; exit 1; }
 	@tail -1 $(@D)/stream.log
 
 # Hand-off: GDS, abstract and timing models (one corner per session),
@@ -57,11 +66,12 @@ TOP_HANDOFF := $(foreach view,tcd_top.gds tcd_top.lef tcd_top_slow.lib tcd_top_t
 	tcd_top.func.sdc tcd_top.shift.sdc,build/tcd_top/final/$(view))
 
 # Targets of the top's later stages
-.PHONY: top-clock top-repair top-groute top-route top-final top-gds top-views
+.PHONY: top-clock top-repair top-groute top-route top-eco top-final top-gds top-views
 top-clock: build/tcd_top/clock/tcd_top.odb
 top-repair: build/tcd_top/repair/tcd_top.odb
 top-groute: build/tcd_top/groute/tcd_top.odb
 top-route: build/tcd_top/route/tcd_top.odb
+top-eco: build/tcd_top/eco/tcd_top.odb
 top-final: build/tcd_top/final/tcd_top.odb
 top-gds: build/tcd_top/final/tcd_top.gds
 top-views: $(TOP_HANDOFF)

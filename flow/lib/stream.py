@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--cells", nargs="*", default=[os.path.join(KIT, "gds", "sg13g2_stdcell.gds")])
     parser.add_argument("--lef", nargs="*", default=[os.path.join(KIT, "lef", "sg13g2_tech.lef"),
                                                      os.path.join(KIT, "lef", "sg13g2_stdcell.lef")])
+    parser.add_argument("--no-cell-properties", action="store_true",
+                        help="read the cells' layouts without their shapes' properties")
     arguments = parser.parse_args()
 
     # The technology's LEF paths would count from the DEF's folder, and vias
@@ -43,11 +45,13 @@ def main():
     # A cell that is empty in the library it comes from (the SRAM's GDS has
     # four such bit-kit cells) is not an abstract that was left in place.
     empty_in_library = set()
+    cell_options = db.LoadLayoutOptions()
+    cell_options.properties_enabled = not arguments.no_cell_properties
     for path in arguments.cells:
         library = db.Layout()
         library.read(path)
         empty_in_library.update(cell.name for cell in library.each_cell() if cell.is_empty())
-        layout.read(path)
+        layout.read(path, cell_options)
 
     streamed = db.Layout()
     streamed.dbu = layout.dbu

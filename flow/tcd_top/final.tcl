@@ -9,21 +9,19 @@ source flow/tcd_top/setup.tcl
 # The routed tile's models, which sign-off reads as well
 set tile_views build/tcd_tile/final
 set ::clock_tree_built 1
-load_stage tcd_top route
+load_stage tcd_top eco
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 file mkdir build/tcd_top/final
 
-read_parasitics build/tcd_top/route/tcd_top {slow fast}
+read_parasitics build/tcd_top/eco/tcd_top {slow fast}
 set fillers {sg13g2_fill_2 sg13g2_fill_1}
-# The ECO routes its nets again among the others, which is only worth doing
-# on a clean route. A route that still has markers goes to the final
-# database as it is, so that sign-off reports on its layout; its opens, if
-# any, show there in LVS. Going on with the router from the route stage's
-# 988 markers left them at 988 after three more passes: they are shorts of
-# wires that can only cross a tile on Metal5 (runs/top_route.rst).
-set markers [regexp -all {violation type:} [exec cat build/tcd_top/route/drc.rpt]]
+# The hold repair routes its nets again among the others, which is only
+# worth doing on a clean route. A route that still has markers goes to the
+# final database as it is, so that sign-off reports on its layout; its opens,
+# if any, show there in LVS.
+set markers [regexp -all {violation type:} [exec cat build/tcd_top/eco/drc.rpt]]
 if {$markers} {
     puts "Detailed route left $markers markers: no ECO"
     if {![design_is_routed]} {
@@ -34,8 +32,9 @@ if {$markers} {
     # (EST-0027): it counted 626 slew misses where the extraction has 11,
     # resized 515 cells and put wire buffers into the channels, which hold
     # no rows, and the legalizer moved them up to 400 um away. The sym_clk
-    # reset then missed recovery by 1.96 ns. The top's ECO mends hold only,
-    # and its slew and load misses stay in the report.
+    # reset then missed recovery by 1.96 ns. The eco stage mends the slew,
+    # fanout and load misses on their own nets, and this last round mends
+    # hold only.
     repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $hold_margin 0
     if {![design_is_routed]} {
         error "nets are left unrouted"
