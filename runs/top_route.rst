@@ -392,3 +392,54 @@ faults of its own, each mended before the next try:
    0.4 pF (2.3 ns), and recovery missed by 1.956 ns (TNS -175.8 ns) at the capture and PCS registers of
    port 0; hold was -0.016 ns. The top's ECO now mends hold only, and the route's slew and load misses
    (the reset and ``sym_up`` nets, the SRAM read outputs) stay listed.
+
+Targeted repairs on the routed top
+----------------------------------
+
+The final database above still broke three limits at sign-off, and its clock groups no longer stood where
+the clock stage had put them:
+
+- ``scan_mode``: the functional constraints hold it at 0 by case analysis, and design repair leaves a
+  constant net alone at every stage, so the port drove its 5 mm net to the four tiles and the reset
+  bypasses with no buffer. Every slew miss of the route (11 pins, up to 8.76 ns at the tiles' reset-pin
+  diodes and at the reset bypass gates) was on this one net, not on the reset nets as first listed.
+- Fanout: the antenna diodes that the global route and the route's antenna repair put beside the gates
+  took four repair buffers' nets to 9, 13, 15 and 17 loads (``wire17167`` drives 8 NAND3 gates and 9
+  diodes).
+- Load: eight SRAM read outputs drove 66 to 76 fF of wire against 64 fF.
+- Clock groups: on the extracted wires, the south band's groups arrived at 3.82 to 3.88 ns, the north
+  band's at 4.73 to 4.86 ns and the tiles' registers at 4.62 to 4.71 ns (slow corner). The clock stage had
+  balanced the groups on placement estimates, which put each drop through a channel to the south band at
+  about 2 ns; routed, it takes about 1 ns, and the delay chains that the other groups got are 1 ns too
+  long.
+
+A stage between the route and the final stage (``flow/tcd_top/eco.tcl``, ``make top-eco``) mends these on
+the routed database and routes only the nets that it touches: it takes delay buffers out of every group
+that arrives later than the latest group without any (one buffer gave 0.128 ns), and in a second round
+puts buffers back in front of the groups that then arrive early; it runs design repair on ``scan_mode``
+alone, with its case analysis lifted and every other net held; it gives the eight loads farthest from
+each driver over the fanout limit a buffer of their own; and it puts a buffer beside each driver over its
+load limit. The final stage's hold repair follows as before.
+
+Two runs, both on the route of commit d3e795e, 7 threads; group arrivals are the means on the stage's own
+extraction:
+
+============================ ===================================== =====================================
+                             first run (commit 8f78ac3)            second run
+============================ ===================================== =====================================
+delay buffers                83 out                                83 out, 16 back in
+sym_clk groups, slow         3.81 to 4.05 ns                       3.97 to 4.07 ns
+apb_clk groups, slow         4.60 to 4.99 ns                       4.85 to 4.99 ns
+scan_mode                    11 buffers                            11 buffers
+fanout and load buffers      5 and 8                               5 and 8
+nets routed again            120                                   141
+detailed route               387, 29, 24, 0 markers                398, 28, 26, 0 markers
+slew, load, fanout misses    none                                  none
+setup / hold, eco stage      +0.441 / -0.030 ns                    +0.441 / -0.029 ns
+============================ ===================================== =====================================
+
+The first run's tile 3 kept 4.05 ns once its chain of five was gone, 0.17 ns after tile 2, and the flat
+clock script then failed the ADC hop from tile 2 to tile 3 (+0.173 ns against 0.15 ns) while insertion
+(4.224 ns) and skew (0.522 ns) passed; the second round was added for that. The legalizer's largest move
+was 499.7 um in both runs; one of the ``scan_mode`` repeaters stands in the north band, since design repair
+drew that net across the tile row, and the net met its slew limit all the same.

@@ -38,7 +38,8 @@ if {$markers} {
 # take about 1 ns, so the south band's registers arrived about 1 ns before
 # the north band's and the tiles' (port skew 0.87 ns at sign-off, run of
 # 2026-12-21). The groups that the clock stage delayed give up delay buffers
-# until they meet the latest group that has none left.
+# until they meet the latest group that has none left, and the groups that
+# then arrive early get some back.
 
 # Every net below each region root, found by walking down through the
 # tree's buffers and clock gates
@@ -137,6 +138,36 @@ proc drop_buffer {inst} {
     dict set ::rerouted [$input getName] 1
 }
 
+# A new buffer on a net: it takes the given loads onto a net of its own
+proc split_loads {net loads master name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $::block ${name}_out]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Delay buffers go back in front of a group's root and its clones
+proc add_delay {group count} {
+    set root [$::block findInst $group]
+    set net [[$root findITerm A] getNet]
+    set loads [lmap iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || ($name ne $group && ![string match clone_*_$group $name])} continue
+        set iterm
+    }]
+    lassign [$root getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        split_loads $net $loads sg13g2_buf_4 ${group}_delay_eco_$index $x $y
+        set net [$::block findNet ${group}_delay_eco_${index}_out]
+    }
+}
+
 proc show_means {title means} {
     puts $title
     dict for {group mean} $means {
@@ -155,8 +186,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Two rounds: the first counts one buffer at the clock stage's 0.127 ns, the
-# second at the delay that the first one's removals gave.
+# Two rounds. The first takes delay buffers out of every group that arrives
+# later than the latest group that has none, counting one buffer at the
+# clock stage's 0.127 ns. A group whose chain runs out stays late (tile 3 by
+# 0.17 ns, which broke the ADC hop's 0.15 ns between tiles 2 and 3 in the
+# first run of this stage), so the second round, at the delay that the first
+# round's buffers gave, aims at the latest group without buffers and puts
+# buffers back in front of the groups that now arrive early.
 foreach clock {sym_clk apb_clk} {
     set step 0.127
     set dropped [dict create]
@@ -182,22 +218,28 @@ foreach clock {sym_clk apb_clk} {
         }
         set target [tcl::mathfunc::max {*}$bare]
         set removed 0
+        set added 0
         dict for {group chain} $chains {
-            set count [expr {min([llength $chain], int(floor(([dict get $means $group] - $target) / $step + 0.3)))}]
-            if {$count < 1} continue
-            if {$round == 1} {
-                dict set dropped $group $count
+            set late [expr {[dict get $means $group] - $target}]
+            set count [expr {min([llength $chain], int(floor($late / $step + 0.3)))}]
+            if {$count >= 1} {
+                if {$round == 1} {
+                    dict set dropped $group $count
+                }
+                foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+                    drop_buffer $inst
+                }
+                incr removed $count
+            } elseif {$round == 2 && [set count [expr {int(floor(-$late / $step + 0.3))}]] >= 1} {
+                add_delay $group $count
+                incr added $count
             }
-            foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-                drop_buffer $inst
-            }
-            incr removed $count
         }
-        puts [format "Round %d: %d delay buffers removed, target %.3f ns" $round $removed $target]
-        if {!$removed} break
+        puts [format "Round %d: %d delay buffers removed, %d added, target %.3f ns" $round $removed $added $target]
+        if {!$removed && !$added} break
     }
-    show_means "Mean $clock arrival by group, slow corner, after removal" [group_means $clock slow]
-    show_means "Mean $clock arrival by group, fast corner, after removal" [group_means $clock fast]
+    show_means "Mean $clock arrival by group, slow corner, after both rounds" [group_means $clock slow]
+    show_means "Mean $clock arrival by group, fast corner, after both rounds" [group_means $clock fast]
 }
 
 # --- scan_mode ---------------------------------------------------------------
@@ -241,20 +283,6 @@ proc driver_pin {name} {
         error "the limit report names $name, which is not found"
     }
     return $pin
-}
-
-# A new buffer on a net: it takes the given loads onto a net of its own
-proc split_loads {net loads master name x y} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $::block ${name}_out]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $output
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
 }
 
 proc loads_of {net} {
