@@ -17,6 +17,7 @@ file mkdir build/tcd_top/final
 
 read_parasitics build/tcd_top/eco/tcd_top {slow fast}
 set fillers {sg13g2_fill_2 sg13g2_fill_1}
+set final_hold_margin 0.06
 # The hold repair routes its nets again among the others, which is only
 # worth doing on a clean route. A route that still has markers goes to the
 # final database as it is, so that sign-off reports on its layout; its opens,
@@ -35,7 +36,14 @@ if {$markers} {
     # reset then missed recovery by 1.96 ns. The eco stage mends the slew,
     # fanout and load misses on their own nets, and this last round mends
     # hold only.
-    repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $hold_margin 0
+    #
+    # Input and output budgets count from the register nearest the mean clock
+    # arrival, which sign-off picks with one corner loaded and this session
+    # with two. After the eco stage an input's hold read 0.025 ns worse at
+    # sign-off than here (eq2_data[5] into the deskew registers of port 2:
+    # -0.003 ns against +0.022 ns), so this last round keeps a wider margin
+    # than the earlier stages.
+    repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $final_hold_margin 0
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }
