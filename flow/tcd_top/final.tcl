@@ -37,12 +37,13 @@ if {$markers} {
     # fanout and load misses on their own nets, and this last round mends
     # hold only.
     #
-    # Input and output budgets count from the register nearest the mean clock
-    # arrival, which sign-off picks with one corner loaded and this session
-    # with two. After the eco stage an input's hold read 0.025 ns worse at
-    # sign-off than here (eq2_data[5] into the deskew registers of port 2:
-    # -0.003 ns against +0.022 ns), so this last round keeps a wider margin
-    # than the earlier stages.
+    # After the eco stage an input's hold read 0.025 ns worse at sign-off
+    # than here (eq2_data[5] into the deskew registers of port 2: -0.003 ns
+    # against +0.022 ns at the fast corner). Sign-off's capture clock arrived
+    # 0.031 ns later at that register, while the registers that the two took
+    # as the inputs' reference arrived at nearly the same time; the cause of
+    # the clock's difference is not traced. This last round keeps a wider
+    # margin than the earlier stages.
     repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $final_hold_margin 0
     if {![design_is_routed]} {
         error "nets are left unrouted"
