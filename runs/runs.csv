@@ -66,3 +66,7 @@ ECO with locked fillers,tcd_top,final (stopped: DPL-0036 on all 226 new cells),,
 ECO with locked resized cells,tcd_top,final (stopped at 66 markers in the seventh pass),,,,0,66,,,top_route.rst
 ECO with design repair,tcd_top,final,-1.956,-175.798,-0.016,0,0,45209,843491,top_route.rst
 final with hold ECO,tcd_top,final,0.368,0.000,0.015,0,0,45083,840944,top_signoff.rst
+eco stage (first run),tcd_top,eco,0.441,0.000,-0.030,,0,44924,838492,top_route.rst
+final after the first eco run,tcd_top,final,0.441,0.000,0.015,,0,44930,838590,top_route.rst
+eco stage (second run),tcd_top,eco,0.441,0.000,-0.029,,0,44940,838725,top_route.rst
+final after the second eco run,tcd_top,final,0.441,0.000,0.015,,0,44950,838888,top_signoff.rst

@@ -371,6 +371,16 @@ global route without overflow and +0.054 / +0.027 ns after its repair, antennas 
 one worker for 30 minutes; it was stopped, so this floorplan has no routed layout yet. The channel width
 stays a listed miss of the top's floorplan check.
 
+The same 24.96 um floorplan was run again on 2026-12-21 (scratch copy of the flow of commit 683625f with
+``channel`` at 24.96, 4 threads), and its results up to the global route came out the same. This time
+the detailed route was left to run: the fifth pass again stayed on one worker, for about 31 minutes, at
+a cluster of Metal2 shorts and spacing markers in the north band (x 2,450 to 2,520 um, y 1,600 to
+1,700 um; 79 markers after the fourth pass), and then went on to 3, 1, 1 and 0 markers in passes five to
+eight (70 minutes in all). The antenna check then found 22 violations; after their diodes the second
+route went 674, 64, 32 and 0 markers. The route stage ended at setup +0.152 ns and hold -0.195 ns (before
+the eco and final stages), with no marker and one net over the antenna ratio. That layout was not taken further: the eco and final stages
+and a whole sign-off run would not have ended within the session, so the channels stay a listed miss.
+
 ECO on the clean route
 ----------------------
 

@@ -1,6 +1,108 @@
 Sign-off of the top
 ===================
 
+Third whole run
+---------------
+
+The whole sign-off of the top on the frozen RTL (commit 4b5cf86), the routed tile's final views and the
+top's final database after the eco stage and the final stage's hold repair with its 0.06 ns margin
+(runs/top_route.rst; flow of commit 7bd4bb5, whose successor 683625f changes a comment only)::
+
+    signoff run signoff/tcd_top.toml --record -j 8
+
+Run of 2026-12-21 from 20:43, with the signoff/pending of that layout (the rows of electrical, clocks and
+drc taken out). The top's decks take the tile as a black box on the tile's own passing drc and lvs run.
+
+=========== ======= ==============================================================================
+check       result  figure
+=========== ======= ==============================================================================
+lock        PASS    2 of 2
+design      PASS    14 of 14
+size        PASS    2 of 2 (cells inside the tiles not counted)
+structure   PASS    7 of 7
+crossings   PASS    12 of 12
+placement   PASS    3 of 3
+antenna     PASS    1 of 1 (the tiles' inputs are not checked, for want of ANTENNAGATEAREA)
+bench       PASS    15 of 15
+grid        PASS    7 of 7
+parasitics  PASS    3 of 3
+electrical  PASS    19 of 19 (was 9 of 19 before the eco stage)
+slack       PASS    36 of 36
+corners     PASS    12 of 12
+coverage    PASS    4 of 4
+constrained PASS    19 of 19
+clocks      PASS    16 of 16 (port skew failed at 0.872 ns before the eco stage)
+exceptions  PASS    3 of 3
+gatesim     PASS    22 of 22
+sdc         PASS    21 of 21
+macros      PASS    11 of 11
+power       PASS    4 of 4 (the tile's power only as far as its Liberty states it)
+equiv       OPEN    5 of 6: the 8 tile scan inputs, under the 'tool:' row
+routing     PASS    6 of 6
+ir          PASS    2 of 2
+rtl         OPEN    4 of 6: those 8 inputs, and 159 of 6,694 registers' next states undecided
+mutants     PASS    2 of 2 (survivors 1 and 4 of all; control mutants all caught)
+lvs         PASS    11 of 11 (the tile and the SRAM as black boxes)
+drc         --      not reported: extra decks 0 and 4 still running after 161 minutes;
+                    the main decks (front end, back end, wells) and extra decks 1, 2, 3 and 5 had
+                    no marker, extra deck 5's M3.d markers of the second run among them
+levels      --      not reported
+record      --      not reported
+=========== ======= ==============================================================================
+
+When this record was written (23:40), drc, levels and record had not reported, and the run had written
+no figures to runs/signoff.csv. Every check that reported passed, but rtl and equiv, which stay open under
+their rows. The extra decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) have not yet ended in
+any run of the top: they need a run that starts first in a session and is let end. The top is not signed off.
+
+Own scripts on the third run's final databases
+----------------------------------------------
+
+Run on the final databases of both levels of the third run (``TILE_STAGE=final TOP_STAGE=final
+TILE_VIEW_DIR=build/tcd_tile/final``):
+
+================== ===========================================================================
+script             result
+================== ===========================================================================
+clock-flat         passes: slow insertion 4.246 ns (4.6 ns) and skew 0.381 ns (0.6 ns) over 23,854
+                   registers of both levels; fast 1.757 ns and 0.146 ns; ADC hops between
+                   neighbouring tiles -0.073 to +0.052 ns slow, -0.028 to +0.013 ns fast (0.15 ns)
+check-hold-area    hold buffers pass (tile 0.26%, top 1.61%); utilization fails at both levels:
+                   tile 68.20% (50% to 62%), top 32.76% (48% to 60%)
+pin-order          passes; tcd_top 232 west and 128 east pins, tcd_tile 136 and 136
+check-pins         passes: 128 ADC and 8 scan bits at identical offsets
+flat-timing        fails 29 items: flat setup -1.259 ns (slow, func), the tiles' own loop, with every
+                   top path met; flat hold met (+0.049 ns fast, +0.234 ns slow); the tile's views
+                   read ADC hop setup up to 0.228 ns and hold up to 0.136 ns more optimistic than flat
+                   timing, and sym_rst_n setup up to 2.152 ns
+scan-sim-top       passes: 8 sym_clk chains of 2,976 to 2,977 through the four tiles, the apb_clk
+                   chain of 1,934 (3,721 shift cycles), on netlists written from the final
+                   databases
+================== ===========================================================================
+
+Runs on the way to the third
+----------------------------
+
+Three more whole runs (``--record -j 8``) were started on 2026-12-21 and stopped before they recorded, each
+once a newer layout made it moot:
+
+- On the final database of the second run (flow of commit d3e795e), started first so that DRC's extra
+  decks could end: stopped after 77 minutes, when the eco stage's first layout was ready. It had the
+  second run's results up to lvs (electrical, equiv and rtl open, clocks open under its new row, lvs
+  PASS in 1,753 s); of DRC's decks the back end and extra decks 1 and 2 had ended without a marker, and
+  extra decks 0 and 4 were still running after 62 minutes.
+- On the eco stage's first layout (flow of commit 8f78ac3): electrical 19 of 19 and clocks 16 of 16
+  passed with their rows taken out, but slack failed: hold -0.025 ns at the fast corner from
+  ``eq2_data[30]`` into port 2's deskew registers, 5 of 14,730 endpoints. Stopped after 50 minutes, when
+  the second round of the eco stage's clock balance was ready. A run of only clocks and electrical on
+  the same layout (``--out build/signoff/tcd_top_quick``) passed both.
+- On the eco stage's second layout (commit c020a38): slack failed again, by 0.003 ns at one endpoint
+  (``eq2_data[5]``): sign-off's capture clock at the deskew register arrived 0.031 ns later than in the
+  final stage's session (1.785 against 1.754 ns, fast corner), while the registers that the two took as
+  the inputs' reference arrived at nearly the same time (1.618 and 1.620 ns). The final stage's hold
+  repair now keeps a margin of 0.06 ns. The run was stopped after 45 minutes (lvs had passed, no DRC
+  deck had ended), once the third whole run had passed slack on the layout with that margin.
+
 Second whole run
 ----------------
 

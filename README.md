@@ -16,17 +16,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Not signed off. The RTL is frozen at commit 4b5cf86 (runs/rtl_freeze.rst): every layout and sign-off figure
 below comes from that RTL. The tile is routed without a marker or an antenna violation and has its GDS and
 hand-off views; its whole sign-off run passes every check but two, which stay open: its size (64,056 cells
-against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-select loop at the slow
-corner, functional mode). The top is routed without a marker or an antenna violation on its third
-floorplan, whose north band is sized for its placed cells and whose channels hold no rows: global route
-without overflow, five detailed-routing passes to 0 markers, and a hold ECO (runs/top_route.rst). Its
-setup and hold are met in the final stage's report (+0.368 ns, +0.015 ns). Its second whole sign-off run
-(runs/top_signoff.rst) passed routing, antenna, slack, IR, LVS and every function check, left electrical,
-equiv and rtl open under their rows and failed clocks (port skew 0.872 ns); it was stopped before DRC
-ended (no marker in the main decks, 20 Metal3 min-area markers in one extra deck), so it recorded no
-figures. What stays open at the top is listed below and in signoff/pending: slew on the reset nets, port
-skew, the extra deck's markers, channels of 40.32 um against 25, and the tile's own sign-off. The figures below come from the runs and commits named in the table; runs/runs.csv
-lists every run and runs/signoff.csv the recorded sign-off runs.
+against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-select loop at the slow corner,
+functional mode). The top is routed without a marker or an antenna violation on its third floorplan
+(runs/top_route.rst). An eco stage on its routed database then balanced the clock groups again on the
+extracted wires, buffered `scan_mode`, split the nets that antenna diodes had taken over the fanout limit and
+buffered the SRAM read outputs; the final stage's hold repair followed (setup +0.441 ns, hold +0.051 ns in its
+report). Its third whole sign-off run (runs/top_signoff.rst) passed every check that has reported except `rtl`
+and `equiv`, which stay open under their rows (159 registers' next states left undecided by the proof, the
+tiles' scan inputs, and the 'tool:' row under Tools); at 23:40, 161 minutes into DRC, every deck of the kit
+had ended without a marker but extra decks 0 and 4, which were still running, so `drc`, `levels` and `record`
+had not reported and runs/signoff.csv has no figures of the top yet. What stays open is listed below and in
+signoff/pending. The figures below come from the runs and commits named in the table; runs/runs.csv lists
+every run and runs/signoff.csv the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
 
@@ -49,20 +50,20 @@ lists every run and runs/signoff.csv the recorded sign-off runs.
 | Tile power | | 77.6 mW (the run's `power_mw` figure) | tile sign-off `power` |
 | Top setup WNS after the post-tree repair | 0 at sign-off | +0.516 ns (hold +0.020 ns) | runs/top_route.rst, commit 008a9ee |
 | Top global route | no overflow | 0 overflow; -0.092 ns / +0.019 ns after repair on its routes | runs/top_route.rst, commit 008a9ee |
-| Top detailed route | no marker | 0 markers after five passes, 0 after the antenna reroute and the hold ECO | runs/top_route.rst; top sign-off `routing` |
-| Top setup and hold WNS, extracted | at least 0 | passes (final stage's report: setup +0.368 ns, hold +0.015 ns) | top sign-off `slack`, 36 of 36 |
+| Top detailed route | no marker | 0 markers after five passes, and after the antenna reroute, the eco stage and the hold repair | runs/top_route.rst; top sign-off `routing` |
+| Top setup and hold WNS, extracted | at least 0 | passes (final stage's report: setup +0.441 ns, hold +0.051 ns) | top sign-off `slack`, 36 of 36, commit 7bd4bb5 |
 | Top static IR drop | 1.5% | passes | top sign-off `ir` |
 | Top antennas | clean | clean | top sign-off `antenna` |
-| Top slew, load and fanout | Liberty and SDC limits | 10 of 19 items fail: slew up to 8.76 ns on the reset nets, fanout up to 17, SRAM read outputs up to 76 fF (open) | top sign-off `electrical` |
-| Top port skew | at most 0.5 ns | 0.872 ns at the south band's port registers (open) | top sign-off `clocks` |
-| Top LVS | clean | clean (tile black-boxed on its own passing run) | top sign-off `lvs` |
-| Top DRC | clean | main decks clean; 20 M3.d markers in extra deck 5; extra decks 0, 3 and 4 not finished (open) | top sign-off `drc`, stopped run |
-| Clock insertion, flat, slow corner | at most 4.6 ns | 4.886 ns (open) | `make clock-flat`, final databases of both levels |
-| Clock skew, flat, slow corner | at most 0.6 ns | 1.074 ns (open); neighbouring tiles within 0.06 ns | `make clock-flat`, same |
-| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.74% | `make check-hold-area`, final databases |
-| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 32.83% (open) | `make check-hold-area`, same |
-| Channels between tiles | at most 25 um | 40.32 um (open; a 24.96 um run did not finish its detailed route) | runs/top_route.rst |
-| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.002 ns; views up to 0.228 ns optimistic on ADC hops (open) | `make flat-timing` |
+| Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 (was 8.76 ns of slew on `scan_mode`, fanout 17, 76 fF at the SRAM read outputs before the eco stage) | top sign-off `electrical`, commit 7bd4bb5 |
+| Top port skew | at most 0.5 ns | passes, clocks 16 of 16 (0.872 ns before the eco stage) | top sign-off `clocks`, commit 7bd4bb5 |
+| Top LVS | clean | clean (the tile and the SRAM as black boxes, the tile on its own passing run) | top sign-off `lvs`, commit 7bd4bb5 |
+| Top DRC | clean | main decks (front end, back end, wells) and extra decks 1, 2, 3 and 5 without a marker; extra decks 0 and 4 not finished after 161 minutes (open) | top sign-off `drc`, commit 7bd4bb5 |
+| Clock insertion, flat, slow corner | at most 4.6 ns | 4.246 ns (4.886 ns before the eco stage) | `make clock-flat`, final databases of both levels, commit 7bd4bb5 |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.381 ns (1.074 ns before); ADC hops between neighbouring tiles within -0.073 to +0.052 ns against 0.15 ns | `make clock-flat`, same |
+| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.61% | `make check-hold-area`, final databases, commit 7bd4bb5 |
+| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 32.76% (open) | `make check-hold-area`, same |
+| Channels between tiles | at most 25 um | 40.32 um (open; a scratch run at 24.96 um routed to 0 markers, not taken further) | runs/top_route.rst |
+| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.049 ns (fast); views up to 0.228 ns optimistic on ADC hops (open) | `make flat-timing`, commit 7bd4bb5 |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
 | Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists |
@@ -70,8 +71,8 @@ lists every run and runs/signoff.csv the recorded sign-off runs.
 
 The tile's sign-off figures come from the whole run recorded in runs/tile_signoff.rst (flow of commit
 e94cd71; its GDS, streamed again after that run with commit 54ff63e, passed drc and lvs in a run of its own);
-the top's from the second whole run in runs/top_signoff.rst (flow of commit 1e1612a); the own scripts ran on
-the final databases of the same commits.
+the top's from the third whole run in runs/top_signoff.rst (layout of the flow of commit 7bd4bb5, whose
+successor 683625f changes a comment only); the own scripts ran on the final databases of the same commits.
 
 ## What is closed and what is open
 
@@ -80,8 +81,8 @@ bench, coverage and mutants bars at both levels, the constraints of both modes a
 and power grids, scan stitching with its flush simulation, the clock trees of both levels, the routes of both
 levels with their GDS and hand-off views (GDS, abstract, Liberty at three corners each written in a session
 of its own, netlist, SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing,
-antennas, slack, IR drop and LVS, and the own scripts (flat timing, flat clock, pin alignment, hold-buffer
-area and utilization, pin order, scan flush, four-state run).
+antennas, slack, electrical limits, clocks, IR drop and LVS, and the own scripts (flat clock, pin
+alignment, hold-buffer area, pin order, scan flush, four-state run).
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
@@ -89,19 +90,17 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    RTL is frozen, so the next gains must come from the loop's placement and from sizing on the routes. The
    top's `levels` check waits for the tile's sign-off, and flat timing shows the same loop.
 2. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
-3. The top's slew, load and fanout misses (runs/top_route.rst): the reset nets reach up to 8.76 ns at the
-   tiles' reset pins, four repair buffers drive up to 17 loads, and eight SRAM read outputs carry up to
-   76 fF. Design repair in the top's ECO works from wire-load estimates and broke reset recovery, so the
-   ECO mends hold only; these nets need buffering of their own on the routed database.
-4. The top's clocks: port skew 0.872 ns at the south band's port registers (sign-off `clocks`), flat
-   insertion 4.886 ns and skew 1.074 ns; the ADC hops between neighbouring tiles are within 0.06 ns. The
-   south band below tile 1 has no delay chain in its tree and is clocked at 3.62 ns (scratch timing of the
-   final database) against the tiles' 4.7 ns; not diagnosed further.
-5. The top's DRC: a whole run of the decks to the end, and the 20 M3.d markers that extra deck 5 finds
-   five to a tile, 3.2 um inside each tile's west edge, with the tile as a black box.
-6. The floorplan: channels of 40.32 um against at most 25 um (a run at 24.96 um routed globally without
-   overflow and met timing there, but its detailed route stopped in its fifth pass), and utilization
-   outside the accepted band at both levels.
+3. Flat timing (`make flat-timing`): every top path meets flat, but the tile's views read the ADC hops
+   up to 0.228 ns more optimistically than flat timing, and the tile's reset pin by up to 2.152 ns.
+4. The top's `rtl` check leaves 159 of 6,694 registers' next states undecided by its proof (MSE partial
+   sums and others), and `equiv` and `rtl` compare the tiles' scan inputs in functional mode (the 'tool:'
+   row under Tools).
+5. The top's DRC: extra decks 0 and 4 had not ended after 161 minutes of the third whole run when this was
+   written (every other deck had no marker), so no whole run of the top is recorded yet. Those decks need
+   a run that starts first in a session and is let end.
+6. The floorplan: channels of 40.32 um against at most 25 um, and utilization outside the accepted band
+   at both levels. A scratch run at 24.96 um routed to 0 markers on 2026-12-21 (setup +0.152 ns, hold
+   -0.195 ns and one antenna net before the eco and final stages); it needs those stages and a whole run.
 7. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
    phases). The bench does not observe when a tile's clock gate closes after a disable; four of the tile's
    five control-mutant survivors change that drain count.
@@ -119,6 +118,13 @@ through lock-up latches, although they compare with `scan_en` and `scan_mode` at
 read them. The scan shift simulation of the final netlists (`make scan-sim-top GATESIM_STAGE=final`) stands
 in for those eight inputs.
 
+Sign-off's DRC keeps the whole of each of a black box's shapes that lies near the top's metal, but merges
+them property by property, and the tile's GDS names each wire's net in a property of its shapes: a via pad
+near the tile's edge then came without the wire that it sits on and broke Metal3's minimum area (20 M3.d
+markers in the second whole run of the top). The top's GDS therefore takes its cells' layouts without their
+properties (`--no-cell-properties` in mk/top.mk); the shapes are the same, and the tile's own GDS keeps its
+net names.
+
 ## Building and testing
 
 The test command is
@@ -130,7 +136,7 @@ both levels, the tile's flow through global placement with the floorplan check, 
 the tile's placed database and the top's synthesized netlist. `.ci/run` installs what it needs and calls it.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
-`tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-gds`, `top-views`); each stage
+`tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
 saves a database and reruns only when the content of its inputs changes. `make signoff` builds both levels to
 GDS, runs `signoff` on each level and then the project's own scripts (`flat-timing`, `clock-flat`,
 `check-pins`, `check-hold-area`, `pin-order`, `gatesim`). `python3 tests/make_cases.py` regenerates the
