@@ -89,4 +89,10 @@ signoff-levels: top-views $(TILE_HANDOFF)
 	signoff run signoff/tcd_top.toml --out build/signoff/tcd_top || status=1; \
 	exit $$status
 
+# The kit's extra rule decks on the top, which the whole run leaves out
+# (signoff/tcd_top.toml says why); many hours on this die
+.PHONY: signoff-top-extra-drc
+signoff-top-extra-drc: top-views $(TILE_HANDOFF)
+	signoff run signoff/tcd_top_extra.toml --only drc -j 4 --out build/signoff/tcd_top_extra
+
 signoff-scripts: top-views $(TILE_HANDOFF)
