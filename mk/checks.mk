@@ -2,7 +2,7 @@
 # alignment, hold-buffer area and utilization, and the pin-order files
 
 CHECKS := build/checks
-OWN_CHECKS := flat-timing clock-flat check-pins check-hold-area pin-order
+OWN_CHECKS := flat-timing clock-flat check-pins check-hold-area pin-order strict-antenna
 .PHONY: $(OWN_CHECKS) test-scripts
 
 # The sign-off reads the final stage of both levels, built first. Otherwise
@@ -65,6 +65,14 @@ check-hold-area:
 	$(PYTHON) scripts/check_hold_area.py --level tcd_tile --odb build/tcd_tile/$(TILE_STAGE)/tcd_tile.odb || status=1; \
 	$(PYTHON) scripts/check_hold_area.py --level tcd_top --odb build/tcd_top/$(TOP_STAGE)/tcd_top.odb || status=1; \
 	exit $$status
+
+# Antennas by the layer that joins each junction, on the top's GDS with the
+# tiles' layouts in it: the nets across the tile's edge, whose abstract has
+# no antenna values for the flow's own check (over an hour on this die)
+STRICT_ANTENNA_THREADS ?= 4
+strict-antenna:
+	$(PYTHON) scripts/strict_antenna.py --gds build/tcd_top/final/tcd_top.gds --top tcd_top \
+		--out $(CHECKS)/strict_antenna --threads $(STRICT_ANTENNA_THREADS)
 
 # The pin-order files are generated here for the front-end and canceller
 # owners and are not kept in the repository.

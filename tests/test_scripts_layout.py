@@ -73,3 +73,46 @@ def test_missing_database_fails(tmp_path):
 def test_overlapping_halos_count_once():
     from check_hold_area import union_area
     assert union_area([(0, 0, 10, 10), (5, 0, 15, 10), (20, 20, 30, 25)]) == 150 + 50
+
+
+ANTENNA = ROOT / "tests" / "cases" / "antenna"
+
+
+def test_gate_without_junction_fails_strict_antenna(tmp_path):
+    code, output = run("strict_antenna.py", "--gds", str(ANTENNA / "no_diode.gds"), "--top", "antenna_case",
+                       "--out", str(tmp_path), "--threads", "1")
+    assert code == 1, output
+    assert "gate at (0.500, 0.250) um: from Metal1, cumulative ratio 923.1" in output
+    assert "FAIL strict antenna: 1 gates, 7 markers in 7 of 31 rules" in output
+
+
+def test_junction_on_metal1_passes_strict_antenna(tmp_path):
+    code, output = run("strict_antenna.py", "--gds", str(ANTENNA / "diode_m1.gds"), "--top", "antenna_case",
+                       "--out", str(tmp_path), "--threads", "1")
+    assert code == 0, output
+    assert "PASS strict antenna: no marker in 31 rules" in output
+
+
+def test_junction_joined_on_metal2_fails_strict_antenna(tmp_path):
+    # The kit's own deck passes this layout, since it reads the finished net
+    code, output = run("strict_antenna.py", "--gds", str(ANTENNA / "diode_m2.gds"), "--top", "antenna_case",
+                       "--out", str(tmp_path), "--threads", "1")
+    assert code == 1, output
+    assert "gate at (0.500, 0.250) um: from Metal1, cumulative ratio 923.1" in output
+
+
+def test_strict_antenna_without_layout_fails(tmp_path):
+    code, output = run("strict_antenna.py", "--gds", str(tmp_path / "none.gds"), "--top", "antenna_case",
+                       "--out", str(tmp_path))
+    assert code == 1
+    assert output.startswith("ERROR strict_antenna:")
+
+
+def test_strict_antenna_with_an_unknown_deck_fails(tmp_path):
+    deck = tmp_path / "decks"
+    deck.mkdir()
+    (deck / "antenna.drc").write_text("# a deck without the places that the check edits\n")
+    code, output = run("strict_antenna.py", "--gds", str(ANTENNA / "no_diode.gds"), "--top", "antenna_case",
+                       "--out", str(tmp_path / "out"), "--deck-dir", str(deck))
+    assert code == 1
+    assert "ERROR strict_antenna: the kit's deck has 0 places for the edit" in output
