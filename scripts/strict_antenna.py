@@ -1,26 +1,5 @@
 #!/usr/bin/env python3
-"""Antenna check of a GDS that counts a junction only from the layer that joins it.
-
-The kit's antenna deck (antenna.drc) decides whether a gate has a protection
-junction from the finished net, so a gate that is joined to its driver only
-through a higher metal passes, although it stood unprotected while the lower
-layers were etched. That is the case of the nets that cross a hardened block's
-edge, whose abstract carries no antenna values for the flow's own check. This
-script writes a stricter copy of the deck at run time (nothing of the kit is
-kept in the repository), with three edits:
-
-  - no gate is taken as protected by the finished net (has_diode is 0);
-  - each layer's ratio is evaluated on the net joined up to that layer, with
-    the junction area of that net beside it;
-  - a ratio counts as 0 where that net already holds over 0.16 um2 of junction.
-
-Every Ant.b and Ant.d rule then applies its limit for unprotected gates to the
-part of the net that each layer completes. The copy's markers are read from its
-report; any marker fails the check, and a deck that cannot be edited as above,
-a run that stops or a report that cannot be read fails it too.
-
-    strict_antenna.py --gds FILE --top CELL --out DIR [--threads N]
-"""
+"""Antenna check of a GDS that counts a junction only from the layer that joins it."""
 
 import argparse
 import os
@@ -29,7 +8,14 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 
-# Each edit of the kit's deck, with the number of places it must change
+# The kit's deck decides from the finished net whether a gate has a junction,
+# so a gate whose driver joins it only on a higher metal passes, although it
+# stood unprotected while the lower layers were etched. The nets across the
+# tile's edge are such nets, and the tile's abstract gives the flow's own check
+# no antenna values for them. The copy below evaluates each layer's ratio on
+# the net joined up to that layer, counts it as 0 where that net already holds
+# over 0.16 um2 of junction, and applies the limit for unprotected gates.
+# Each edit with the number of places it must change:
 EDITS = [
     (r"area\(d\) > 0\.16 \? 1 : 0", "0", 1),
     (r"\{ var =>", '{ "d" => diode, var =>', 1),

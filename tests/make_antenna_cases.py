@@ -1,21 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the layouts in tests/cases/antenna on which scripts/strict_antenna.py is tried.
-
-Each holds one n-channel gate (GatPoly across Activ, 0.13 x 0.50 um) whose poly
-is contacted to a Metal1 plate of 60 um2, an antenna ratio of about 920 against
-the kit's limit of 200:
-
-  no_diode.gds  the plate joins nothing else: both the kit's deck and the
-                strict copy flag it
-  diode_m1.gds  the plate also contacts an n+ junction of 1 um2 on Metal1: the
-                gate is protected from Metal1 up, and both pass it
-  diode_m2.gds  the junction is joined only through Via1 and Metal2, so the gate
-                stands unprotected while Metal1 is etched: the kit's deck counts
-                the junction (it reads the finished net), the strict copy flags
-                Metal1
-
-Run it from anywhere; it rewrites the three files.
-"""
+"""Writes the layouts of tests/cases/antenna for scripts/strict_antenna.py."""
 
 import os
 
@@ -31,6 +15,9 @@ def box(cell, layout, layer, x1, y1, x2, y2):
     cell.shapes(layout.layer(*layer)).insert(db.DBox(x1, y1, x2, y2))
 
 
+# One n-channel gate of 0.13 x 0.50 um under a Metal1 plate of 60 um2 (a ratio
+# of about 920). diode_m2 joins its junction only through Metal2, which the
+# kit's deck passes and the strict copy flags on Metal1.
 def write(name, diode):
     layout = db.Layout()
     layout.dbu = 0.001
@@ -53,7 +40,9 @@ def write(name, diode):
             box(top, layout, VIA1, 59.9, 1.4, 60.09, 1.59)
             box(top, layout, VIA1, 70.41, 1.41, 70.6, 1.6)
             box(top, layout, METAL2, 59.8, 1.3, 70.7, 1.7)
-    layout.write(os.path.join(OUT, name))
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(os.path.join(OUT, name), options)
 
 
 if __name__ == "__main__":
