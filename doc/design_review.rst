@@ -156,9 +156,11 @@ found and fixed in the plan.
      - The commit's words sit in a holding register without reset, loaded
        before the request rises and unchanged while the request or
        acknowledge is high. A commit loads all held words or nothing.
-     - apb_reset, apb_reset_commit and sym_reset_waiting. A sweep of both
-       resets over every sym_clk phase of a handshake is not run, and the
-       testbench covers a few phases only.
+     - apb_reset, apb_reset_commit and sym_reset_waiting, and the reset
+       sweep of ``tcd_config_cdc`` (``tests/test_reset_sweep.py``). The
+       sweep applies each reset alone at two points in every sym_clk cycle
+       of a commit handshake, at eight phases of apb_clk 1 ns apart, and
+       passes at all 4,704 points.
    * - 2
      - ``sym_rst_n`` alone clears the receiver's edge detector while the
        request is still high, which creates a false rising edge after the
@@ -171,7 +173,8 @@ found and fixed in the plan.
        the sym_clk side, FAILED means that the outcome is unknown and the
        port must be committed again.
      - sym_reset_waiting, with a short pulse while a commit request is
-       high, and sym_reset
+       high, sym_reset, and the reset sweep of ``tcd_config_cdc`` with
+       ``sym_rst_n`` pulses from 1 ns to 150 ns
    * - 3
      - The ADC hop's hold allowance (skew between tiles plus 0.1 ns) leaves
        out OCV on the separate clock paths of the two tiles, which needs
@@ -208,6 +211,4 @@ These cases are not yet covered by a passing run:
 * R2, the area. The tile and the top are larger than planned.
 * R3 and second-review case 3, the hold of the ADC and scan hops. The flat
   timing script is not built yet.
-* Second-review case 1 at every sym_clk phase of a handshake. The testbench
-  applies each reset at a few phases only.
 * The port budget and skew checks of the finding that was not accepted.
