@@ -129,8 +129,8 @@ that is not built or not passing, it says so.
        registers. Insertion is not part of them, and only the port
        registers' skew from the mean counts. The insertion limit of 4.6 ns
        stands.
-     - Port budget and skew checks of the sign-off run at the top (not run
-       yet)
+     - The top's sign-off check of port budgets and skew (``clocks``), 16
+       of 16 in the third and fourth whole runs of the top
 
 
 Second review
@@ -183,7 +183,9 @@ found and fixed in the plan.
      - The plan's hop hold budget counts skew, 5% on all clock paths that
        the two ends do not share in both levels, data derate, 0.05 ns
        uncertainty and the flop's hold time.
-     - Flat timing script at the fast corner. It is not built yet.
+     - Flat timing script (``make flat-timing``) at the fast corner, on the
+       final databases of both levels: every hop meets hold flat, the worst
+       path of the design at +0.049 ns
    * - 4
      - The capture had no crossing for its start and its completion, and a
        read during a running capture had no defined outcome.
@@ -207,8 +209,9 @@ Open coverage
 
 These cases are not yet covered by a passing run:
 
-* R1, the loop. Placed timing of the tile misses the loop budget.
+* R1, the loop. The routed tile misses setup by 1.259 ns in the
+  add-compare-select loop at the slow corner.
 * R2, the area. The tile and the top are larger than planned.
-* R3 and second-review case 3, the hold of the ADC and scan hops. The flat
-  timing script is not built yet.
-* The port budget and skew checks of the finding that was not accepted.
+* R3, the timing of the ADC and scan hops as the tile's views give it. Flat
+  timing meets hold on every hop, but the views read hop setup up to
+  0.228 ns and hold up to 0.136 ns more optimistically than flat timing.
