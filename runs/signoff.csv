@@ -15,3 +15,19 @@ tcd_tile,setup_slack_ns,-1.25887
 tcd_tile,synth_cells,64066
 tcd_tile,timed_endpoints,24085
 tcd_tile,wire_length_um,3.81411e+06
+tcd_top,bench_adc_latency_cycles,6
+tcd_top,bench_decoder_latency_cycles,19
+tcd_top,bench_gbps_per_port,1
+tcd_top,cell_area_um2,845735
+tcd_top,core_area_um2,9.33184e+06
+tcd_top,die_area_um2,9.44566e+06
+tcd_top,excepted_endpoints,4963
+tcd_top,exceptions,18
+tcd_top,hold_slack_ns,0.041215
+tcd_top,max_delays_ns,8
+tcd_top,period_ns,8
+tcd_top,power_mw,73.3924
+tcd_top,setup_slack_ns,0.441053
+tcd_top,synth_cells,32407
+tcd_top,timed_endpoints,33101
+tcd_top,wire_length_um,3.80403e+06

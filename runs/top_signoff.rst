@@ -1,6 +1,67 @@
 Sign-off of the top
 ===================
 
+Fourth whole run
+----------------
+
+The whole sign-off of the top on the same layout as the third run (frozen RTL of commit 4b5cf86, the
+routed tile's final views, the top's final database of the flow of commit 7bd4bb5), with the configuration
+of commit 8adfe7d, which leaves the kit's extra rule decks out of the whole run as a release run does above
+10,000 cells::
+
+    signoff run signoff/tcd_top.toml --record -j 8
+
+Run of 2026-12-22 from 00:24 to 01:15, with the signoff/pending of commit f3360b8. It is the first whole run
+of the top that has ended, and its 16 figures are in runs/signoff.csv.
+
+=========== ======= ==============================================================================
+check       result  figure
+=========== ======= ==============================================================================
+lock        PASS    2 of 2
+design      PASS    14 of 14
+size        PASS    2 of 2 (cells inside the tiles not counted)
+structure   PASS    7 of 7
+crossings   PASS    12 of 12
+placement   PASS    3 of 3
+bench       PASS    15 of 15
+grid        PASS    7 of 7
+antenna     PASS    1 of 1
+parasitics  PASS    3 of 3
+electrical  PASS    19 of 19
+slack       PASS    36 of 36 (setup +0.441 ns, hold +0.041 ns)
+corners     PASS    12 of 12
+coverage    PASS    4 of 4
+macros      PASS    11 of 11
+gatesim     PASS    22 of 22
+equiv       OPEN    5 of 6: the 8 tile scan inputs, under the 'tool:' row
+constrained PASS    19 of 19
+clocks      PASS    16 of 16
+exceptions  PASS    3 of 3
+sdc         PASS    21 of 21
+power       PASS    4 of 4 (73.39 mW on the workload, typical corner)
+routing     PASS    6 of 6
+rtl         OPEN    4 of 6: those 8 inputs, and 159 of 6,694 registers' next states undecided
+ir          PASS    2 of 2
+mutants     PASS    2 of 2 (28 of 30 caught, control 20 of 20)
+lvs         PASS    11 of 11 (the tile and the SRAM as black boxes)
+drc         PASS    3 of 3, 590 rules of the main decks, 0 markers (extra rules not run, density
+                    not checked)
+levels      OPEN    0 of 1: the tile's sign-off does not pass
+goals       PASS    4 of 4
+record      N/A     16 figures written to runs/signoff.csv
+=========== ======= ==============================================================================
+
+The verdict line::
+
+    SIGNOFF OPEN tcd_top (not signed off): 27 passed; open: equiv, rtl, levels; not applicable: frozen,
+    rebuilt, faults, record
+
+Three items stay open, each under its row of signoff/pending. The levels check read the tile's verdict from
+the report of its drc and lvs run on the streamed-again GDS (``build/signoff/tcd_tile_decks/report.json
+says PARTIAL``); the tile's whole run is OPEN on its size and slack, so the item would stay open on either
+report. The run notes that the kit's density rules were not checked: the block carries no metal fill. The
+kit's extra rule decks on this layout run on their own (``make signoff-top-extra-drc``, below).
+
 Third whole run
 ---------------
 
@@ -53,7 +114,7 @@ record      --      not reported
 When this record was written (23:40), drc, levels and record had not reported, and the run had written
 no figures to runs/signoff.csv. Every check that reported passed, but rtl and equiv, which stay open under
 their rows. The extra decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) have not yet ended in
-any run of the top: they need a run that starts first in a session and is let end. The top is not signed off.
+any run of the top. The session's end stopped the run before they ended, so it recorded nothing.
 
 Own scripts on the third run's final databases
 ----------------------------------------------
