@@ -8,7 +8,7 @@ set utilization 0.52
 # bands, since only Metal5 crosses a tile and it runs east-west. About 215
 # such nets (capture read data and control to the registers) overflowed
 # 20 um channels at global route.
-set channel 40.32
+set channel 24.96
 set zone_minimum 150.0
 set margin_x 9.60
 set margin_y 7.56
