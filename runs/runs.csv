@@ -70,3 +70,6 @@ eco stage (first run),tcd_top,eco,0.441,0.000,-0.030,,0,44924,838492,top_route.r
 final after the first eco run,tcd_top,final,0.441,0.000,0.015,,0,44930,838590,top_route.rst
 eco stage (second run),tcd_top,eco,0.441,0.000,-0.029,,0,44940,838725,top_route.rst
 final after the second eco run,tcd_top,final,0.441,0.000,0.015,,0,44950,838888,top_signoff.rst
+channels 24.96 um detailed route (second run),tcd_top,route,0.152,0.000,-0.195,,0,45109,841296,top_route.rst
+channels 24.96 um eco stage,tcd_top,eco,0.246,0.000,-0.052,,0,45058,840631,top_route.rst
+channels 24.96 um final,tcd_top,final,0.246,0.000,0.060,,0,45096,841252,top_signoff.rst

@@ -356,8 +356,7 @@ Antenna check on the routed wires then found 18 violations; one round of diodes 
 210,000 um, Metal5 1,315,000 um), against 4.82 m on the previous floorplan. Extracted timing of the route
 stage: setup +0.364 ns (slow), hold -0.193 ns (fast, TNS -9.1 ns), before the final stage's ECO.
 
-.. image:: tcd_top.route.png
-   :alt: The top on its third floorplan after detailed route, commit 008a9ee
+The picture of this route is replaced by that of the 24.96 um channels below.
 
 
 Channels of 24.96 um
@@ -378,8 +377,30 @@ a cluster of Metal2 shorts and spacing markers in the north band (x 2,450 to 2,5
 1,700 um; 79 markers after the fourth pass), and then went on to 3, 1, 1 and 0 markers in passes five to
 eight (70 minutes in all). The antenna check then found 22 violations; after their diodes the second
 route went 674, 64, 32 and 0 markers. The route stage ended at setup +0.152 ns and hold -0.195 ns (before
-the eco and final stages), with no marker and one net over the antenna ratio. That layout was not taken further: the eco and final stages
-and a whole sign-off run would not have ended within the session, so the channels stay a listed miss.
+the eco and final stages), with no marker and one net over the antenna ratio.
+
+On 2026-12-22 that routed database went on through the eco and final stages (7 threads), and with them
+the 24.96 um channels became the flow's setting (commit bc26e55). The die is 5,225.76 x 1,795.50 um.
+
+========================== ============== ============== ==============
+24.96 um channels          route stage    eco stage      final stage
+========================== ============== ============== ==============
+setup WNS, slow (ns)       +0.152         +0.246         +0.246
+hold WNS, fast (ns)        -0.195         -0.052         +0.060
+detailed route markers     0              0              0
+antenna violations         1 net          0              0
+cells                                     45,058         45,096
+========================== ============== ============== ==============
+
+The eco stage's clock balance took 62 delay buffers out of the sym_clk groups and put 13 back (groups at
+3.74 to 3.83 ns after both rounds, slow corner, against 3.58 to 4.61 ns before), and took 24 out of the
+apb_clk groups and put one back. It buffered ``scan_mode`` with 11 buffers, split 9 nets over the fanout
+limit and buffered one driver over its load limit. Its route went 465, 21, 9 and 0 markers, and after two
+antenna diodes 85, 3, 2 and 0. The final stage added 37 hold buffers and routed them in four passes (32,
+16, 16 and 0 markers). runs/top_signoff.rst has the sign-off of this layout.
+
+.. image:: tcd_top.route.png
+   :alt: The top with 24.96 um channels after detailed route, commit bc26e55
 
 ECO on the clean route
 ----------------------
