@@ -18,16 +18,16 @@ tcd_tile,wire_length_um,3.81411e+06
 tcd_top,bench_adc_latency_cycles,6
 tcd_top,bench_decoder_latency_cycles,19
 tcd_top,bench_gbps_per_port,1
-tcd_top,cell_area_um2,845735
-tcd_top,core_area_um2,9.33184e+06
-tcd_top,die_area_um2,9.44566e+06
+tcd_top,cell_area_um2,847904
+tcd_top,core_area_um2,9.26966e+06
+tcd_top,die_area_um2,9.38285e+06
 tcd_top,excepted_endpoints,4963
 tcd_top,exceptions,18
-tcd_top,hold_slack_ns,0.041215
+tcd_top,hold_slack_ns,0.028212
 tcd_top,max_delays_ns,8
 tcd_top,period_ns,8
-tcd_top,power_mw,73.3924
-tcd_top,setup_slack_ns,0.441053
+tcd_top,power_mw,73.7754
+tcd_top,setup_slack_ns,0.245882
 tcd_top,synth_cells,32407
 tcd_top,timed_endpoints,33101
-tcd_top,wire_length_um,3.80403e+06
+tcd_top,wire_length_um,3.77298e+06

@@ -1,6 +1,104 @@
 Sign-off of the top
 ===================
 
+Fifth whole run, 24.96 um channels
+----------------------------------
+
+The whole sign-off of the top on the layout with 24.96 um channels between the tiles (runs/top_route.rst;
+flow of commit bc26e55), on the frozen RTL of commit 4b5cf86 and the routed tile's final views::
+
+    signoff run signoff/tcd_top.toml --record -j 8
+
+Run of 2026-12-22 from 02:35 to 03:10, with the signoff/pending of commit bc26e55. A first start of the same
+run at 01:25 was ended at 01:44 by the machine's out-of-memory killer, while the own scripts' flat timing
+(two OpenSTA sessions of 6 and 8 GB) and three other KLayout runs shared the machine; it reported nothing.
+The run's 16 figures replace those of the fourth run in runs/signoff.csv.
+
+=========== ======= ==============================================================================
+check       result  figure
+=========== ======= ==============================================================================
+lock        PASS    2 of 2
+design      PASS    14 of 14
+size        PASS    2 of 2 (cells inside the tiles not counted)
+structure   PASS    7 of 7
+crossings   PASS    12 of 12
+placement   PASS    3 of 3
+bench       PASS    15 of 15
+grid        PASS    7 of 7
+antenna     PASS    1 of 1 (the tiles' inputs not judged, for want of antenna values in the abstract)
+parasitics  PASS    3 of 3
+electrical  PASS    19 of 19 (worst slew 0.404 ns against 0.595 ns at ``u_ram0.u_sram/A_ADDR[3]``)
+slack       PASS    36 of 36 (setup +0.246 ns slow, hold +0.028 ns fast, recovery +2.016 ns)
+corners     PASS    12 of 12
+coverage    PASS    4 of 4
+macros      PASS    11 of 11
+gatesim     PASS    22 of 22
+equiv       OPEN    5 of 6: the 8 tile scan inputs, under the 'tool:' row
+constrained PASS    19 of 19
+clocks      PASS    16 of 16 (sym_clk port skew at most 0.072 ns, apb_clk 0.237 ns)
+exceptions  PASS    3 of 3
+sdc         PASS    21 of 21
+power       PASS    4 of 4 (73.78 mW on the workload, typical corner)
+routing     PASS    6 of 6
+rtl         OPEN    4 of 6: those 8 inputs, and 159 of 6,694 registers' next states undecided
+ir          PASS    2 of 2 (0.213% on VDD, 0.141% on VSS)
+mutants     PASS    2 of 2 (28 of 30 caught, control 20 of 20)
+lvs         PASS    11 of 11 (the tile and the SRAM as black boxes)
+drc         PASS    3 of 3, 590 rules of the main decks, 0 markers (extra rules not run, density
+                    not checked)
+levels      OPEN    0 of 1: the tile's sign-off does not pass
+goals       PASS    4 of 4
+record      N/A     16 figures written to runs/signoff.csv
+=========== ======= ==============================================================================
+
+The verdict line::
+
+    SIGNOFF OPEN tcd_top (not signed off): 27 passed; open: equiv, rtl, levels; not applicable: frozen,
+    rebuilt, faults, record
+
+The same three items as in the fourth run stay open under their rows. Sign-off reads hold 0.032 ns worse than
+the final stage's report (+0.028 against +0.060 ns, ``eq2_valid`` into the port 2 deskew register), within
+the stage's margin of 0.06 ns.
+
+Extra rule decks
+~~~~~~~~~~~~~~~~
+
+The kit's extra rule decks on the same layout, with the main decks again (``make signoff-top-extra-drc``,
+started at 01:26)::
+
+    signoff run signoff/tcd_top_extra.toml --only drc -j 4 --out build/signoff/tcd_top_extra
+
+When this was written (03:15), the main decks and extra decks 1, 2, 3 and 5 had ended without a marker, and
+decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) were still running.
+
+On the 40.32 um layout (the fourth run's) the same run started at 00:24. The main decks and extra decks 1,
+2, 3 and 5 ended without a marker, and decks 0 and 4 were stopped at 02:30 after 114 minutes, to make room
+for the fifth run after its first start was killed.
+
+Own scripts on the final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on the final databases of both levels of the fifth run (``TILE_STAGE=final TOP_STAGE=final
+TILE_VIEW_DIR=build/tcd_tile/final``):
+
+================== ===========================================================================
+script             result
+================== ===========================================================================
+clock-flat         PASS: slow insertion 3.989 ns, skew 0.391 ns over 23,854 registers; fast 1.663
+                   and 0.155 ns; ADC hops capture minus launch -0.068 to +0.063 ns (slow)
+check-hold-area    FAIL on utilization: tile 68.20%, top 33.66%; hold buffers pass (tile 0.26%,
+                   top 1.71%)
+check-top          FAIL on utilization (0.300 at placement); channels 24.96 um pass, 9 chains
+pin-order          PASS: tcd_top 232 west and 128 east pins, tcd_tile 136 and 136
+check-pins         PASS: 128 ADC and 8 scan bits at identical offsets
+flat-timing        FAIL, 29 items: flat setup -1.259 ns inside the tiles (slow, func); flat hold
+                   +0.031 ns (fast); views up to 0.224 ns optimistic on ADC hop setup and 2.164 ns
+                   on sym_rst_n
+scan-sim-top       PASS: 8 sym_clk chains of 2,976 to 2,977 and the apb_clk chain of 1,934
+strict-antenna     PASS: no marker in 31 rules (63 minutes at 2 threads); it passed on the
+                   fourth run's layout too (81 minutes)
+================== ===========================================================================
+
 Fourth whole run
 ----------------
 

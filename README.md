@@ -17,17 +17,17 @@ Not signed off. The RTL is frozen at commit 4b5cf86 (runs/rtl_freeze.rst): every
 below comes from that RTL. The tile is routed without a marker or an antenna violation and has its GDS and
 hand-off views; its whole sign-off run passes every check but two, which stay open: its size (64,056 cells
 against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-select loop at the slow corner,
-functional mode). The top is routed without a marker or an antenna violation on its third floorplan
-(runs/top_route.rst). An eco stage on its routed database then balanced the clock groups again on the
-extracted wires, buffered `scan_mode`, split the nets that antenna diodes had taken over the fanout limit and
-buffered the SRAM read outputs; the final stage's hold repair followed (setup +0.441 ns, hold +0.051 ns in its
-report). Its third whole sign-off run (runs/top_signoff.rst) passed every check that has reported except `rtl`
-and `equiv`, which stay open under their rows (159 registers' next states left undecided by the proof, the
-tiles' scan inputs, and the 'tool:' row under Tools); at 23:40, 161 minutes into DRC, every deck of the kit
-had ended without a marker but extra decks 0 and 4, which were still running, so `drc`, `levels` and `record`
-had not reported and runs/signoff.csv has no figures of the top yet. What stays open is listed below and in
-signoff/pending. The figures below come from the runs and commits named in the table; runs/runs.csv lists
-every run and runs/signoff.csv the recorded sign-off runs.
+functional mode). The top is routed with 24.96 um channels between the tiles (commit bc26e55) without a marker
+or an antenna violation, and its final stage reports setup +0.246 ns and hold +0.060 ns. The top's whole
+sign-off run on this layout (runs/top_signoff.rst) ended OPEN: 27 checks pass, among them slack, electrical
+limits, clocks, routing, antennas, IR drop, LVS and DRC on the kit's main decks, and `equiv`, `rtl` and
+`levels` stay open under their rows. The kit's extra rule decks are left out of the whole run, as a release
+run leaves them out above 10,000 cells, because two of them had run for more than three hours on this die
+without ending. `make signoff-top-extra-drc` runs them on their own; on this layout every extra deck but two
+ended without a marker, and those two (deck 0 with 181 rules and deck 4 with the latch-up rules) had not ended
+after 90 minutes when this was written. What stays open is listed below and in signoff/pending. The figures
+below come from the runs and commits named in the table; runs/runs.csv lists every run and runs/signoff.csv
+the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
 
@@ -48,41 +48,41 @@ every run and runs/signoff.csv the recorded sign-off runs.
 | Tile DRC, LVS, antennas | clean | clean | tile sign-off `drc`, `lvs`, `antenna` |
 | Tile static IR drop | 1.5% | passes | tile sign-off `ir` |
 | Tile power | | 77.6 mW (the run's `power_mw` figure) | tile sign-off `power` |
-| Top setup WNS after the post-tree repair | 0 at sign-off | +0.516 ns (hold +0.020 ns) | runs/top_route.rst, commit 008a9ee |
-| Top global route | no overflow | 0 overflow; -0.092 ns / +0.019 ns after repair on its routes | runs/top_route.rst, commit 008a9ee |
-| Top detailed route | no marker | 0 markers after five passes, and after the antenna reroute, the eco stage and the hold repair | runs/top_route.rst; top sign-off `routing` |
-| Top setup and hold WNS, extracted | at least 0 | passes (final stage's report: setup +0.441 ns, hold +0.051 ns) | top sign-off `slack`, 36 of 36, commit 7bd4bb5 |
-| Top static IR drop | 1.5% | passes | top sign-off `ir` |
-| Top antennas | clean | clean | top sign-off `antenna` |
-| Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 (was 8.76 ns of slew on `scan_mode`, fanout 17, 76 fF at the SRAM read outputs before the eco stage) | top sign-off `electrical`, commit 7bd4bb5 |
-| Top port skew | at most 0.5 ns | passes, clocks 16 of 16 (0.872 ns before the eco stage) | top sign-off `clocks`, commit 7bd4bb5 |
-| Top LVS | clean | clean (the tile and the SRAM as black boxes, the tile on its own passing run) | top sign-off `lvs`, commit 7bd4bb5 |
-| Top DRC | clean | main decks (front end, back end, wells) and extra decks 1, 2, 3 and 5 without a marker; extra decks 0 and 4 not finished after 161 minutes (open) | top sign-off `drc`, commit 7bd4bb5 |
-| Clock insertion, flat, slow corner | at most 4.6 ns | 4.246 ns (4.886 ns before the eco stage) | `make clock-flat`, final databases of both levels, commit 7bd4bb5 |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.381 ns (1.074 ns before); ADC hops between neighbouring tiles within -0.073 to +0.052 ns against 0.15 ns | `make clock-flat`, same |
-| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.61% | `make check-hold-area`, final databases, commit 7bd4bb5 |
-| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 32.76% (open) | `make check-hold-area`, same |
-| Channels between tiles | at most 25 um | 40.32 um (open; a scratch run at 24.96 um routed to 0 markers, not taken further) | runs/top_route.rst |
-| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.049 ns (fast); views up to 0.228 ns optimistic on ADC hops (open) | `make flat-timing`, commit 7bd4bb5 |
-| Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts |
+| Top detailed route | no marker | 0 markers after the route, the eco stage and the final stage's hold repair | runs/top_route.rst; top sign-off `routing`, commit bc26e55 |
+| Top setup and hold WNS, extracted | at least 0 | passes, 36 of 36 (setup +0.246 ns slow, hold +0.028 ns fast) | top sign-off `slack`, commit bc26e55 |
+| Top static IR drop | 1.5% | 0.21% on VDD, 0.14% on VSS (static) | top sign-off `ir`, commit bc26e55 |
+| Top antennas | clean | clean; sign-off does not judge the tiles' inputs, and the strict antenna script passes on this layout and on the 40.32 um one | top sign-off `antenna`; `make strict-antenna` |
+| Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 (worst slew 0.404 ns against 0.595 ns, at an SRAM address pin) | top sign-off `electrical`, commit bc26e55 |
+| Top port skew | at most 0.5 ns | passes, 16 of 16 (sym_clk port skew at most 0.072 ns) | top sign-off `clocks`, commit bc26e55 |
+| Top LVS | clean | clean (the tile and the SRAM as black boxes, the tile on its own passing run) | top sign-off `lvs`, commit bc26e55 |
+| Top DRC | clean | the main decks (590 rules) and extra decks 1, 2, 3 and 5 without a marker; extra decks 0 and 4 not ended (open) | top sign-off `drc`, commit bc26e55; `make signoff-top-extra-drc` |
+| Clock insertion, flat, slow corner | at most 4.6 ns | 3.989 ns | `make clock-flat`, final databases of both levels, commit bc26e55 |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.391 ns; ADC hops between neighbouring tiles within -0.068 to +0.063 ns against 0.15 ns | `make clock-flat`, same |
+| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.71% | `make check-hold-area`, final databases, commit bc26e55 |
+| Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 33.66% (open) | `make check-hold-area`, same |
+| Channels between tiles | at most 25 um | 24.96 um | `make check-top`, commit bc26e55 |
+| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.031 ns (fast); views up to 0.224 ns optimistic on ADC hops (open) | `make flat-timing`, commit bc26e55 |
+| Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts, commit bc26e55 |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
-| Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists |
+| Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists, commit bc26e55 for the top |
+| Top power | | 73.78 mW (the run's `power_mw` figure) | top sign-off `power`, commit bc26e55 |
+| Resets during a configuration commit | never a mixed configuration | 4,704 reset points over every sym_clk cycle of the handshake, none mixed | `tests/test_reset_sweep.py` in `make ci` |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
 
 The tile's sign-off figures come from the whole run recorded in runs/tile_signoff.rst (flow of commit
-e94cd71; its GDS, streamed again after that run with commit 54ff63e, passed drc and lvs in a run of its own);
-the top's from the third whole run in runs/top_signoff.rst (layout of the flow of commit 7bd4bb5, whose
-successor 683625f changes a comment only); the own scripts ran on the final databases of the same commits.
+e94cd71; its GDS, streamed again after that run with commit 54ff63e, passed drc and lvs in a run of its own).
+The top's come from its fifth whole run in runs/top_signoff.rst, on the layout of the flow of commit bc26e55
+(24.96 um channels), and the own scripts ran on the final databases of that layout and of the tile.
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact Python model and its tests, the RTL of both levels (frozen), the
-bench, coverage and mutants bars at both levels, the constraints of both modes at both levels, the floorplans
-and power grids, scan stitching with its flush simulation, the clock trees of both levels, the routes of both
-levels with their GDS and hand-off views (GDS, abstract, Liberty at three corners each written in a session
-of its own, netlist, SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing,
-antennas, slack, electrical limits, clocks, IR drop and LVS, and the own scripts (flat clock, pin
-alignment, hold-buffer area, pin order, scan flush, four-state run).
+bench, coverage and mutants bars at both levels, the reset sweep of the configuration crossing, the
+constraints of both modes at both levels, the floorplans (channels within 25 um) and power grids, scan
+stitching with its flush simulation, the clock trees of both levels, the routes of both levels with their GDS
+and hand-off views (GDS, abstract, Liberty at three corners each written in a session of its own, netlist,
+SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing, antennas, slack, electrical limits, clocks, IR drop, LVS and DRC on the kit's main decks, and the own scripts (flat
+clock, pin alignment, hold-buffer area, pin order, scan flush, four-state run, strict antennas).
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
@@ -91,19 +91,20 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    top's `levels` check waits for the tile's sign-off, and flat timing shows the same loop.
 2. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
 3. Flat timing (`make flat-timing`): every top path meets flat, but the tile's views read the ADC hops
-   up to 0.228 ns more optimistically than flat timing, and the tile's reset pin by up to 2.152 ns.
+   up to 0.224 ns more optimistically than flat timing, and the tile's reset pin by up to 2.164 ns.
 4. The top's `rtl` check leaves 159 of 6,694 registers' next states undecided by its proof (MSE partial
    sums and others), and `equiv` and `rtl` compare the tiles' scan inputs in functional mode (the 'tool:'
    row under Tools).
-5. The top's DRC: extra decks 0 and 4 had not ended after 161 minutes of the third whole run when this was
-   written (every other deck had no marker), so no whole run of the top is recorded yet. Those decks need
-   a run that starts first in a session and is let end.
-6. The floorplan: channels of 40.32 um against at most 25 um, and utilization outside the accepted band
-   at both levels. A scratch run at 24.96 um routed to 0 markers on 2026-12-21 (setup +0.152 ns, hold
-   -0.195 ns and one antenna net before the eco and final stages); it needs those stages and a whole run.
-7. The sweep of both resets over every sym_clk phase of a handshake is not run (the bench covers a few
-   phases). The bench does not observe when a tile's clock gate closes after a disable; four of the tile's
-   five control-mutant survivors change that drain count.
+5. The kit's extra rule decks on the top: decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) have not ended in any run of the
+   top. On the 40.32 um layout they were stopped after more than three hours and after 114 minutes; on the
+   24.96 um layout they were still running when this was written (runs/top_signoff.rst).
+6. Utilization outside the accepted band at both levels: the tile at 68.20% against 50% to 62%, the top at
+   33.66% of its core less macros and halos against 48% to 60%, since its bands and zones follow the row of
+   tiles rather than its own logic.
+7. The bench does not observe when a tile's clock gate closes after a disable; four of the tile's five
+   control-mutant survivors change that drain count. The reset sweep of the configuration crossing runs the
+   unit on its own, with ideal clocks at a 5:1 ratio and no metastability model.
+8. The kit's density rules are not checked: the block carries no metal fill.
 
 ## Tools
 
@@ -125,6 +126,12 @@ markers in the second whole run of the top). The top's GDS therefore takes its c
 properties (`--no-cell-properties` in mk/top.mk); the shapes are the same, and the tile's own GDS keeps its
 net names.
 
+The flow's antenna check and sign-off's read the tile through its abstract, which carries no antenna values,
+so the nets that cross the tile's edge are judged by neither. `make strict-antenna` runs a copy of the kit's
+antenna deck, written at run time, over the top's GDS with the tiles' layouts in it. The copy counts a
+junction only from the layer that joins it to a gate, where the kit's deck reads the finished net
+(scripts/strict_antenna.py). It takes over an hour on this die.
+
 ## Building and testing
 
 The test command is
@@ -139,8 +146,10 @@ Each level is built stage by stage under `build/` (`make tile-place`, `tile-cloc
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
 saves a database and reruns only when the content of its inputs changes. `make signoff` builds both levels to
 GDS, runs `signoff` on each level and then the project's own scripts (`flat-timing`, `clock-flat`,
-`check-pins`, `check-hold-area`, `pin-order`, `gatesim`). `python3 tests/make_cases.py` regenerates the
-bench vectors in `tests/cases/` from the model.
+`check-pins`, `check-hold-area`, `pin-order`, `strict-antenna`, `gatesim`). The kit's extra rule decks on
+the top are a target of their own, `make signoff-top-extra-drc`, since they take many hours on this die.
+`python3 tests/make_cases.py` regenerates the bench vectors in `tests/cases/` from the model, and
+`python3 tests/make_antenna_cases.py` the layouts on which the strict antenna script is tried.
 
 ## Layout of the repository
 
@@ -148,7 +157,7 @@ bench vectors in `tests/cases/` from the model.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | model/ | Bit-exact Python model and stimulus generator |
-| tb/, tests/ | Testbench of `tcd_top`, vector generator and vectors, gate-level simulations, pytest tests |
+| tb/, tests/ | Testbenches of `tcd_top` and of the configuration crossing under resets, vector generator and vectors, gate-level simulations, pytest tests |
 | flow/ | Synthesis script, Tcl library, per-level stage scripts, SDC, floorplan check |
 | scripts/, mk/ | Own sign-off scripts and their make fragments |
 | designs/, signoff/ | Design descriptions and sign-off configurations (the limits files are the specification's) |
