@@ -60,6 +60,43 @@ The same three items as in the fourth run stay open under their rows. Sign-off r
 the final stage's report (+0.028 against +0.060 ns, ``eq2_valid`` into the port 2 deskew register), within
 the stage's margin of 0.06 ns.
 
+The tile's views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing fails where the tile's Liberty views read the boundary more optimistically than flat timing. One
+hop was traced in scratch OpenSTA sessions on the final databases of this layout (slow corner, functional
+mode, one session at a time): ``u_tile1/adc_out[80]`` to ``u_tile2/adc_in[80]``, setup slack 3.955 ns flat
+and 4.179 ns on the views.
+
+================================================ ======== ========
+view slack less flat slack, ns                   setup    hold
+================================================ ======== ========
+5% derates missing from the view's check arcs    +0.166   +0.163
+data pin slew (0.089 ns at the top, 0 written)   +0.055   -0.040
+capture clock pin (ideal when written)           -0.033   +0.036
+launch clock pin (ideal when written)            +0.036   -0.033
+total                                            +0.224   +0.126
+================================================ ======== ========
+
+The tile's SDC carries the derates when flow/views.tcl writes the views, but every setup and hold value of
+``adc_in[80]`` in tcd_tile_slow.lib equals the nominal margin to 1e-5, and the top derates the view's delay
+arcs and not its check arcs. So the variation on the data path and the capture clock inside the receiving
+tile is lost. With the derates taken off in both sessions the difference fell to 0.052 / -0.042 ns, and a
+copy of the view with only the ``adc_in[80]`` checks replaced by the derated margins gave 0.058 / -0.036 ns.
+CRPR, uncertainty and the views' clock insertion latency contribute nothing.
+
+``sym_rst_n`` reads 2.164 ns better on the views for another reason. Its arc in the view subtracts the tile's
+clock latency to its reset synchroniser (1.876 ns), which the top's ``set_max_delay -ignore_clock_latency``
+never adds back, and the view was written with an ideal input slew where the top drives the pin with
+1.09 ns (0.276 ns more).
+
+The views can be brought to flat timing by replacing their check values with the margins timed in the
+same session with the derates on, by writing them with the top's input transitions, and by leaving the
+reset input's arc without the clock latency. None of that is done yet. Flat hold meets on every hop
+(+0.637 ns at the fast corner at worst), so the optimism hides no miss in this layout, but a top that is
+built on the views alone can take up to 0.22 ns of setup and 0.13 ns of hold that the tile does not have.
+Fast and typical corners, shift mode, the other input buses and the scan hops were not traced.
+
 Extra rule decks
 ~~~~~~~~~~~~~~~~
 

@@ -91,7 +91,9 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    top's `levels` check waits for the tile's sign-off, and flat timing shows the same loop.
 2. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
 3. Flat timing (`make flat-timing`): every top path meets flat, but the tile's views read the ADC hops
-   up to 0.224 ns more optimistically than flat timing, and the tile's reset pin by up to 2.164 ns.
+   up to 0.224 ns more optimistically than flat timing, and the tile's reset pin by up to 2.164 ns. The
+   views' setup and hold values leave out the 5% derates and were written with ideal input slews, and the
+   reset arc subtracts a clock latency that the top's constraint never adds (runs/top_signoff.rst).
 4. The top's `rtl` check leaves 159 of 6,694 registers' next states undecided by its proof (MSE partial
    sums and others), and `equiv` and `rtl` compare the tiles' scan inputs in functional mode (the 'tool:'
    row under Tools).
