@@ -80,3 +80,24 @@ The two open items are the ones the flow's own figures foresaw. Size: the tile i
 cell count, from the look-ahead's residual slicers and the loop's mux trees. Slack: the add-compare-select
 loop misses 8 ns by 1.26 ns at the slow corner in the functional mode; every other mode, corner and check
 type passes, hold included (+0.030 ns).
+
+Whole run on the tile's GDS as handed off
+-----------------------------------------
+
+The tile's GDS was streamed again after the run above (commit 54ff63e) and passed drc and lvs in a run of
+its own, which is the report that the top's ``levels`` check then read. The whole run was repeated on the
+same databases and that GDS, with signoff/pending of commit 900efb6 (2026-12-22, 04:00 to 04:30 at 6 cores,
+the kit's extra rule decks included)::
+
+    signoff run signoff/tcd_tile.toml --out build/signoff/tcd_tile --record -j 6
+
+    OPEN  size         1 of 2 items passed
+    OPEN  slack        35 of 36 items passed
+    PASS  lvs          9 of 9 items passed
+    PASS  drc          3 of 3 items passed
+            note: density was not checked
+    SIGNOFF OPEN tcd_tile (not signed off): 25 passed; open: size, slack; not applicable: frozen, macros,
+    rebuilt, levels, goals, faults, record
+
+Every check came out as before, with the same 16 figures in runs/signoff.csv. The top's ``levels`` check,
+run alone afterwards, reads this report (``build/signoff/tcd_tile/report.json says OPEN``) and stays open.

@@ -56,7 +56,9 @@ The verdict line::
     SIGNOFF OPEN tcd_top (not signed off): 27 passed; open: equiv, rtl, levels; not applicable: frozen,
     rebuilt, faults, record
 
-The same three items as in the fourth run stay open under their rows. Sign-off reads hold 0.032 ns worse than
+The same three items as in the fourth run stay open under their rows. ``levels`` read the tile's verdict
+from its drc and lvs run on the streamed-again GDS (``PARTIAL``); after the tile's whole run was repeated on
+that GDS (runs/tile_signoff.rst), the check run alone reads ``OPEN`` from it. Sign-off reads hold 0.032 ns worse than
 the final stage's report (+0.028 against +0.060 ns, ``eq2_valid`` into the port 2 deskew register), within
 the stage's margin of 0.06 ns.
 

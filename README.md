@@ -69,8 +69,8 @@ the recorded sign-off runs.
 | Resets during a configuration commit | never a mixed configuration | 4,704 reset points over every sym_clk cycle of the handshake, none mixed | `tests/test_reset_sweep.py` in `make ci` |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
 
-The tile's sign-off figures come from the whole run recorded in runs/tile_signoff.rst (flow of commit
-e94cd71; its GDS, streamed again after that run with commit 54ff63e, passed drc and lvs in a run of its own).
+The tile's sign-off figures come from its last whole run in runs/tile_signoff.rst, on the flow of commit
+e94cd71 and the GDS as streamed with commit 54ff63e, the one that the top's `levels` check reads.
 The top's come from its fifth whole run in runs/top_signoff.rst, on the layout of the flow of commit bc26e55
 (24.96 um channels), and the own scripts ran on the final databases of that layout and of the tile.
 
