@@ -107,8 +107,10 @@ started at 01:26)::
 
     signoff run signoff/tcd_top_extra.toml --only drc -j 4 --out build/signoff/tcd_top_extra
 
-When this was written (03:15), the main decks and extra decks 1, 2, 3 and 5 had ended without a marker, and
-decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) were still running.
+The main decks and extra decks 1, 2, 3 and 5 ended without a marker (extra decks by 02:55, the main decks by
+03:08). Decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1), each on one thread, were still running
+at 05:50, after 4 hours 9 minutes, when the work landed, and the end of the session stops them. The run has
+not reported, and the two decks stay open.
 
 On the 40.32 um layout (the fourth run's) the same run started at 00:24. The main decks and extra decks 1,
 2, 3 and 5 ended without a marker, and decks 0 and 4 were stopped at 02:30 after 114 minutes, to make room

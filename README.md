@@ -25,9 +25,9 @@ limits, clocks, routing, antennas, IR drop, LVS and DRC on the kit's main decks,
 run leaves them out above 10,000 cells, because two of them had run for more than three hours on this die
 without ending. `make signoff-top-extra-drc` runs them on their own; on this layout every extra deck but two
 ended without a marker, and those two (deck 0 with 181 rules and deck 4 with the latch-up rules) had not ended
-after 90 minutes when this was written. What stays open is listed below and in signoff/pending. The figures
-below come from the runs and commits named in the table; runs/runs.csv lists every run and runs/signoff.csv
-the recorded sign-off runs.
+after more than four hours when this was written, so they stay open. What stays open is listed below and in
+signoff/pending. The figures below come from the runs and commits named in the table; runs/runs.csv lists
+every run and runs/signoff.csv the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
 
@@ -55,7 +55,7 @@ the recorded sign-off runs.
 | Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 (worst slew 0.404 ns against 0.595 ns, at an SRAM address pin) | top sign-off `electrical`, commit bc26e55 |
 | Top port skew | at most 0.5 ns | passes, 16 of 16 (sym_clk port skew at most 0.072 ns) | top sign-off `clocks`, commit bc26e55 |
 | Top LVS | clean | clean (the tile and the SRAM as black boxes, the tile on its own passing run) | top sign-off `lvs`, commit bc26e55 |
-| Top DRC | clean | the main decks (590 rules) and extra decks 1, 2, 3 and 5 without a marker; extra decks 0 and 4 not ended (open) | top sign-off `drc`, commit bc26e55; `make signoff-top-extra-drc` |
+| Top DRC | clean | the main decks (590 rules) and extra decks 1, 2, 3 and 5 without a marker; extra decks 0 and 4 not ended after four hours (open) | top sign-off `drc`, commit bc26e55; `make signoff-top-extra-drc` |
 | Clock insertion, flat, slow corner | at most 4.6 ns | 3.989 ns | `make clock-flat`, final databases of both levels, commit bc26e55 |
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.391 ns; ADC hops between neighbouring tiles within -0.068 to +0.063 ns against 0.15 ns | `make clock-flat`, same |
 | Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.71% | `make check-hold-area`, final databases, commit bc26e55 |
@@ -99,7 +99,8 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    row under Tools).
 5. The kit's extra rule decks on the top: decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) have not ended in any run of the
    top. On the 40.32 um layout they were stopped after more than three hours and after 114 minutes; on the
-   24.96 um layout they were still running when this was written (runs/top_signoff.rst).
+   24.96 um layout they had run for 4 hours 9 minutes without ending when the work landed
+   (runs/top_signoff.rst). They need a session that gives them most of its time.
 6. Utilization outside the accepted band at both levels: the tile at 68.20% against 50% to 62%, the top at
    33.66% of its core less macros and halos against 48% to 60%, since its bands and zones follow the row of
    tiles rather than its own logic.
