@@ -115,7 +115,21 @@ endef
 
 # The top is placed on views of the repaired tile, before it is routed
 $(eval $(call tile_views,repair,views,inputs.sha))
-$(eval $(call tile_views,final,final,views.sha))
+
+# The routed tile's views, with their check values timed again as tables
+# over the input's slew (flow/lib/model_checks.tcl says why)
+MODEL_CHECKS := flow/model_checks.tcl flow/lib/model_checks.tcl flow/lib/model_checks.py
+build/tcd_tile/final/views.sha: build/tcd_tile/final/inputs.sha FORCE
+	@$(call fingerprint,build/tcd_tile/final/inputs.sha flow/views.tcl $(MODEL_CHECKS))
+
+build/tcd_tile/final/tcd_tile_%.lib: build/tcd_tile/final/views.sha | build/tcd_tile/final/tcd_tile.odb
+	STAGE=final OUT=$(@D) CORNER=$* $(call openroad,2) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+		|| { tail -30 $(@D)/views_$*.log; exit 1; }
+	LEVEL=tcd_tile CORNER=$* $(call openroad,2) flow/model_checks.tcl > $(@D)/model_checks_$*.log 2>&1 \
+		|| { tail -30 $(@D)/model_checks_$*.log; exit 1; }
+	@tail -4 $(@D)/model_checks_$*.log
+
+build/tcd_tile/final/tcd_tile.lef: build/tcd_tile/final/tcd_tile_slow.lib
 
 # Hand-off of the routed tile: GDS, abstract, models, netlist, parasitics and
 # constraints
