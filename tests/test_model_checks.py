@@ -63,20 +63,20 @@ def test_liberty_reader_takes_the_tables(tmp_path):
 def test_missing_slack_fails(tmp_path):
     rows = open(os.path.join(CASES, "slacks.csv")).read().splitlines()
     slacks = tmp_path / "slacks.csv"
-    slacks.write_text("\n".join(row for row in rows if row != "hold,1.0,data_in[0],fall,0.500") + "\n")
+    slacks.write_text("\n".join(row for row in rows if row != "hold,1.0,data_in[0],clk,fall,0.500") + "\n")
     result, lib = adjust(tmp_path, slacks)
     assert result.returncode == 1
-    assert "no slack measured for hold 1.0 data_in[0] fall" in result.stderr
+    assert "no slack measured for hold 1.0 data_in[0] clk fall" in result.stderr
     assert lib.read_text() == open(os.path.join(CASES, "block_slow.lib")).read()
 
 
 def test_untimed_arc_fails(tmp_path):
-    text = open(os.path.join(CASES, "slacks.csv")).read().replace("reset,1.0,rst_n,rise,7.300", "reset,1.0,rst_n,rise,none")
+    text = open(os.path.join(CASES, "slacks.csv")).read().replace("reset,1.0,rst_n,clk,rise,7.300", "reset,1.0,rst_n,clk,rise,none")
     slacks = tmp_path / "slacks.csv"
     slacks.write_text(text)
     result, _ = adjust(tmp_path, slacks)
     assert result.returncode == 1
-    assert "no timed path for reset 1.0 rst_n rise" in result.stderr
+    assert "no timed path for reset 1.0 rst_n clk rise" in result.stderr
 
 
 def test_second_pass_fails(tmp_path):
@@ -105,3 +105,12 @@ def test_arcs():
         "rst_n clk setup_rising rise",
         "data_in[0] clk hold_rising rise", "data_in[0] clk hold_rising fall",
         "data_in[0] clk setup_rising rise", "data_in[0] clk setup_rising fall"]
+
+
+def test_repeated_slack_fails(tmp_path):
+    rows = open(os.path.join(CASES, "slacks.csv")).read().splitlines()
+    slacks = tmp_path / "slacks.csv"
+    slacks.write_text("\n".join(rows + [rows[1]]) + "\n")
+    result, _ = adjust(tmp_path, slacks)
+    assert result.returncode == 1
+    assert "appears twice" in result.stderr

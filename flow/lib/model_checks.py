@@ -68,7 +68,7 @@ def read_slacks(path):
     slacks = {}
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
-            key = (row["check"], row["scenario"], row["pin"], row["edge"])
+            key = (row["check"], row["scenario"], row["pin"], row["related_pin"], row["edge"])
             if key in slacks:
                 raise ModelError(f"{path}: {key} appears twice")
             slacks[key] = row["slack"]
@@ -99,10 +99,10 @@ def adjust(lines, slacks, slews, resets):
         if arc["pin"] in resets:
             if check != "setup":
                 raise ModelError(f"{arc['pin']}: reset input with a {arc['type']} arc")
-            new = [resets[arc["pin"]] - slack(slacks, ("reset", slew, arc["pin"], arc["edge"])) for slew in slews]
+            new = [resets[arc["pin"]] - slack(slacks, ("reset", slew, arc["pin"], arc["related"], arc["edge"])) for slew in slews]
         else:
-            nominal = slack(slacks, (check, "nominal", arc["pin"], arc["edge"]))
-            new = [old + nominal - slack(slacks, (check, slew, arc["pin"], arc["edge"])) for slew in slews]
+            nominal = slack(slacks, (check, "nominal", arc["pin"], arc["related"], arc["edge"]))
+            new = [old + nominal - slack(slacks, (check, slew, arc["pin"], arc["related"], arc["edge"])) for slew in slews]
         lines[arc["header"]] = lines[arc["header"]].replace("(scalar)", f"({TEMPLATE_NAME})")
         lines[arc["line"]] = f"{match.group(1)}{', '.join(f'{value:.5f}' for value in new)}{match.group(3)}"
         changes.append((arc["pin"], arc["type"], arc["edge"], old, new))

@@ -34,6 +34,16 @@ proc read_model_constraints {level folder corner} {
     unset_case_analysis [get_ports scan_en]
     unset_path_exceptions -to [get_ports {scan_out[*]}]
     set_clock_latency -source 0 [all_clocks]
+
+    # A check arc relates an input to one clock. Paths between clocks are
+    # bounded by the synchronisers' maximum delays and stay out of it.
+    set groups {}
+    foreach clock [all_clocks] {
+        lappend groups -group $clock
+    }
+    if {[llength $groups] > 2} {
+        set_clock_groups -asynchronous -name model_checks {*}$groups
+    }
 }
 
 proc worst_slack {args} {
@@ -107,14 +117,14 @@ proc adjust_model_checks {lib folder corner resets} {
                 } else {
                     set slack [worst_slack -${edge}_from [get_ports $pin] -${clock_edge}_to $clock -path_delay $delay]
                 }
-                lappend rows [list $check $scenario $pin $edge $slack]
+                lappend rows [list $check $scenario $pin $related $edge $slack]
             }
         }
     }
 
     set slacks $folder/model_checks_$corner.csv
     set handle [open $slacks w]
-    puts $handle "check,scenario,pin,edge,slack"
+    puts $handle "check,scenario,pin,related_pin,edge,slack"
     foreach row $rows {
         puts $handle [join $row ,]
     }
