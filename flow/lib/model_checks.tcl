@@ -112,7 +112,7 @@ proc adjust_model_checks {lib folder corner resets} {
             foreach edge [dict keys $edges] {
                 if {[dict exists $resets $pin]} {
                     if {$scenario eq "nominal"} continue
-                    set slack [worst_slack -${edge}_from [get_ports $pin] -path_delay max]
+                    set slack [worst_slack -${edge}_from [get_ports $pin] -${clock_edge}_to $clock -path_delay max]
                     set check reset
                 } else {
                     set slack [worst_slack -${edge}_from [get_ports $pin] -${clock_edge}_to $clock -path_delay $delay]
