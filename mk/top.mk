@@ -79,18 +79,31 @@ top-final: build/tcd_top/final/tcd_top.odb
 top-gds: build/tcd_top/final/tcd_top.gds
 top-views: $(TOP_HANDOFF)
 
-# Whole sign-off: both levels to GDS, the signoff command at each level (the
-# tile first, since the top's levels check reads the tile's verdict), then
+# Whole sign-off: both levels to GDS, the signoff command at each level, then
 # the project's own scripts, which other fragments add as prerequisites of
-# signoff-scripts. Run it with make -k, so that every part reports.
-.PHONY: signoff signoff-levels signoff-scripts
+# signoff-scripts. The tile's run starts once its hand-off is written, beside
+# the top's later stages. The top's run waits for it, since its levels check
+# reads the tile's verdict, and runs whatever that verdict is; signoff-levels
+# then fails unless both passed. Run it with make -k -j3, so that every part
+# reports.
+.PHONY: signoff signoff-levels signoff-scripts signoff-tile signoff-top
 signoff: signoff-levels signoff-scripts
 
-signoff-levels: top-views $(TILE_HANDOFF)
+signoff-tile: $(TILE_HANDOFF)
+	mkdir -p build/signoff; status=0; \
+	signoff run signoff/tcd_tile.toml -j 4 --out build/signoff/tcd_tile || status=$$?; \
+	echo $$status > build/signoff/tcd_tile.status
+
+signoff-top: top-views $(TILE_HANDOFF) | signoff-tile
 	status=0; \
-	signoff run signoff/tcd_tile.toml --out build/signoff/tcd_tile || status=1; \
-	signoff run signoff/tcd_top.toml --out build/signoff/tcd_top || status=1; \
-	exit $$status
+	signoff run signoff/tcd_top.toml -j 8 --out build/signoff/tcd_top || status=$$?; \
+	echo $$status > build/signoff/tcd_top.status
+
+signoff-levels: signoff-tile signoff-top
+	@status=0; for level in tcd_tile tcd_top; do \
+		code=$$(cat build/signoff/$$level.status); \
+		test "$$code" = 0 || { echo "$$level: signoff run ended with status $$code"; status=1; }; \
+	done; exit $$status
 
 # The kit's extra rule decks on the top, which the whole run leaves out
 # (signoff/tcd_top.toml says why); many hours on this die
