@@ -213,5 +213,9 @@ These cases are not yet covered by a passing run:
   add-compare-select loop at the slow corner.
 * R2, the area. The tile and the top are larger than planned.
 * R3, the timing of the ADC and scan hops as the tile's views give it. Flat
-  timing meets hold on every hop, but the views read hop setup up to
-  0.228 ns and hold up to 0.136 ns more optimistically than flat timing.
+  timing meets hold on every hop. With the views' check values timed again
+  on the layout (flow/model_checks.tcl), every ADC and scan hop reads within
+  0.01 ns of flat timing in both modes (runs/make_signoff.rst), where the
+  views as written read hop setup up to 0.228 ns and hold up to 0.136 ns
+  more optimistically. The last tile's scan outputs into the top's ports
+  still read 0.28 ns apart in shift mode.

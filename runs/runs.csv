@@ -73,3 +73,5 @@ final after the second eco run,tcd_top,final,0.441,0.000,0.015,,0,44950,838888,t
 channels 24.96 um detailed route (second run),tcd_top,route,0.152,0.000,-0.195,,0,45109,841296,top_route.rst
 channels 24.96 um eco stage,tcd_top,eco,0.246,0.000,-0.052,,0,45058,840631,top_route.rst
 channels 24.96 um final,tcd_top,final,0.246,0.000,0.060,,0,45096,841252,top_signoff.rst
+make signoff from a clean clone,tcd_tile,final,-1.259,-1026.783,0.043,,0,86994,1046983,make_signoff.rst
+make signoff from a clean clone,tcd_top,final,0.246,0.000,0.060,,0,45096,841252,make_signoff.rst

@@ -26,7 +26,7 @@ tcd_top,exceptions,18
 tcd_top,hold_slack_ns,0.028212
 tcd_top,max_delays_ns,8
 tcd_top,period_ns,8
-tcd_top,power_mw,73.7754
+tcd_top,power_mw,384.051
 tcd_top,setup_slack_ns,0.245882
 tcd_top,synth_cells,32407
 tcd_top,timed_endpoints,33101

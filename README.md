@@ -25,8 +25,12 @@ limits, clocks, routing, antennas, IR drop, LVS and DRC on the kit's main decks,
 run leaves them out above 10,000 cells, because two of them had run for more than three hours on this die
 without ending. `make signoff-top-extra-drc` runs them on their own; on this layout every extra deck but two
 ended without a marker, and those two (deck 0 with 181 rules and deck 4 with the latch-up rules) had not ended
-after more than four hours when this was written, so they stay open. What stays open is listed below and in
-signoff/pending. The figures below come from the runs and commits named in the table; runs/runs.csv lists
+after more than four hours when this was written, so they stay open. `make -k -j3 signoff` on a clean clone of commit
+463d08c rebuilt both levels to the same layout, with the same final-stage figures, in 5 hours 14 minutes
+(runs/make_signoff.rst): the tile's run ended OPEN on size and slack, the top's OPEN on `equiv`, `rtl`
+and `levels` and FAIL on `record`, whose power figure now counts the four tiles (384.05 mW, since
+renewed in runs/signoff.csv); flat timing misses 5 items and the hold-area script fails on utilization.
+What stays open is listed below and in signoff/pending. The figures below come from the runs and commits named in the table; runs/runs.csv lists
 every run and runs/signoff.csv the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
@@ -61,11 +65,11 @@ every run and runs/signoff.csv the recorded sign-off runs.
 | Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.71% | `make check-hold-area`, final databases, commit bc26e55 |
 | Utilization | tile 50% to 62%, top 48% to 60% | tile 68.20%, top 33.66% (open) | `make check-hold-area`, same |
 | Channels between tiles | at most 25 um | 24.96 um | `make check-top`, commit bc26e55 |
-| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.031 ns (fast); views up to 0.224 ns optimistic on ADC hops (open) | `make flat-timing`, commit bc26e55 |
+| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.031 ns (fast); views within 0.05 ns in func, 0.282 ns on 8 scan-out paths in shift (open) | `make signoff` on commit 463d08c (runs/make_signoff.rst) |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts, commit bc26e55 |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
 | Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists, commit bc26e55 for the top |
-| Top power | | 73.78 mW (the run's `power_mw` figure) | top sign-off `power`, commit bc26e55 |
+| Top power | | 384.05 mW with the four tiles at 77.57 mW each; the top's own 73.78 mW | top sign-off `power`, `make signoff` on commit 463d08c |
 | Resets during a configuration commit | never a mixed configuration | 4,704 reset points over every sym_clk cycle of the handshake, none mixed | `tests/test_reset_sweep.py` in `make ci` |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
 
@@ -81,8 +85,10 @@ bench, coverage and mutants bars at both levels, the reset sweep of the configur
 constraints of both modes at both levels, the floorplans (channels within 25 um) and power grids, scan
 stitching with its flush simulation, the clock trees of both levels, the routes of both levels with their GDS
 and hand-off views (GDS, abstract, Liberty at three corners each written in a session of its own, netlist,
-SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing, antennas, slack, electrical limits, clocks, IR drop, LVS and DRC on the kit's main decks, and the own scripts (flat
-clock, pin alignment, hold-buffer area, pin order, scan flush, four-state run, strict antennas).
+SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing, antennas, slack, electrical limits, clocks, IR drop, LVS and DRC on the kit's main decks, the
+own scripts (flat clock, pin alignment, hold-buffer area, pin order, scan flush, four-state run, strict
+antennas), the views' check values timed on the layout, and a whole `make signoff` from a clean checkout
+(runs/make_signoff.rst).
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
@@ -90,10 +96,13 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    RTL is frozen, so the next gains must come from the loop's placement and from sizing on the routes. The
    top's `levels` check waits for the tile's sign-off, and flat timing shows the same loop.
 2. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
-3. Flat timing (`make flat-timing`): every top path meets flat, but the tile's views read the ADC hops
-   up to 0.224 ns more optimistically than flat timing, and the tile's reset pin by up to 2.164 ns. The
-   views' setup and hold values leave out the 5% derates and were written with ideal input slews, and the
-   reset arc subtracts a clock latency that the top's constraint never adds (runs/top_signoff.rst).
+3. Flat timing (`make flat-timing`): every top path meets flat. Since the views' check values are timed
+   again on the layout (derated, over the input's slew, resets without the subtracted clock latency), every
+   functional comparison with the tile's views is within 0.05 ns, where the views as written read ADC hops
+   up to 0.224 ns and the reset pin up to 2.164 ns optimistic. In shift mode the 8 paths from the last
+   tile's scan outputs to the top's scan_out ports still read 0.282 ns later on the views (slow), making
+   hold 0.256 ns more optimistic; flat hold there is at least 2.684 ns. Not traced further
+   (runs/make_signoff.rst).
 4. The top's `rtl` check leaves 159 of 6,694 registers' next states undecided by its proof (MSE partial
    sums and others), and `equiv` and `rtl` compare the tiles' scan inputs in functional mode (the 'tool:'
    row under Tools).
@@ -147,9 +156,15 @@ the tile's placed database and the top's synthesized netlist. `.ci/run` installs
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
-saves a database and reruns only when the content of its inputs changes. `make signoff` builds both levels to
-GDS, runs `signoff` on each level and then the project's own scripts (`flat-timing`, `clock-flat`,
-`check-pins`, `check-hold-area`, `pin-order`, `strict-antenna`, `gatesim`). The kit's extra rule decks on
+saves a database and reruns only when the content of its inputs changes. `make -k -j3 signoff` builds both
+levels to GDS, runs `signoff` on each level and the project's own scripts (`flat-timing`, `clock-flat`,
+`check-pins`, `check-hold-area`, `pin-order`, `strict-antenna`, `gatesim`). The tile's sign-off run starts
+as soon as its hand-off is written, beside the top's eco, final and view stages; the top's run follows it
+whatever its verdict, and `signoff-levels` fails unless both passed. Each level's final Liberty views are
+written one corner per session (flow/views.tcl), and their setup, hold and reset check values are then timed
+again on the level's routed database (flow/model_checks.tcl): with the derates on, as tables over the input's
+slew, and a reset's value without the clock latency that the model writer subtracts. Each corner writes
+`model_checks_<corner>.report.csv` beside its view. The kit's extra rule decks on
 the top are a target of their own, `make signoff-top-extra-drc`, since they take many hours on this die.
 `python3 tests/make_cases.py` regenerates the bench vectors in `tests/cases/` from the model, and
 `python3 tests/make_antenna_cases.py` the layouts on which the strict antenna script is tried.
