@@ -76,7 +76,7 @@ class Session:
 
 
 def run_session(arguments, mode, corner, view):
-    out = pathlib.Path(arguments.out)
+    out = ROOT / arguments.out
     stem = f"{mode}_{corner}_{view}"
     result = out / f"{stem}.tsv"
     result.unlink(missing_ok=True)
@@ -218,7 +218,8 @@ def main():
                 for check in ("setup", "hold"):
                     timed = [row for row in by_kind.get((kind, check), []) if row[1] is not None]
                     item(len(timed) == count, f"{where} {kind} {check}: {len(timed)} of {count} hops timed flat")
-            print(f"note {where}: every boundary path is listed in {listing.relative_to(ROOT)}")
+            shown = listing.relative_to(ROOT) if listing.is_relative_to(ROOT) else listing
+            print(f"note {where}: every boundary path is listed in {shown}")
 
     print(f"{'FAIL' if misses else 'PASS'} flat_timing: {misses} items missed")
     return 1 if misses else 0

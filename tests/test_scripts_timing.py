@@ -32,6 +32,15 @@ def test_hop_into_late_tile_fails_hold(tmp_path):
     assert len([line for line in listing if line.startswith("adc hop\t")]) == 4
 
 
+def test_listing_outside_repository(tmp_path):
+    assert not tmp_path.is_relative_to(ROOT)
+    code, output = flat(tmp_path, "--sdc", str(CASES / "tiny_top.sdc"))
+    assert code == 1, output
+    listing = tmp_path / "boundary_func_fast.tsv"
+    assert f"note func fast: every boundary path is listed in {listing}" in output
+    assert re.fullmatch(r"FAIL flat_timing: \d+ items missed", output.splitlines()[-1]), output
+
+
 def test_session_that_stops_fails(tmp_path):
     code, output = flat(tmp_path, "--sdc", str(CASES / "broken.sdc"))
     assert code == 1

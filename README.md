@@ -117,9 +117,6 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    control-mutant survivors change that drain count. The reset sweep of the configuration crossing runs the
    unit on its own, with ideal clocks at a 5:1 ratio and no metastability model.
 8. The kit's density rules are not checked: the block carries no metal fill.
-9. `scripts/flat_timing.py` stops with an error at its last note when `--out` lies outside the repository
-   (it prints the listing's path relative to the repository); `make` always writes under `build/`, where it
-   runs through.
 
 ## Tools
 
