@@ -195,19 +195,28 @@ early-top: top-synth
 test-flow:
 	$(PYTHON) -m pytest -q tests/test_check_floorplan.py tests/test_check_logs.py
 
-# Continuous integration: the function checks run beside the tile's flow
-# through global placement and the early sign-off of both levels.
+# Continuous integration: the tests, the function checks of each level and the
+# tile's flow through global placement with the early sign-off of both levels,
+# all side by side, and each part reports whatever the others do. CI has 15
+# cores. The top's mutants are the longest part and get 7, the tile's 4, and
+# the flow keeps its pinned 3 threads for global placement and one for
+# synthesis or the tests. Make's job slots only have to let every part start.
+.PHONY: ci-tests ci-function-top ci-function-tile
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -k -j8 --output-sync=target --no-print-directory ci-tests ci-function ci-flow
 
-ci-function:
+ci-tests:
 	$(PYTHON) -m pytest -q tests
-	signoff run signoff/tcd_top.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/tcd_top
-	signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/tcd_tile
 
-ci-flow:
-	$(MAKE) -j2 tile-global top-synth
-	$(MAKE) -k check-tile early-tile early-top
+ci-function: ci-function-top ci-function-tile
+
+ci-function-top:
+	signoff run signoff/tcd_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/tcd_top
+
+ci-function-tile:
+	signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/tcd_tile
+
+ci-flow: check-tile early-tile early-top
 
 # Further stages and checks, one fragment per area
 include $(wildcard mk/*.mk)
