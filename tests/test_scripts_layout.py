@@ -39,9 +39,26 @@ def test_pin_order_by_edge(tmp_path):
                        "--expect", r"west=adc_in\[,apb_", r"east=adc_out\[")
     assert code == 0, output
     west = (tmp_path / "tcd_top.west.txt").read_text().splitlines()
-    assert west[0].startswith("# tcd_top pins on the west edge")
-    assert [line.split()[0] for line in west[4:]] == ["adc_in[0]", "adc_in[1]", "apb_clk", "apb_psel"]
-    assert (tmp_path / "tcd_top.east.txt").read_text().splitlines()[-1].split() == ["adc_out[1]", "output", "Metal3", "27.970"]
+    assert west[0].startswith("# tcd_top pins on the west edge, ordered by y")
+    assert [line.split()[0] for line in west[4:]] == ["sym_rst_n", "adc_in[0]", "adc_in[1]", "apb_clk", "apb_psel"]
+    assert west[4].split() == ["sym_rst_n", "sym_rst_n", "-", "input", "Metal3", "0.200", "8.650"]
+    assert (tmp_path / "tcd_top.east.txt").read_text().splitlines()[-1].split() == \
+        ["adc_out[1]", "adc_out", "1", "output", "Metal3", "199.800", "27.970"]
+
+
+def test_pin_order_bus_first(tmp_path):
+    code, output = run("pin_order.py", "--lef", str(CASES / "top_edges.lef"), "--macro", "tcd_top", "--out", str(tmp_path),
+                       "--first", r"west=adc_in\[")
+    assert code == 0, output
+    west = (tmp_path / "tcd_top.west.txt").read_text().splitlines()
+    assert [line.split()[0] for line in west[4:]] == ["adc_in[0]", "adc_in[1]", "sym_rst_n", "apb_clk", "apb_psel"]
+
+
+def test_pin_order_missing_first_bus_fails(tmp_path):
+    code, output = run("pin_order.py", "--lef", str(CASES / "top_edges.lef"), "--macro", "tcd_top", "--out", str(tmp_path),
+                       "--first", r"west=scan_in\[")
+    assert code == 1
+    assert "FAIL no pin on the west edge matches scan_in\\[" in output
 
 
 def test_pin_off_its_edge_fails(tmp_path):

@@ -22,6 +22,14 @@ MACRO tcd_top
         RECT  0 50.4 0.4 50.9 ;
     END
   END apb_clk
+  PIN sym_rst_n
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal3 ;
+        RECT  0 8.4 0.4 8.9 ;
+    END
+  END sym_rst_n
   PIN adc_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
