@@ -74,8 +74,8 @@ strict-antenna:
 	$(PYTHON) scripts/strict_antenna.py --gds build/tcd_top/final/tcd_top.gds --top tcd_top \
 		--out $(CHECKS)/strict_antenna --threads $(STRICT_ANTENNA_THREADS)
 
-# The pin-order files are generated here for the front-end and canceller
-# owners and are not kept in the repository.
+# Pin sides of both abstracts. The files for the front-end and canceller
+# owners are written by make handoff from the final abstract.
 pin-order: $(filter $(CHECKS)/%,$(TOP_LEF))
 	status=0; \
 	$(PYTHON) scripts/pin_order.py --lef $(TOP_LEF) --macro tcd_top --out $(CHECKS)/pin_order \
