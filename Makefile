@@ -178,11 +178,13 @@ views: tile-views
 
 # Floorplan and scan targets, and the flow's own logs
 check-tile: tile-global
-	$(PYTHON) flow/check_floorplan.py --level tcd_tile --odb build/tcd_tile/global/tcd_tile.odb
+	$(PYTHON) flow/check_floorplan.py --level tcd_tile --odb build/tcd_tile/global/tcd_tile.odb \
+		--start-odb build/tcd_tile/floorplan/tcd_tile.odb
 	$(PYTHON) flow/check_logs.py build/tcd_tile/floorplan/floorplan.log build/tcd_tile/pdn/pdn.log build/tcd_tile/global/global.log
 
 check-top: top-place
-	$(PYTHON) flow/check_floorplan.py --level tcd_top --odb build/tcd_top/place/tcd_top.odb
+	$(PYTHON) flow/check_floorplan.py --level tcd_top --odb build/tcd_top/place/tcd_top.odb \
+		--start-odb build/tcd_top/floorplan/tcd_top.odb
 	$(PYTHON) flow/check_logs.py build/tcd_top/floorplan/floorplan.log build/tcd_top/pdn/pdn.log build/tcd_top/global/global.log build/tcd_top/place/place.log
 
 # Constraints and taps before routing

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed database and the flow's settings to the floorplan and scan targets.
+"""Holds a placed database, its floorplan stage and the flow's settings to the floorplan and scan targets.
 
 Prints one line per item and exits non-zero on any miss. It runs itself again
 under OpenROAD's Python, which has the database reader.
@@ -11,6 +11,10 @@ import re
 import subprocess
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+from check_hold_area import START_TOLERANCE, measure  # noqa: E402
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")]
@@ -18,15 +22,11 @@ SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 TILE = "tcd_tile"
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
-# The plan of each level. Utilization is accepted from 4 points below the
-# plan to 8 above it, which leaves room for the repair buffers of placement.
-# The tile's timing-driven global placement keeps its own buffer trees, which
-# add about 22% of cell area, so its band reaches 16 points above the plan;
-# the tile routes without overflow at 0.66.
+# The plan of each level. Its utilization is the starting one, held on the
+# floorplan stage's database.
 PLANS = {
     "tcd_tile": {
         "utilization": 0.54,
-        "band": (0.50, 0.70),
         "top_layer": "Metal4",
         "chains": 8,
         "sides": {
@@ -40,7 +40,6 @@ PLANS = {
     },
     "tcd_top": {
         "utilization": 0.52,
-        "band": (0.48, 0.60),
         "top_layer": "Metal5",
         "chains": 9,
         "channel_um": 25.0,
@@ -75,15 +74,15 @@ class Report:
         self.failed += not good
 
 
-def load(arguments):
+def load(odb_path, def_path):
     import odb
     database = odb.dbDatabase.create()
-    if arguments.odb:
-        odb.read_db(database, arguments.odb)
+    if odb_path:
+        odb.read_db(database, odb_path)
     else:
         for lef in LEFS:
             odb.read_lef(database, lef)
-        odb.read_def(database.getTech(), arguments.defn)
+        odb.read_def(database.getTech(), def_path)
     return database
 
 
@@ -93,26 +92,43 @@ def side_of(box, die):
     return min(distances, key=distances.get)
 
 
-def check_utilization(block, plan, setup, report, units):
-    core = block.getCoreArea()
-    free = core.dx() * core.dy()
-    cells = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isBlock():
-            halo = inst.getHalo()
-            box = inst.getBBox()
-            grow = (halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) if halo else (0, 0, 0, 0)
-            free -= (box.getDX() + grow[0] + grow[2]) * (box.getDY() + grow[1] + grow[3])
-        elif master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL"):
-            cells += master.getWidth() * master.getHeight()
-    value = cells / free if free > 0 else 0.0
-    low, high = plan["band"]
-    report.item("utilization", low <= value <= high,
-                f"{value:.3f} of the core less macros and halos, accepted {low:.2f} to {high:.2f}")
-    planned = float(setup.get("utilization", "nan"))
-    report.item("utilization_setting", abs(planned - plan["utilization"]) < 1e-6,
-                f"flow sets {planned}, plan {plan['utilization']}")
+def start_block(arguments):
+    """The floorplan stage's block and its path, or None and the reason."""
+    path = arguments.start_odb or arguments.start_def
+    if not path:
+        return None, "no floorplan database given (--start-odb)"
+    if not os.path.isfile(path):
+        return None, f"{path} does not exist"
+    chip = load(arguments.start_odb, arguments.start_def).getChip()
+    if chip is None or chip.getBlock() is None:
+        return None, f"{path} holds no design"
+    return chip.getBlock(), path
+
+
+def check_utilization(block, start, source, plan, setup, report):
+    planned = plan["utilization"]
+    low, high = planned - START_TOLERANCE, planned + START_TOLERANCE
+    figures = measure(start) if start else None
+    if figures and figures["cells"] and figures["free_area"] > 0:
+        value = figures["cell_area"] / figures["free_area"]
+        report.item("start_utilization", low - 1e-9 <= value <= high + 1e-9,
+                    f"{value:.3f} of the core less macros and halos at the floorplan, "
+                    f"specification {planned:.2f}, accepted {low:.2f} to {high:.2f}")
+    else:
+        report.item("start_utilization", False, f"{source} has no cells or no core" if start else source)
+
+    # Placement adds buffers, taps and repair to the same core, so this
+    # figure is only reported.
+    placed = measure(block)
+    if placed["free_area"] > 0:
+        print(f"note utilization: {placed['cell_area'] / placed['free_area']:.3f} of the core less macros and halos "
+              f"in the database under check, not judged")
+    else:
+        print("note utilization: the database under check has no core")
+
+    setting = float(setup.get("utilization", "nan"))
+    report.item("utilization_setting", abs(setting - planned) < 1e-6,
+                f"flow sets {setting}, plan {planned}")
 
 
 def check_macros(block, plan, setup, report, units):
@@ -276,6 +292,9 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="placed database")
     source.add_argument("--def", dest="defn", help="DEF, read with the kit's LEFs")
+    start = parser.add_mutually_exclusive_group()
+    start.add_argument("--start-odb", help="the floorplan stage's database, for the starting utilization")
+    start.add_argument("--start-def", help="the floorplan stage as DEF, read like --def")
     parser.add_argument("--settings", help="the flow's setup file (default flow/LEVEL/setup.tcl)")
     parser.add_argument("--only", nargs="+", choices=sorted(CHECKS), help="run only these groups")
     arguments = parser.parse_args()
@@ -285,7 +304,7 @@ def main():
     except ImportError:
         command = ["openroad", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        lines = [line for line in result.stdout.splitlines() if re.match(r"(PASS|FAIL|ERROR) ", line)]
+        lines = [line for line in result.stdout.splitlines() if re.match(r"(PASS|FAIL|ERROR|note) ", line)]
         print("\n".join(lines))
         if result.returncode == 0 and not any(line.startswith("FAIL") for line in lines) and lines and lines[-1].startswith("PASS"):
             return 0
@@ -297,13 +316,16 @@ def main():
     plan = PLANS[arguments.level]
     setup_path = arguments.settings or os.path.join("flow", arguments.level, "setup.tcl")
     setup = settings(setup_path)
-    block = load(arguments).getChip().getBlock()
+    block = load(arguments.odb, arguments.defn).getChip().getBlock()
     units = block.getDbUnitsPerMicron()
     report = Report()
     for name, check in CHECKS.items():
         if arguments.only and name not in arguments.only:
             continue
-        check(block, plan, setup, report, units)
+        if check is check_utilization:
+            check(block, *start_block(arguments), plan, setup, report)
+        else:
+            check(block, plan, setup, report, units)
     print(f"{'FAIL' if report.failed else 'PASS'} summary: {report.failed} items missed")
     return 1 if report.failed else 0
 

@@ -1,5 +1,5 @@
 # Own sign-off scripts: flat timing and clock across the levels, tile pin
-# alignment, hold-buffer area and utilization, and the pin-order files
+# alignment, hold-buffer area and starting utilization, and the pin-order files
 
 CHECKS := build/checks
 OWN_CHECKS := flat-timing clock-flat check-pins check-hold-area pin-order strict-antenna
@@ -62,8 +62,10 @@ check-pins:
 
 check-hold-area:
 	status=0; \
-	$(PYTHON) scripts/check_hold_area.py --level tcd_tile --odb build/tcd_tile/$(TILE_STAGE)/tcd_tile.odb || status=1; \
-	$(PYTHON) scripts/check_hold_area.py --level tcd_top --odb build/tcd_top/$(TOP_STAGE)/tcd_top.odb || status=1; \
+	$(PYTHON) scripts/check_hold_area.py --level tcd_tile --odb build/tcd_tile/$(TILE_STAGE)/tcd_tile.odb \
+		--start-odb build/tcd_tile/floorplan/tcd_tile.odb || status=1; \
+	$(PYTHON) scripts/check_hold_area.py --level tcd_top --odb build/tcd_top/$(TOP_STAGE)/tcd_top.odb \
+		--start-odb build/tcd_top/floorplan/tcd_top.odb || status=1; \
 	exit $$status
 
 # Antennas by the layer that joins each junction, on the top's GDS with the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold-buffer share of the cell area and utilization of a placed level.
+"""Hold-buffer share of the cell area of a placed level, and its starting utilization.
 
 It runs itself again under OpenROAD's Python, which has the database reader.
 """
@@ -10,11 +10,16 @@ import re
 import subprocess
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 KIT_LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")]
 HOLD_LIMIT = 0.08
+
+# The specification's starting utilization, measured on the floorplan stage's
+# database. The tile's outline is rounded up to whole sites and rows, so the
+# figure may sit up to a point off the specification's value.
+START_UTILIZATION = {"tcd_tile": 0.54, "tcd_top": 0.52}
+START_TOLERANCE = 0.01
 
 # Filler, decap, tap and antenna cells hold no logic and count as neither
 # cells nor hold buffers.
@@ -25,15 +30,6 @@ PHYSICAL_NAMES = re.compile(r"sg13g2_(fill|decap|antenna)")
 # inputs are dlygate cells whatever their name.
 HOLD_NAMES = re.compile(r"^(.*/)?hold\d*")
 HOLD_MASTERS = re.compile(r"sg13g2_dlygate")
-
-
-def planned_utilization(level):
-    with open(os.path.join(ROOT, "flow", level, "setup.tcl")) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+utilization\s+(\S+)\s*$", line)
-            if match:
-                return float(match.group(1))
-    raise ValueError(f"flow/{level}/setup.tcl sets no utilization")
 
 
 def union_area(boxes):
@@ -84,12 +80,35 @@ def measure(block):
             "free_area": free / square, "core_area": core.dx() * core.dy() / square, "macros": len(blocked)}
 
 
+def read(odb, path, lefs, is_def):
+    """Figures of a database, or of a DEF read with the kit's LEFs, and the reason when there are none."""
+    if not os.path.isfile(path):
+        return None, f"{path} does not exist"
+    database = odb.dbDatabase.create()
+    if is_def:
+        for lef in KIT_LEFS + lefs:
+            odb.read_lef(database, lef)
+        odb.read_def(database.getTech(), path)
+    else:
+        odb.read_db(database, path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        return None, f"{path} holds no design"
+    figures = measure(chip.getBlock())
+    if not figures["cells"] or figures["free_area"] <= 0:
+        return None, f"{path} has {figures['cells']} cells and {figures['free_area']:.0f} um2 of free core"
+    return figures, ""
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--level", required=True, choices=["tcd_tile", "tcd_top"])
+    parser.add_argument("--level", required=True, choices=sorted(START_UTILIZATION))
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb", help="placed or routed database")
     source.add_argument("--def", dest="defn", help="DEF, read with the kit's LEFs and --lef")
+    start = parser.add_mutually_exclusive_group(required=True)
+    start.add_argument("--start-odb", help="the floorplan stage's database")
+    start.add_argument("--start-def", help="the floorplan stage as DEF, read like --def")
     parser.add_argument("--lef", nargs="*", default=[], help="further LEFs for a DEF, such as the tile's abstract")
     arguments = parser.parse_args()
 
@@ -109,23 +128,14 @@ def main():
         return 1
 
     source = arguments.odb or arguments.defn
-    if not os.path.isfile(source):
-        print(f"ERROR check_hold_area: {source} does not exist")
+    figures, reason = read(odb, source, arguments.lef, arguments.defn is not None)
+    if figures is None:
+        print(f"ERROR check_hold_area: {reason}")
         return 1
-    database = odb.dbDatabase.create()
-    if arguments.odb:
-        odb.read_db(database, arguments.odb)
-    else:
-        for lef in KIT_LEFS + arguments.lef:
-            odb.read_lef(database, lef)
-        odb.read_def(database.getTech(), arguments.defn)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        print(f"ERROR check_hold_area: {source} holds no design")
-        return 1
-    figures = measure(chip.getBlock())
-    if not figures["cells"] or figures["free_area"] <= 0:
-        print(f"ERROR check_hold_area: {source} has {figures['cells']} cells and {figures['free_area']:.0f} um2 of free core")
+    start_source = arguments.start_odb or arguments.start_def
+    start, reason = read(odb, start_source, arguments.lef, arguments.start_def is not None)
+    if start is None:
+        print(f"ERROR check_hold_area: {reason}")
         return 1
 
     misses = 0
@@ -134,17 +144,22 @@ def main():
     print(f"{'PASS' if share < HOLD_LIMIT else 'FAIL'} hold buffers: {figures['hold']} cells, {figures['hold_area']:.0f} um2, "
           f"{100 * share:.2f}% of {figures['cell_area']:.0f} um2 in {figures['cells']} cells, limit {100 * HOLD_LIMIT:.0f}%")
 
-    # Placement and repair add cells after the floorplan sized the core, so
-    # utilization may run from 4 points below the plan to 8 above it.
-    planned = planned_utilization(arguments.level)
-    utilization = figures["cell_area"] / figures["free_area"]
-    low, high = planned - 0.04, planned + 0.08
-    good = low <= utilization <= high
+    planned = START_UTILIZATION[arguments.level]
+    low, high = planned - START_TOLERANCE, planned + START_TOLERANCE
+    utilization = start["cell_area"] / start["free_area"]
+    good = low - 1e-9 <= utilization <= high + 1e-9
     misses += not good
-    print(f"{'PASS' if good else 'FAIL'} utilization: {100 * utilization:.2f}% of {figures['free_area']:.0f} um2, the core "
-          f"({figures['core_area']:.0f} um2) less {figures['macros']} macros with their halos; planned {100 * planned:.0f}%, "
-          f"accepted {100 * low:.0f}% to {100 * high:.0f}%")
-    print(f"{'FAIL' if misses else 'PASS'} check_hold_area: {arguments.level} from {source}, {misses} items missed")
+    print(f"{'PASS' if good else 'FAIL'} start utilization: {100 * utilization:.2f}% of {start['free_area']:.0f} um2 at the "
+          f"floorplan, the core ({start['core_area']:.0f} um2) less {start['macros']} macros with their halos; "
+          f"specification {100 * planned:.0f}%, accepted {100 * low:.0f}% to {100 * high:.0f}%")
+
+    # Placement, repair and the clock tree add cells to the same core, so the
+    # later figure is only reported.
+    placed = figures["cell_area"] / figures["free_area"]
+    print(f"note utilization: {100 * placed:.2f}% of {figures['free_area']:.0f} um2 in {source}, "
+          f"{100 * (placed - utilization):+.2f} points since the floorplan, not judged")
+    print(f"{'FAIL' if misses else 'PASS'} check_hold_area: {arguments.level} from {source} and {start_source}, "
+          f"{misses} items missed")
     return 1 if misses else 0
 
 

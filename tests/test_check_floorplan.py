@@ -1,4 +1,4 @@
-"""The floorplan check passes a good input and fails on a pin or a layer off the plan."""
+"""The floorplan check passes a good input and fails on a pin, a layer or a starting utilization off the plan."""
 
 import pathlib
 import subprocess
@@ -7,6 +7,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CHECK = [sys.executable, str(ROOT / "flow" / "check_floorplan.py"), "--level", "tcd_tile"]
 SNIPPET = str(ROOT / "tests" / "cases" / "tile_pin_wrong_side.def")
+PLACED = str(ROOT / "tests" / "cases" / "scripts" / "tile_no_hold.def")
 
 
 def run(*arguments):
@@ -31,3 +32,25 @@ def test_pin_on_wrong_side_fails():
     code, output = run("--def", SNIPPET, "--only", "pins")
     assert code == 1
     assert "FAIL pin_sides: 2 pins checked; wrong: adc_in[0] on east, planned west" in output
+
+
+def test_starting_utilization_at_plan_passes():
+    code, output = run("--def", PLACED, "--start-def", str(ROOT / "tests" / "cases" / "tile_floorplan_start.def"),
+                       "--only", "utilization")
+    assert code == 0, output
+    assert "PASS start_utilization: 0.541 of the core less macros and halos at the floorplan, " \
+        "specification 0.54, accepted 0.53 to 0.55" in output
+    assert "note utilization: 0.549" in output
+
+
+def test_sparse_floorplan_fails():
+    code, output = run("--def", PLACED, "--start-def", str(ROOT / "tests" / "cases" / "tile_floorplan_sparse.def"),
+                       "--only", "utilization")
+    assert code == 1
+    assert "FAIL start_utilization: 0.520 of the core less macros and halos" in output
+
+
+def test_utilization_without_floorplan_database_fails():
+    code, output = run("--def", PLACED, "--only", "utilization")
+    assert code == 1
+    assert "FAIL start_utilization: no floorplan database given (--start-odb)" in output

@@ -51,23 +51,48 @@ def test_pin_off_its_edge_fails(tmp_path):
     assert "FAIL 1 pins matching adc_out\\[ are not on the east edge, first adc_out[1]" in output
 
 
+START = str(ROOT / "tests" / "cases" / "tile_floorplan_start.def")
+SPARSE = str(ROOT / "tests" / "cases" / "tile_floorplan_sparse.def")
+
+
 def test_hold_heavy_tile_fails():
-    code, output = run("check_hold_area.py", "--level", "tcd_tile", "--def", str(CASES / "tile_hold_heavy.def"))
+    code, output = run("check_hold_area.py", "--level", "tcd_tile", "--def", str(CASES / "tile_hold_heavy.def"),
+                       "--start-def", START)
     assert code == 1
     assert "FAIL hold buffers: 6 cells, 98 um2, 40.00% of 245 um2 in 9 cells" in output
-    assert "PASS utilization: 54.88%" in output
+    assert "PASS start utilization: 54.07%" in output
+    assert "note utilization: 54.88%" in output
 
 
 def test_tile_without_hold_buffers_passes():
-    code, output = run("check_hold_area.py", "--level", "tcd_tile", "--def", str(CASES / "tile_no_hold.def"))
+    code, output = run("check_hold_area.py", "--level", "tcd_tile", "--def", str(CASES / "tile_no_hold.def"),
+                       "--start-def", START)
     assert code == 0, output
     assert "PASS hold buffers: 0 cells" in output
+    assert "PASS start utilization: 54.07% of 446 um2 at the floorplan" in output
+
+
+def test_sparse_floorplan_fails_hold_area():
+    code, output = run("check_hold_area.py", "--level", "tcd_tile", "--def", str(CASES / "tile_no_hold.def"),
+                       "--start-def", SPARSE)
+    assert code == 1
+    assert "PASS hold buffers: 0 cells" in output
+    assert "FAIL start utilization: 52.03%" in output
+    assert "specification 54%, accepted 53% to 55%" in output
 
 
 def test_missing_database_fails(tmp_path):
-    code, output = run("check_hold_area.py", "--level", "tcd_top", "--odb", str(tmp_path / "none.odb"))
+    code, output = run("check_hold_area.py", "--level", "tcd_top", "--odb", str(tmp_path / "none.odb"),
+                       "--start-odb", str(tmp_path / "none.odb"))
     assert code == 1
     assert "ERROR check_hold_area:" in output
+
+
+def test_missing_floorplan_database_fails(tmp_path):
+    code, output = run("check_hold_area.py", "--level", "tcd_tile", "--def", str(CASES / "tile_no_hold.def"),
+                       "--start-odb", str(tmp_path / "none.odb"))
+    assert code == 1
+    assert f"ERROR check_hold_area: {tmp_path / 'none.odb'} does not exist" in output
 
 
 def test_overlapping_halos_count_once():
