@@ -416,6 +416,19 @@ before the next one, the edge that loads E0 with the first accepted word
 always passes the gate. The gate is therefore invisible at the outputs, and
 the model treats the core as always clocked.
 
+The gate's latch takes its enable while ``sym_clk`` is low, so the enable in
+cycle c decides whether the core gets the rising edge that ends cycle c.
+Suppose ``enable`` falls in cycle f and the last word is accepted in cycle a,
+where a <= f because the word in cycle f is still accepted. The last edge that
+reaches the core then ends cycle a + L + 1, or cycle f if that is later, and
+the core gets no further edge until ``enable`` rises again. If ``enable``
+rises in cycle e after the gate has closed, the first edge that reaches the
+core ends cycle e + 1 and loads E0 with the word at the pins in that cycle.
+For example, at depth 14 (L = 19) a port disabled in running traffic has
+a = f. Its core gets 20 edges after the one that loads the last word, and the
+19th of them clears ``out_valid`` after that word's decision. If the stream
+stopped 30 cycles before the disable, the last edge ends cycle f.
+
 
 Tap sets
 --------
