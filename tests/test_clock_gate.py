@@ -17,13 +17,19 @@ CELLS = ROOT / "tests" / "gatesim" / "clock_gates.v"
 CLOSED = "but the gate should be closed"
 OPEN = "but the gate should be open"
 
-# Broken copies of the tile: the text replaced and the failure that the bench must print
+# Broken copies of the tile: the text replaced and the failure that the bench must print. Every one but
+# drain_one_short and gate_without_enable changes nothing at the tile's ports.
 BROKEN = {
     "drain_one_long": ("drain <= 5'(LATENCY + 1);", "drain <= 5'(LATENCY + 2);", CLOSED),
     "drain_one_short": ("drain <= 5'(LATENCY + 1);", "drain <= 5'(LATENCY);", OPEN),
     "drain_never_ends": ("drain <= drain - 5'd1;", "drain <= drain - 5'd0;", CLOSED),
+    "count_bit_inverted": ("end else if (drain != 5'd0) begin\n        drain <= drain - 5'd1;\n",
+                           "end else begin\n        drain <= (drain != 5'd0 ? drain - 5'd1 : drain) ^ 5'd4;\n", CLOSED),
+    "count_bit_stuck": ("drain <= drain - 5'd1;\n      end\n",
+                        "drain <= drain - 5'd1;\n      end\n      drain[2] <= 1'b1;\n", CLOSED),
     "count_wraps": ("end else if (drain != 5'd0) begin", "end else if (1'b1) begin", CLOSED),
     "gate_without_enable": (".enable      (enable_q | (drain != 5'd0)),", ".enable      (drain != 5'd0),", OPEN),
+    "test_enable_high": (".test_enable (scan_mode),", ".test_enable (1'b1),", CLOSED),
 }
 
 
