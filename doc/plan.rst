@@ -1278,13 +1278,24 @@ All eleven runs pass with the sign-off configurations of both levels (the
 lock, design and bench checks of the sign-off run), and together they reach
 every line and branch of the RTL at both levels, with one branch excluded at
 the top (an abandoned waiting access, which APB3 does not allow). The
-testbench catches 28 of 30 mutants of the top, 19 of the 20 in its control
-logic, and 28 of 30 mutants of the tile, 15 of the 20 in its control logic.
-Four of the tile's five control survivors change the drain count that keeps
-the clock gate open after a port is disabled, and the fifth loads the input
-stage's tap register in cycles whose value nothing reads. The bench checks that
-every symbol leaves but not when the gate closes, so a drain that runs longer
-than needed passes it. This is a known gap.
+testbench catches 28 of 30 mutants of the top, all 20 in its control logic,
+and 29 of 30 mutants of the tile, 15 of the 20 in its control logic. Four of
+the tile's five control survivors change the drain count that keeps the core
+clock gate open after a port is disabled, and its other survivor holds the
+gate's test enable high. None of them changes a port, and the testbench may
+not look inside the design, so it cannot catch them. The fifth control
+survivor loads the input stage's tap register in cycles whose value nothing
+reads.
+
+A tile bench of our own therefore watches the gated clock itself. It drives
+one tile with a disable at every distance from the last word (0 to L + 3
+cycles), enables it again during the drain and after it, and then toggles the
+enable at random under random traffic. At every edge of ``sym_clk`` it checks
+that the core gets the edge exactly when the rule in Enable, restart and clock
+gate says so, and that every accepted word leaves L cycles later. It passes
+at depths 12, 14 and 16 and reports each of eight broken copies of the tile,
+among them the drain changes of the surviving mutants and the test enable
+held high.
 
 Short scripts of ours cover the scan shift through all chains, a four-state
 simulation after reset, flat timing across the hierarchy, pin alignment,

@@ -44,7 +44,7 @@ every run and runs/signoff.csv the recorded sign-off runs.
 | ADC bus pass-through | exactly 6 cycles | 6 cycles | tile sign-off `bench`, RTL 4b5cf86 |
 | Bench runs | all pass | tile 14 of 14, top 15 of 15 | tile and top sign-off |
 | Coverage | 90% of lines and branches | passes at both levels (one top branch excluded) | tile and top sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | tile and top sign-off |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | `signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 4`, and the same for `signoff/tcd_top.toml`, on branch `bench` (commit bec3978) |
 | Tile size | 38,000 cells planned, 57,000 ceiling | 64,056 cells (open) | tile sign-off `size` |
 | Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells (the top's `size` check passes) | flow synthesis, commit 8fc4e48; top sign-off `size` |
 | Tile setup WNS, extracted, slow corner | at least 0 | -1.259 ns, TNS -1,027 ns (open) | tile sign-off `slack`; runs/tile_route.rst |
@@ -113,9 +113,15 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
 6. Utilization outside the accepted band at both levels: the tile at 68.20% against 50% to 62%, the top at
    33.66% of its core less macros and halos against 48% to 60%, since its bands and zones follow the row of
    tiles rather than its own logic.
-7. The bench does not observe when a tile's clock gate closes after a disable; four of the tile's five
-   control-mutant survivors change that drain count. The reset sweep of the configuration crossing runs the
-   unit on its own, with ideal clocks at a 5:1 ratio and no metastability model.
+7. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
+   may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
+   tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
+   specification and reports eight broken copies of the tile. Sign-off still counts the drain changes as
+   survivors: the tile's run on branch `bench` (commit bec3978, `signoff run signoff/tcd_tile.toml --only
+   lock,design,bench,coverage,mutants -j 4`) caught 29 of 30 mutants and 15 of 20 control mutants, as before,
+   and four of the five control survivors and the other survivor (the gate's test enable held high) change
+   only when the gate is open. The reset sweep of the configuration crossing runs the unit on its own, with
+   ideal clocks at a 5:1 ratio and no metastability model.
 8. The kit's density rules are not checked: the block carries no metal fill.
 9. `scripts/flat_timing.py` stops with an error at its last note when `--out` lies outside the repository
    (it prints the listing's path relative to the repository); `make` always writes under `build/`, where it
