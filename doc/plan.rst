@@ -416,6 +416,19 @@ before the next one, the edge that loads E0 with the first accepted word
 always passes the gate. The gate is therefore invisible at the outputs, and
 the model treats the core as always clocked.
 
+The gate's latch takes its enable while ``sym_clk`` is low, so the enable in
+cycle c decides whether the core gets the rising edge that ends cycle c.
+Suppose ``enable`` falls in cycle f and the last word is accepted in cycle a,
+where a <= f because the word in cycle f is still accepted. The last edge that
+reaches the core then ends cycle a + L + 1, or cycle f if that is later, and
+the core gets no further edge until ``enable`` rises again. If ``enable``
+rises in cycle e after the gate has closed, the first edge that reaches the
+core ends cycle e + 1 and loads E0 with the word at the pins in that cycle.
+For example, at depth 14 (L = 19) a port disabled in running traffic has
+a = f. Its core gets 20 edges after the one that loads the last word, and the
+19th of them clears ``out_valid`` after that word's decision. If the stream
+stopped 30 cycles before the disable, the last edge ends cycle f.
+
 
 Tap sets
 --------
@@ -1265,13 +1278,24 @@ All eleven runs pass with the sign-off configurations of both levels (the
 lock, design and bench checks of the sign-off run), and together they reach
 every line and branch of the RTL at both levels, with one branch excluded at
 the top (an abandoned waiting access, which APB3 does not allow). The
-testbench catches 28 of 30 mutants of the top, 19 of the 20 in its control
-logic, and 28 of 30 mutants of the tile, 15 of the 20 in its control logic.
-Four of the tile's five control survivors change the drain count that keeps
-the clock gate open after a port is disabled, and the fifth loads the input
-stage's tap register in cycles whose value nothing reads. The bench checks that
-every symbol leaves but not when the gate closes, so a drain that runs longer
-than needed passes it. This is a known gap.
+testbench catches 28 of 30 mutants of the top, all 20 in its control logic,
+and 29 of 30 mutants of the tile, 15 of the 20 in its control logic. Four of
+the tile's five control survivors change the drain count that keeps the core
+clock gate open after a port is disabled, and its other survivor holds the
+gate's test enable high. None of them changes a port, and the testbench may
+not look inside the design, so it cannot catch them. The fifth control
+survivor loads the input stage's tap register in cycles whose value nothing
+reads.
+
+A tile bench of our own therefore watches the gated clock itself. It drives
+one tile with a disable at every distance from the last word (0 to L + 3
+cycles), enables it again during the drain and after it, and then toggles the
+enable at random under random traffic. At every edge of ``sym_clk`` it checks
+that the core gets the edge exactly when the rule in Enable, restart and clock
+gate says so, and that every accepted word leaves L cycles later. It passes
+at depths 12, 14 and 16 and reports each of eight broken copies of the tile,
+among them the drain changes of the surviving mutants and the test enable
+held high.
 
 Short scripts of ours cover the scan shift through all chains, a four-state
 simulation after reset, flat timing across the hierarchy, pin alignment,
