@@ -109,14 +109,43 @@ proc serpentine {segments column reverse} {
     return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
+# Hardened blocks of one chain from west to east, starting at the given net.
+# Hops that the RTL already connects from one block to the next stay as they
+# are, and so does a first block that the RTL feeds from the scan_in port.
+# Returns the last block's scan output net.
+proc stitch_blocks {blocks chain net} {
+    set previous ""
+    foreach inst $blocks {
+        set input [$inst findITerm "scan_in\[$chain\]"]
+        if {$previous eq ""} {
+            set joined [expr {[$input getNet] eq $net}]
+        } else {
+            set joined [expr {[$input getNet] eq [$previous getNet]}]
+        }
+        if {!$joined} {
+            $input disconnect
+            $input connect $net
+        }
+        set previous [$inst findITerm "scan_out\[$chain\]"]
+        set net [$previous getNet]
+        if {$net eq "NULL"} {
+            set net [new_net "scan_hop_[$inst getName]_$chain"]
+            $previous connect $net
+        }
+    }
+    return $net
+}
+
 # Splits the registers of one clock into chains of equal length and stitches
 # them. Each chain starts at its scan_in port and ends in a lock-up latch,
 # which drives either the scan_out port or the first instance of the given
 # hardened block, whose chains follow from west to east. With -loop a chain
 # runs east in the upper half of its band and back west in the lower half,
-# so that both of its ends lie on the west side.
+# so that both of its ends lie on the west side. With -blocks_first the
+# blocks come first, from the scan_in port, and the registers follow from
+# east to west, from the last block's edge back to the scan_out port.
 proc stitch_scan_chains {args} {
-    array set option {-loop 0 -block_master "" -first 0 -column 20}
+    array set option {-loop 0 -block_master "" -blocks_first 0 -first 0 -column 20}
     array set option $args
     set blocks {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -165,7 +194,9 @@ proc stitch_scan_chains {args} {
     for {set index 0} {$index < $chains} {incr index} {
         set chain [expr {$option(-first) + $index}]
         set band [lindex $bands $index]
-        if {$option(-loop)} {
+        if {$option(-blocks_first)} {
+            set order [serpentine $band $column 1]
+        } elseif {$option(-loop)} {
             set heights [lsort -integer [lmap segment $band { lindex [segment_point $segment] 1 }]]
             set middle [lindex $heights [expr {[llength $heights] / 2}]]
             set lower {}
@@ -196,6 +227,11 @@ proc stitch_scan_chains {args} {
         $driver setPlacementStatus PLACED
 
         set net [port_net "scan_in\[$chain\]"]
+        set hop ""
+        if {$option(-blocks_first)} {
+            set net [stitch_blocks $blocks $chain $net]
+            set hop $net
+        }
         set length 0
         set last ""
         foreach flop $members {
@@ -224,29 +260,17 @@ proc stitch_scan_chains {args} {
         $tie setLocation [$box xMin] [$box yMin]
         $tie setPlacementStatus PLACED
 
-        # Hardened blocks follow from west to east. Hops that the RTL already
-        # connects from one block to the next stay as they are.
-        set previous ""
-        foreach inst $blocks {
-            set input [$inst findITerm "scan_in\[$chain\]"]
-            set joined [expr {$previous ne "" && [$input getNet] eq [$previous getNet]}]
-            if {!$joined} {
-                $input disconnect
-                $input connect $net
-            }
-            set previous [$inst findITerm "scan_out\[$chain\]"]
-            set net [$previous getNet]
-            if {$net eq "NULL"} {
-                set net [new_net "scan_hop_[$inst getName]_$chain"]
-                $previous connect $net
-            }
+        if {!$option(-blocks_first)} {
+            set net [stitch_blocks $blocks $chain $net]
         }
 
         # The port leaves its tied net, which the clean-up below removes
         set bterm [$block findBTerm "scan_out\[$chain\]"]
         set tied [$bterm getNet]
         $bterm disconnect
-        if {$tied ne "NULL"} {
+        if {$tied ne "NULL" && $tied eq $hop} {
+            $tied rename "scan_hop_[[lindex $blocks end] getName]_$chain"
+        } elseif {$tied ne "NULL"} {
             $tied rename "scan_out_tied_$chain"
         }
         $net rename "scan_out\[$chain\]"
