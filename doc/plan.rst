@@ -923,10 +923,9 @@ their halos. The tile is sized at the largest accepted depth (16).
    * - Top cells that fit at 52%
      - up to about 0.90 mm²
 
-Once the top is synthesized, the north band is resized so that the top's own
-cells start at 52%, and the die height follows. The south band never shrinks
-below the SRAM row. Both zones stay at least 150 um wide, and the channels
-stay at 25 um or less, because they cost die width.
+Once the top is synthesized, every band and zone is sized by the cells that it
+holds at 52%, and the die follows. The south band never shrinks below the
+SRAM row, and the channels stay at 25 um or less, because they cost die width.
 
 The first synthesis replaced the estimate. At the planned depth of 14 the tile
 synthesizes to 68,535 cells and 787,000 um² (look-ahead 32,261 cells, loop
@@ -958,12 +957,48 @@ logic. The 600,000 um² of the first estimate already implied far more than
    * - Die
      - about 5,220 × 1,660 um (3.1:1)
 
-The flow computes these from the synthesized area at every run. The top then
-reaches only 42% utilization, because the zones and the south band are set by
-their minimum sizes (150 um, and the SRAM row with its halos) rather than by
-their logic. Reaching 52% would take zones narrower than the plan allows, so
-the top's utilization stays an open item.
+The flow computes the sizes from the cells at the floorplan, scan flops
+included, at every run. Each part of the top takes its units' cells:
 
+.. list-table:: Top outline from the frozen RTL
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Part
+     - Cells at the floorplan
+     - Size
+   * - North band (deskew, MSE, live configuration, the APB slave's per-port
+       copies)
+     - 586,839 um²
+     - 241.92 um, at 52% above the tiles' halo
+   * - South band (capture, SRAM wrappers, PCS registers)
+     - 79,659 um²
+     - 189.00 um: SRAM, three halos and a 40 um capture strip
+   * - West zone (APB slave, reset synchronisers, ADC west register)
+     - 23,261 um²
+     - 40.32 um, its floor
+   * - East zone (ADC east register)
+     - 9,057 um²
+     - 40.32 um, its floor
+   * - Die
+     -
+     - 5,005.92 × 1,735.02 um, 8.69 mm² (2.9:1)
+
+The zones' floor is the tiles' 10 um halo and a register column with room for
+its repair buffers. The capture strip carries the SRAM's pins and the tile's
+south pins to the capture logic beside the SRAM. Without it (a south band of
+151.20 um) the global route overflowed by 46,127 on Metal2 and Metal3 in the
+20 um between the two halos. With it the route has no overflow.
+
+The top's cells then start at 38.7% of the core less macros and halos, not
+52%, and the die is 8.69 mm² against the goal of 8.3 mm². The cause is the
+SRAM row. Each SRAM with its halos takes 616 of the 1,233 um of row under its
+tile, so the south band has about 0.36 mm² of rows beside the SRAMs that only
+the port's capture logic can use. The north band's units cannot move there,
+because only Metal5 crosses a tile and it runs east-west, so every wire between
+the bands goes through a channel or a zone. One port's MSE monitor alone takes
+about 290 such wires (the deskewed sample, the taps and the results), and the
+three channels and two zones carry about 640 vertical tracks in all.
 
 Layers and power grid
 =====================
@@ -1175,18 +1210,20 @@ edge at the same offsets. At the first estimate a tile chain holds about 475
 flops. Each chain ends in a lock-up latch, transparent while the clock is low.
 The first flop of the next tile then gets half a shift period of hold margin.
 
-At the top, sym_clk chains 0 to 7 run through the top's sym_clk flops, then
-through a lock-up latch, then through the same chain of tiles 0, 1, 2 and 3,
-and return west through the south band to ``scan_out``. Chain 8 holds the
-apb_clk flops. No chain mixes the two clocks, and each clock shifts its chains
-at 25 MHz.
+At the top, sym_clk chains 0 to 7 enter at ``scan_in[7:0]``, run through the
+same chain of tiles 0, 1, 2 and 3, then through the top's own sym_clk flops
+from east to west, and end in a lock-up latch that drives ``scan_out[7:0]``.
+Tile 3's own lock-up latch covers the hop into the top's first flop. Chain 8
+holds the apb_clk flops. No chain mixes the two clocks, and each clock shifts
+its chains at 25 MHz.
 
 The RTL already wires the tiles' part of each chain. Tile 0 takes
 ``scan_in[7:0]``, each further tile takes the chain outputs of the tile
-before it, and the chain outputs of tile 3 are left open. ``scan_out`` is tied
-to 0 in the RTL of both levels. The flow stitches the chains inside each
-level, puts the top's own sym_clk flops in front of tile 0 and builds chain
-8.
+before it, and ``scan_out[7:0]`` carries the chain outputs of tile 3, with
+``scan_out[8]`` tied to 0. The flow stitches the chains inside each level,
+puts the top's own sym_clk flops between tile 3 and ``scan_out`` and builds
+chain 8. Every tile scan input is then driven in the netlist as in the RTL,
+so the equivalence check compares like with like.
 
 ``scan_mode`` bypasses the reset synchronisers, letting the raw resets reach
 the flops, and forces the clock gates' test enable. A short simulation shifts

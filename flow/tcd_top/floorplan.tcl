@@ -38,7 +38,7 @@ foreach line [split [exec cat build/tcd_top/synth/units.txt] \n] {
         dict set unit_types $path $type
     }
 }
-set area [dict create west 0.0 north 0.0 south 0.0]
+set area [dict create west 0.0 east 0.0 north 0.0 south 0.0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -46,7 +46,11 @@ foreach inst [$block getInsts] {
     set part south
     dict for {path type} $unit_types {
         if {[string first "$path." $name] == 0} {
-            if {$type in $west_units} {
+            if {$path in $west_instances} {
+                set part west
+            } elseif {$path in $east_instances} {
+                set part east
+            } elseif {$type in $west_units} {
                 set part west
                 foreach prefix $north_registers {
                     if {[string first "$path.$prefix" $name] == 0} {
@@ -61,7 +65,7 @@ foreach inst [$block getInsts] {
     }
     dict set area $part [expr {[dict get $area $part] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-puts [format "Cell area: west %.0f, north %.0f, south %.0f um2" {*}[dict values $area]]
+puts [format "Cell area: west %.0f, east %.0f, north %.0f, south %.0f um2" {*}[dict values $area]]
 
 # Tiles in data-flow order: the ADC bus runs from each tile into the next
 set tile_master [[ord::get_db] findMaster tcd_tile]
@@ -94,20 +98,20 @@ while {[llength $order] < [llength $tiles]} {
 }
 puts "Tiles from west to east: [lmap inst $order { $inst getName }]"
 
-# Outline. The north band takes the deskew, MSE and configuration units and
-# the APB slave's per-port copies over the width of the tile row, with room
-# for what placement adds to them. The south band holds each SRAM with its halo
-# and the capture logic, and the west zone the APB and reset logic, each at
-# the planned utilization and never narrower than the zone minimum.
+# Outline. Each band and zone is sized by the cells that it holds at the
+# planned utilization, counting only the rows outside the halos. The north
+# band takes the deskew, MSE and configuration units and the APB slave's
+# per-port copies over the width of the tile row, above the tiles' halo. The
+# south band is as tall as an SRAM with its halos and the capture strip, and
+# holds the capture logic beside each SRAM. The zones take the rest of the
+# height, so their width follows the core height.
 set row_width [expr {4 * $tile_width + 3 * $channel}]
-set north [expr {ceil([dict get $area north] * $placement_growth / $utilization / $row_width / 3.78) * 3.78}]
-set sram_area [expr {4 * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
-set south [expr {ceil(([dict get $area south] / $utilization + $sram_area) / $row_width / 3.78) * 3.78}]
-set south [expr {max($south, ceil(($sram_height + 2 * $macro_halo + $capture_strip) / 3.78) * 3.78)}]
-set core_height [expr {$south + ceil($tile_height / 3.78) * 3.78 + $north}]
-set west [expr {max($zone_minimum, [dict get $area west] / $utilization / $core_height)}]
-set west [expr {ceil($west / 0.48) * 0.48}]
-set east [expr {ceil($zone_minimum / 0.48) * 0.48}]
+set row_height [expr {ceil($tile_height / 3.78) * 3.78}]
+set north [expr {ceil(([dict get $area north] / $utilization / $row_width + $macro_halo) / 3.78) * 3.78}]
+set south [expr {ceil(($sram_height + 3 * $macro_halo + $capture_strip) / 3.78) * 3.78}]
+set core_height [expr {$south + $row_height + $north}]
+set west [expr {ceil(max($zone_floor, [dict get $area west] / $utilization / $core_height) / 0.48) * 0.48}]
+set east [expr {ceil(max($zone_floor, [dict get $area east] / $utilization / $core_height) / 0.48) * 0.48}]
 set core_width [expr {$west + ceil($row_width / 0.48) * 0.48 + $east}]
 set width [expr {$core_width + 2 * $margin_x}]
 set height [expr {$core_height + 2 * $margin_y}]
@@ -282,8 +286,9 @@ foreach inst $order {
     incr port
 }
 
-# The ADC edge registers sit in their zones, one row per bit
-puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - 40}]]"
-puts "East ADC registers: [place_bus_column [bus adc_out 128] [expr {$width - $margin_x - $east + 40}]]"
+# The ADC edge registers sit in their zones, one row per bit, just outside
+# the tiles' halos
+puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - $macro_halo - 20}]]"
+puts "East ADC registers: [place_bus_column [bus adc_out 128] [expr {$width - $margin_x - $east + $macro_halo + 8}]]"
 
 save_stage tcd_top floorplan
