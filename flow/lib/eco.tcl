@@ -1,18 +1,22 @@
 # Last repairs on a routed database: hold and the electrical limits are
 # mended with new cells, and only their nets and the nets that they split are
-# routed again. Setup misses are left to the report.
+# routed again. Setup is mended only when setup_moves gives a bound on the
+# repair's moves; otherwise its misses are left to the report.
 # With design_repair 0 only hold is mended, and the slew and load misses are
 # left to the report.
-proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_repair 1}} {
+proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_repair 1} {setup_moves 0}} {
+    set setup_before [sta::worst_slack -corner slow -max]
     set hold_before [sta::worst_slack -corner fast -min]
     set slew_before [sta::max_slew_violation_count]
     set cap_before [sta::max_capacitance_violation_count]
-    puts [format "Routed: hold %.3f ns at fast, %d slew and %d capacitance misses" $hold_before $slew_before $cap_before]
+    puts [format "Routed: setup %.3f ns at slow, hold %.3f ns at fast, %d slew and %d capacitance misses" \
+        $setup_before $hold_before $slew_before $cap_before]
+    set setup_repair [expr {$setup_moves > 0 && $setup_before < 0}]
     if {!$design_repair} {
         set slew_before 0
         set cap_before 0
     }
-    if {$hold_before >= 0 && !$slew_before && !$cap_before} {
+    if {$hold_before >= 0 && !$slew_before && !$cap_before && !$setup_repair} {
         return
     }
 
@@ -32,7 +36,11 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_re
     if {$slew_before || $cap_before} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
-    if {$hold_before < 0} {
+    if {$setup_repair} {
+        repair_timing -setup -repair_tns 100 -max_iterations $setup_moves
+        puts [format "ECO setup: %.3f ns at slow" [sta::worst_slack -corner slow -max]]
+    }
+    if {[sta::worst_slack -corner fast -min] < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
     # Only the new and resized cells move: a resized cell that stayed locked

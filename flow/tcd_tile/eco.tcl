@@ -15,7 +15,9 @@ file mkdir build/tcd_tile/final
 # Fill leaves every wire as it was, so the route stage's extraction holds
 read_parasitics build/tcd_tile/route/tcd_tile {slow fast}
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-repair_routed build/tcd_tile/final $fillers $slew_margin $cap_margin 0.02
+# Setup is repaired here too, on the extracted wires, since the loop's
+# misses after routing are larger than any estimate before it showed.
+repair_routed build/tcd_tile/final $fillers $slew_margin $cap_margin 0.02 1 $eco_setup_moves
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }

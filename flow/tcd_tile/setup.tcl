@@ -31,6 +31,9 @@ set cap_margin 20
 set repair_tns 20
 set setup_iterations 300
 
+# ECO on the routed tile: a bounded setup repair on the extracted wires
+set eco_setup_moves 1000
+
 # Scan: eight chains from west to east, each in its own band of rows
 set scan_plan {
     {-clock sym_clk -chains 8 -enable scan_en}
