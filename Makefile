@@ -103,7 +103,7 @@ build/tcd_tile/route/tcd_tile.odb build/tcd_tile/final/tcd_tile.odb: private TIL
 # Abstract and timing models of one tile stage, one corner per session
 define tile_views
 build/tcd_tile/$(2)/$(3): build/tcd_tile/$(1)/inputs.sha FORCE
-	@$$(call fingerprint,build/tcd_tile/$(1)/inputs.sha flow/views.tcl)
+	@$$(call fingerprint,build/tcd_tile/$(1)/inputs.sha flow/views.tcl flow/lib/supplies.tcl)
 
 build/tcd_tile/$(2)/tcd_tile_%.lib: build/tcd_tile/$(2)/$(3) | build/tcd_tile/$(1)/tcd_tile.odb
 	@mkdir -p $$(@D)
@@ -120,7 +120,7 @@ $(eval $(call tile_views,repair,views,inputs.sha))
 # over the input's slew (flow/lib/model_checks.tcl says why)
 MODEL_CHECKS := flow/model_checks.tcl flow/lib/model_checks.tcl flow/lib/model_checks.py
 build/tcd_tile/final/views.sha: build/tcd_tile/final/inputs.sha FORCE
-	@$(call fingerprint,build/tcd_tile/final/inputs.sha flow/views.tcl $(MODEL_CHECKS))
+	@$(call fingerprint,build/tcd_tile/final/inputs.sha flow/views.tcl flow/lib/supplies.tcl $(MODEL_CHECKS))
 
 build/tcd_tile/final/tcd_tile_%.lib: build/tcd_tile/final/views.sha | build/tcd_tile/final/tcd_tile.odb
 	STAGE=final OUT=$(@D) CORNER=$* $(call openroad,2) flow/views.tcl > $(@D)/views_$*.log 2>&1 \

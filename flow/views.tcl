@@ -1,6 +1,7 @@
 # Tile abstract and timing model of one stage, one corner per session: with
 # several corners loaded, every view gets the slow clock-to-output.
 source flow/lib/views.tcl
+source flow/lib/supplies.tcl
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 set folder $::env(OUT)
@@ -41,24 +42,7 @@ if {[file exists build/tcd_tile/$stage/tcd_tile_$corner.spef]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tcd_tile_$corner -cell_name tcd_tile $folder/tcd_tile_$corner.lib
 
-# The model lists the supplies as plain inputs, which the top would then see
-# as open signal pins. They become supply pins at the corner's voltage.
-set voltage [dict get {slow 1.08 typical 1.20 fast 1.32} $corner]
-set handle [open $folder/tcd_tile_$corner.lib]
-set model [read $handle]
-close $handle
-set supplies 0
-foreach {name type level} [list VDD primary_power $voltage VSS primary_ground 0.0] {
-    set pattern "pin\\(\"$name\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
-    incr supplies [regsub $pattern $model "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $type;\n    }" model]
-    regsub {(\n\s*time_unit\s*:)} $model "\n  voltage_map($name, $level);\\1" model
-}
-if {$supplies != 2} {
-    error "$folder/tcd_tile_$corner.lib: found $supplies of the two supply pins"
-}
-set handle [open $folder/tcd_tile_$corner.lib w]
-puts -nonewline $handle $model
-close $handle
+liberty_supply_pins $folder/tcd_tile_$corner.lib $corner
 
 # Every layer that the tile routes on is blocked whole. Metal5 carries only the
 # grid's via pads from Metal1 to TopMetal1, which would block it whole too, so

@@ -53,7 +53,7 @@ build/tcd_top/final/tcd_top.gds: build/tcd_top/final/tcd_top.odb flow/lib/stream
 
 # Hand-off: GDS, abstract and timing models (one corner per session),
 # netlist, parasitics and constraints
-build/tcd_top/final/tcd_top_%.lib: build/tcd_top/final/tcd_top.odb flow/tcd_top/views.tcl $(MODEL_CHECKS)
+build/tcd_top/final/tcd_top_%.lib: build/tcd_top/final/tcd_top.odb flow/tcd_top/views.tcl flow/lib/supplies.tcl $(MODEL_CHECKS)
 	CORNER=$* $(call openroad,2) flow/tcd_top/views.tcl > $(@D)/views_$*.log 2>&1 \
 		|| { tail -30 $(@D)/views_$*.log; exit 1; }
 	LEVEL=tcd_top CORNER=$* $(call openroad,2) flow/model_checks.tcl > $(@D)/model_checks_$*.log 2>&1 \

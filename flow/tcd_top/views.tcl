@@ -2,6 +2,7 @@
 # corners loaded, every model gets the slow clock-to-output.
 source flow/lib/views.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/supplies.tcl
 set corner $::env(CORNER)
 set tile_views build/tcd_tile/final
 set folder build/tcd_top/final
@@ -28,7 +29,8 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name tcd_top_$corner -cell_name tcd_top $folder/tcd_top_$corner.lib
+liberty_supply_pins $folder/tcd_top_$corner.lib $corner
 
 if {$corner eq "slow"} {
-    write_abstract_lef $folder/tcd_top.lef
+    write_abstract_lef -bloat_occupied_layers $folder/tcd_top.lef
 }
