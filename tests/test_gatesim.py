@@ -105,13 +105,11 @@ def tile_netlist():
 
 
 def top_netlist():
+    """The flow's order: each chain enters the tiles from scan_in, then runs
+    through the top's own registers into a lock-up latch before scan_out"""
     lines = [f"module tcd_top ({port_names(TOP_PORTS)});", TOP_PORTS]
     lines.append(" sg13g2_tiehi tie (.L_HI(one));")
-    hops = []
-    for index in range(8):
-        hops.append(chain(lines, index, TOP_REGISTERS, ["sym_clk"], "eq0_data", f"scan_in[{index}]"))
-    last = chain(lines, 8, 4, ["apb_clk"], "apb_pwdata", "scan_in[8]")
-    lines.append(f" sg13g2_buf_1 output8 (.A({last}),\n    .X(scan_out[8]));")
+    hops = [f"scan_in[{index}]" for index in range(8)]
     for tile in range(4):
         outputs = [f"\\scan_chain[{8 * tile + index}] " for index in range(8)]
         lines.append(f" tcd_tile u_tile{tile} (.sym_clk(sym_clk),\n    .sym_rst_n(sym_rst_n),\n    .enable(1'b0),\n"
@@ -120,7 +118,10 @@ def top_netlist():
                      f"    .scan_out({{{', '.join(reversed(outputs))}}}));")
         hops = outputs
     for index in range(8):
-        lines.append(f" sg13g2_buf_1 output{index} (.A({hops[index]}),\n    .X(scan_out[{index}]));")
+        last = chain(lines, index, TOP_REGISTERS, ["sym_clk"], "eq0_data", hops[index])
+        lines.append(f" sg13g2_buf_1 output{index} (.A({last}),\n    .X(scan_out[{index}]));")
+    last = chain(lines, 8, 4, ["apb_clk"], "apb_pwdata", "scan_in[8]")
+    lines.append(f" sg13g2_buf_1 output8 (.A({last}),\n    .X(scan_out[8]));")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -183,3 +184,11 @@ def test_mixed_clocks_and_missing_latch_fail(tmp_path):
     assert set(failing) == {"1", "4"}
     assert "clocks" in failing["1"]
     assert "no lock-up latch" in failing["4"]
+
+
+def test_top_registers_without_latch_fail(tmp_path):
+    top = re.sub(r" sg13g2_dllrq_1 lockup_5_cell .*?;\n", "", top_netlist(), flags=re.S)
+    top = top.replace(".A(lockup_5)", f".A(\\chain_5.q[{TOP_REGISTERS - 1}] )")
+    result = run(tmp_path, "tcd_top", top_text=top)
+    assert result.returncode == 1
+    assert "no lock-up latch before scan_out[5]" in failing_chains(result)["5"]

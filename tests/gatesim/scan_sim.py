@@ -65,7 +65,7 @@ def successors(netlist, net, chain):
 
 def trace_chain(netlist, chain):
     """Registers and blocks from scan_in to scan_out, as the netlist connects them.
-    A chain leaves each level through a lock-up latch."""
+    A chain leaves each level's registers through a lock-up latch."""
     flops = []
     blocks = []
     net = f"scan_in[{chain}]"
@@ -75,7 +75,11 @@ def trace_chain(netlist, chain):
         if len(found) != 1:
             return flops, blocks, f"{len(found)} scan loads on net {net}"
         kind, name = found[0]
-        if kind in ("port", "block") and previous not in ("latch", "block"):
+        # A block may take the scan_in port itself; after registers of this
+        # level it needs a lock-up latch, as the port does
+        if kind == "block" and previous not in (None, "latch", "block"):
+            return flops, blocks, f"no lock-up latch before {name}"
+        if kind == "port" and previous not in ("latch", "block"):
             return flops, blocks, f"no lock-up latch before {name}"
         if kind == "port":
             return flops, blocks, None
