@@ -75,3 +75,10 @@ channels 24.96 um eco stage,tcd_top,eco,0.246,0.000,-0.052,,0,45058,840631,top_r
 channels 24.96 um final,tcd_top,final,0.246,0.000,0.060,,0,45096,841252,top_signoff.rst
 make signoff from a clean clone,tcd_tile,final,-1.259,-1026.783,0.043,,0,86994,1046983,make_signoff.rst
 make signoff from a clean clone,tcd_top,final,0.246,0.000,0.060,,0,45096,841252,make_signoff.rst
+wire model from the routes,tcd_tile,placement,-1.388,-1554.055,0.051,,,92723,1101658,tile_loop_closure.rst
+wire model from the routes,tcd_tile,global route repaired,-1.515,-1843.303,0.031,0,,94105,1132648,tile_loop_closure.rst
+loop band by name,tcd_tile,placement,-6.628,-6337.010,0.039,,,95581,1153318,tile_loop_closure.rst
+loop band by fan-in cone,tcd_tile,placement,-7.510,-9031.422,0.032,,,92911,1102870,tile_loop_closure.rst
+bands sized by their cells,tcd_top,global route repaired,-0.407,-1.090,0.024,0,,45484,846675,top_floorplan.rst
+bands sized by their cells,tcd_top,detailed route,-0.340,-0.994,-0.104,,0,45484,846675,top_floorplan.rst
+south band without capture strip,tcd_top,global route,,,,46127,,,,top_floorplan.rst

@@ -41,3 +41,69 @@ Metal1 rails of the east zone with them::
 The core grid now has Metal1 rails, TopMetal1 and TopMetal2, and Metal5 runs over the SRAMs only, where it
 crosses their Metal4 supply pins. check_power_grid finds every shape connected on VDD and VSS. A core Metal5
 grid at another pitch and offset was not tried.
+
+Bands and zones sized by their cells
+------------------------------------
+
+Run of 2026-12-22 on the frozen RTL, flow of commit dd08258, on the views of the tile's repair stage. Every
+part of the top is now sized by the cells that it holds at the floorplan (scan flops in) at 52%, without
+the earlier growth factor and zone minimum. The zones keep a floor of 40 um (the tiles' halo and a register
+column), and the south band is an SRAM with three halos and a 40 um capture strip::
+
+    Cell area: west 23261, east 9057, north 586839, south 79659 um2
+    Outline: west zone 40.32, east zone 40.32, south band 189.00, north band 241.92, die 5005.92 x 1735.02 um
+
+=============================== ==================== ==================== =====================
+figure                          zones of 150 um      sized by their cells  no capture strip
+                                (commit bc26e55)     (commit dd08258)
+=============================== ==================== ==================== =====================
+die                             9.38 mm2             8.69 mm2             8.50 mm2
+starting utilization            0.300 (placed)       0.387                0.432
+global route overflow           0                    0                    46,127
+setup, global route (ns)        met after repair     -0.407 (TNS -1.09)   not judged
+detailed route markers          0                    0                    not routed
+=============================== ==================== ==================== =====================
+
+The starting utilization is measured on the floorplan database by flow/check_floorplan.py (the cells
+there over the core less macros and halos). The die shrinks by 7%, and the north band, at 241.92 um, is
+where the top's cells are. Without the capture strip the SRAM's pins and the tile's south pins have only
+the 20 um between the two halos to reach the capture logic beside the SRAM, and Metal2 and Metal3 overflow
+there (``Total 1753751 677553 38.63% 16 / 11 / 46127``), so the strip stays.
+
+The start stays far below 52% and the die above the goal of 8.3 mm2, because the south band holds about
+0.36 mm2 of rows beside the SRAMs that only the capture logic can use. Moving north-band logic there was
+not tried: only Metal5 crosses a tile, and it runs east-west, so each such cell's wires would pass through
+a channel or a zone. One port's MSE monitor alone has about 290 of them, against about 640 vertical tracks
+in the three channels and the two zones together.
+
+The same layout routes without a marker or an antenna violation (``Number of violations = 0``), with
+setup -0.340 ns (TNS -0.994 ns) and hold -0.104 ns on the tile's early views, which the eco and final
+stages repair on the routed tile's views.
+
+Scan order
+----------
+
+The symbol-clock chains now enter the tiles straight from ``scan_in`` and run through the top's own
+registers after tile 3, ending in a lock-up latch before ``scan_out`` (flow/lib/scan.tcl, ``-blocks_first``).
+Each tile scan input is then driven in the netlist as in the RTL. On the routed top, with the tile's
+early views and a configuration that names the route stage's database,
+``signoff run --only equiv,rtl`` gave::
+
+    PASS  equiv        6 of 6 items passed, 16 s
+    ...
+    FAIL  rtl          6 of 7 items passed, 32 s
+            fail pending/*: nothing fails under the pending row tcd_top:rtl: remove the row
+
+so both pending rows were removed, the 'tool:' row among them. The same run's ``rtl`` check decided every
+register, where the runs on the old order left 159 undecided. The scan flush of the routed top's netlist
+(tile netlist of its global route) passed every chain::
+
+    chain    clock registers blocks expected measured  result
+        0  sym_clk       593      4     2977     2977  pass
+        ...
+        8  apb_clk      1934      0     1934     1934  pass
+    scan registers 25744, on chains 25744, 3721 shift cycles, 48 s
+
+Not run on this layout: the whole sign-off run, the views' comparison with flat timing (the 8 shift-mode
+scan-out paths of the last run no longer exist; tile 3's scan outputs now feed the top's first registers),
+and the kit's extra rule decks.

@@ -1,0 +1,113 @@
+Closing the tile's add-compare-select loop
+=========================================
+
+The routed tile of the frozen RTL (commit 4b5cf86) misses setup by 1.259 ns after extraction, with 1,892 of
+9,545 endpoints failing (TNS -1,027 ns), all in the add-compare-select loop and the look-ahead metrics that
+feed it (runs/tile_route.rst). Placement saw far less of it. These runs, of 2026-12-22, look for the cause
+and try three fixes, each judged at placement or global route before any detailed route. The tile stages
+ran at three threads, as make pins them.
+
+Baseline
+--------
+
+The rebuild of the committed flow reproduced the earlier stages exactly (slow corner, ns):
+
+========================= ========= =========== ===========
+stage                     WNS       TNS         cells
+========================= ========= =========== ===========
+placement                 -0.377    -144.9      85,731
+clock tree and repair     -0.572    -301.1      86,846
+global route, before      -2.046    -1,954.2    86,846
+global route, repaired    -1.221    -1,584.1    86,994
+extracted (earlier run)   -1.259    -1,026.8    86,994
+========================= ========= =========== ===========
+
+Correlation
+-----------
+
+flow/correlate.tcl loads the repaired global-route database, routes it globally again, times the 100 worst
+setup endpoints on the routes, and then times the same endpoints with the placement's estimate, in one
+session on the same cells. scripts/correlate.py tables the two reports
+(``python3 scripts/correlate.py build/correlate/baseline``)::
+
+    Worst paths, slow corner (ns): placement estimate against global routes
+     paths  slack pl  slack gr  cell pl  cell gr  wire pl  wire gr
+     worst    -0.344    -1.428    7.550    8.667    0.099    0.101
+       all    -0.233    -1.273    7.424    8.446    0.109    0.112
+
+    Wire capacitance of the nets on these paths, fF per um of half perimeter
+       length um  nets  placement   routes  ratio
+        0-20       670      0.175    0.372   2.13
+       20-50       187      0.179    0.247   1.38
+       50-100      108      0.177    0.215   1.21
+      100-200       76      0.184    0.232   1.26
+      200-400       19      0.192    0.222   1.15
+      400-10000     22      0.199    0.230   1.15
+    length-weighted ratio of wire capacitance: 1.32
+
+The wires' own RC delay is about 0.1 ns on a path either way. The loss of about 1 ns is cell delay: the
+routes give the 1,082 nets on these paths 1.31 times the wire capacitance of the estimate (12.3 pF against
+9.4 pF, beside 6.9 pF of pins), and twice as much on the 670 nets under 20 um, whose routes climb to
+Metal3 and Metal4 through via stacks and detour around the dense rows. The loop's gates are small and
+slow, so every femtofarad counts. The routes' estimate held after detailed routing: the repaired global
+routes read -1.221 ns and the extraction -1.259 ns.
+
+Attempt 1: placement's wire model set from the routes
+-----------------------------------------------------
+
+The placement stages took a wire model 1.31 times the platform's (``set_wire_rc -signal -resistance
+2.69e-3 -capacitance 2.27e-4``), so that timing-driven placement, its repairs and the tree stage see what
+the routes give:
+
+========================= ============ ============ ============ =============
+stage                     WNS          TNS          cells        area (um2)
+========================= ============ ============ ============ =============
+placement                 -1.388       -1,554.1     92,723       1,101,658
+clock tree and repair     -1.629       -1,804.1     93,976       1,130,195
+global route, before      -1.873       -2,117.9     93,976       1,130,195
+global route, repaired    -1.515       -1,843.3     94,105       1,132,648
+========================= ============ ============ ============ =============
+
+The same correlation on this run's repaired global routes, with the new model
+(``python3 scripts/correlate.py build/correlate/rc_model``), shows the estimate now matching the routes::
+
+     paths  slack pl  slack gr  cell pl  cell gr  wire pl  wire gr
+     worst    -1.524    -1.512    8.529    8.584    0.164    0.069
+       all    -1.183    -1.301    8.348    8.509    0.125    0.075
+    length-weighted ratio of wire capacitance: 1.03
+
+Nets under 20 um still get 1.65 times the estimate and long nets 0.86 to 0.92 times, since one factor per
+unit length cannot give a short net its vias. Placement now predicts the routes within 0.5 ns instead of
+1.5 ns, and the worst path before the route's
+repair is 0.17 ns better. But repair at placement spent 7% more cells and 8% more area, the rows got
+denser, and after the route's own repair the tile is 0.29 ns worse than the baseline, with its worst
+endpoints back in the loop (``u_acs.path_metric[63]`` -1.52 ns) where the baseline's were look-ahead
+metrics (``u_lookahead.metric_b[88]`` -1.22 ns). The model was dropped.
+
+Attempt 2: the loop in a band of its own
+----------------------------------------
+
+The loop's cells were put in an inclusive region across the middle of the tile, between the look-ahead
+above and the survivors below, before timing-driven global placement (a band of full width, its height
+from the group's area at a density of 0.58). Two groups were tried:
+
+* by name, with attempt 1's wire model, the cells whose names start with ``u_acs.``: 14,310 cells, 182,549 um2, a band of 264.60 um.
+  Synthesis names the gates after the nets that they drive, so half of the loop was left out and placed
+  apart from the rest. Placed: -6.628 ns, TNS -6,337 ns.
+* by query, the loop's registers and every gate in the fan-in cones of their D pins back to the first
+  register: 29,029 cells, 301,887 um2, a band of 434.70 um. Timing-driven placement inflated the cells by
+  28% inside the band, global placement could not spread them (``Revert to iter: 523 overflow: 0.192``),
+  and the placed tile read -7.510 ns, TNS -9,031 ns.
+
+In the free placement the loop takes a compact patch of its own choosing, with the look-ahead metrics on
+every side of it. A band of the tile's full width stretches the loop's 20-term mux trees over 1.2 mm,
+which costs more than any wire that it saves. The band was dropped after placement. It was sized without
+the timing-driven inflation; at a density that allows for it the band would take about 560 um, nearly
+half of the tile, and hold the loop no tighter than the free placement does. A square region around the
+loop's own patch was not tried.
+
+Attempt 3: setup repair on the extracted routes
+-----------------------------------------------
+
+The tile's final stage now repairs setup on the extracted wires before hold, bounded to 1,000 moves, and
+routes the touched nets again (flow/lib/eco.tcl).
