@@ -81,11 +81,11 @@ The block is about 3:1, long from west to east. Tiles 0 to 3 run from west to
 east in the order of the ADC bus, each with its port's SRAM mirrored (MX)
 below it, its pins facing the tile.
 
-The figures in this table come from the current layout and will be replaced
-by those of the rebuilt top, whose die is being reduced to about 8.2 mm² at
-52% starting utilization.
+The outline below is that of the floorplan of commit dd08258, whose top was
+routed on the tile's early views (runs/top_floorplan.rst). Its whole sign-off
+run has not been made yet.
 
-.. list-table:: Outline of the current layout
+.. list-table:: Outline
    :header-rows: 1
    :widths: 34 34 32
 
@@ -93,29 +93,30 @@ by those of the rebuilt top, whose die is being reduced to about 8.2 mm² at
      - Value
      - Run record, commit
    * - Die of ``tcd_top``
-     - 5,225.76 × 1,795.50 um (9.383 mm², 2.9:1)
-     - Repair and routing of the top (Channels of 24.96 um), bc26e55
+     - 5,005.92 × 1,735.02 um (8.685 mm², 2.9:1)
+     - Top floorplan, bands and zones sized by their cells, dd08258
    * - Core margin
      - 9.60 um west and east, 7.56 um north and south
      - same
    * - Tile outline, four at R0
      - 1,207.68 × 1,288.98 um (1.557 mm²)
-     - the tile's floorplan, whose die area Sign-off of the tile records
-       (e94cd71)
+     - the tile's floorplan (e94cd71, unchanged since)
    * - Channels between tiles
      - 24.96 um
-     - Repair and routing of the top, bc26e55
+     - same as the die
+   * - West and east zones, north and south bands
+     - 40.32 and 40.32 um, 241.92 and 189.00 um
+     - same as the die
    * - SRAMs, four at MX
      - 596 × 119 um each, 10 um halo
      - the kit's SRAM view, the top's floorplan
-   * - Utilization, top and tile
-     - 33.66% and 68.20%
-     - Whole sign-off from a clean checkout, 463d08c
+   * - Starting utilization, top and tile
+     - 38.7% and 53.84%
+     - same as the die, and the tile's floorplan
    * - Signal pins, west, east, north, south
      - 232, 128, 133, 52
-     - same for west and east (pin order), the port list for north and
-       south
-
+     - the pin order of the abstract, bc26e55, and the port list; the
+       floorplan of dd08258 keeps every pin's edge and order
 
 Pins and layers
 ===============
@@ -459,35 +460,28 @@ Open items
    * - Item
      - Figure
    * - Tile setup slack
-     - -1.259 ns at the slow corner in the add-compare-select loop, TNS
-       -1,027 ns (Sign-off of the tile, e94cd71). Flat timing shows the same
-       loop.
-   * - Tile size
-     - 64,056 cells against the ceiling of 57,000
+     - -1.050 ns at the slow corner in the add-compare-select loop, TNS
+       -389 ns, after the tile's final sizing round (Closing the tile's
+       add-compare-select loop). Flat timing shows the same loop.
    * - Top's ``levels`` check
      - open while the tile's own sign-off does not pass
-   * - Top's ``rtl`` and ``equiv``
-     - 159 of 6,694 registers' next states undecided by the proof, and the
-       tiles' 8 scan inputs, which the scan shift simulation covers instead
+   * - Top die and utilization
+     - 8.69 mm² against the goal of 8.3 mm², starting at 38.7% against 52%
+       (Top floorplan, bands and zones sized by their cells)
+   * - Whole sign-off of the current layouts
+     - not run yet at either level; the figures of the earlier layout below
+       stand until then
    * - Flat timing against the tile's views
-     - in shift mode, the 8 paths from tile 3's scan outputs to the top's
-       ``scan_out`` read 0.282 ns later on the views. Flat hold there is at
-       least 2.684 ns. The new scan order changes these paths.
+     - on the earlier layout, in shift mode, the 8 paths from tile 3's scan
+       outputs to the top's ``scan_out`` read 0.282 ns later on the views.
+       The new scan order replaces these paths and is not compared yet.
    * - Kit's extra rule decks on the top
      - decks 0 and 4 have not ended in any run (over 4 hours on the 24.96 um
        layout)
-   * - Utilization
-     - tile 68.20% against 50% to 62%, top 33.66% against 48% to 60%. The
-       smaller top die addresses the top's figure.
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked
-   * - Clock gate closing
-     - the testbench does not observe when a tile's clock gate closes after
-       a disable
-   * - Supply pins of the top's Liberty views
-     - the top's timing models are written without ``pg_pin`` groups, which
-       the tile's views have. ``make handoff`` fails until they carry them.
 
-The figures come from the whole sign-off from a clean checkout (463d08c) and
-the top's fifth whole sign-off run (bc26e55), unless the row names another.
+Each row names its run record. The other figures in these notes come from the
+whole sign-off from a clean checkout (463d08c) and the top's fifth whole
+sign-off run (bc26e55), unless they name another.

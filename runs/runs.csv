@@ -82,3 +82,4 @@ loop band by fan-in cone,tcd_tile,placement,-7.510,-9031.422,0.032,,,92911,11028
 bands sized by their cells,tcd_top,global route repaired,-0.407,-1.090,0.024,0,,45484,846675,top_floorplan.rst
 bands sized by their cells,tcd_top,detailed route,-0.340,-0.994,-0.104,,0,45484,846675,top_floorplan.rst
 south band without capture strip,tcd_top,global route,,,,46127,,,,top_floorplan.rst
+setup sizing round on the routes,tcd_tile,final,-1.050,-388.987,0.042,,0,86994,1056890,tile_loop_closure.rst

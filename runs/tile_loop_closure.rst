@@ -1,5 +1,5 @@
 Closing the tile's add-compare-select loop
-=========================================
+==========================================
 
 The routed tile of the frozen RTL (commit 4b5cf86) misses setup by 1.259 ns after extraction, with 1,892 of
 9,545 endpoints failing (TNS -1,027 ns), all in the add-compare-select loop and the look-ahead metrics that
@@ -109,5 +109,43 @@ loop's own patch was not tried.
 Attempt 3: setup repair on the extracted routes
 -----------------------------------------------
 
-The tile's final stage now repairs setup on the extracted wires before hold, bounded to 1,000 moves, and
-routes the touched nets again (flow/lib/eco.tcl).
+The tile's final stage now repairs setup on the extracted wires before hold, and routes the touched nets
+again (flow/lib/eco.tcl). It sizes cells only. The first run of the stage also let the repair insert
+buffers, and it stopped at its first one::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_acs.winner\[1\]_sg13g2_nor2_2_Y/Y'
+    and net 'u_acs.winner\[1\]' at grid (781200, 486000): found route to 1 pins, expected 4
+
+A routed database read from disk has no global routes for its nets, so a new buffer finds no Steiner tree.
+The second run, at 8 threads on the routed tile of the baseline (route stage at -1.259 ns)::
+
+    Routed: setup -1.259 ns at slow, hold 0.043 ns at fast, 0 slew and 0 capacitance misses
+        Iter | Removed | Resized | Inserted | ... |   WNS    |   StTNS    |   EnTNS    |  Viol  | Worst
+       final |       0 |    2248 |        0 | ... |   -0.816 |     -708.7 |     -281.3 |   1304 | u_acs.kept_registers_0.decision[18]
+    ECO: 0 new cells, 5367 nets routed again
+
+The router brought the 5,367 nets back to 0 markers in 12 iterations. Extracted again:
+
+========================= ========= =========== ========= =============
+final stage               WNS       TNS         hold      area (um2)
+========================= ========= =========== ========= =============
+before (route stage)      -1.259    -1,026.8    +0.043    1,046,983
+after the setup round     -1.050    -389.0      +0.042    1,056,890
+========================= ========= =========== ========= =============
+
+The worst endpoint is now ``u_acs.kept_registers_0.decision[110]`` (-1.05 ns), and 0.23 ns of the gain
+estimated on the old wires was lost to the moved cells' new routes. The round left 9 nets over the antenna
+rule (``Found 9 net violations``), since their new routes were not checked; the stage now gives such nets
+a diode and routes them again, up to three times, as the route stage does.
+
+Where it stands
+---------------
+
+Three different changes were tried at the loop's cause. The wire model and the band were judged before
+detailed routing and dropped, and the sizing round on the routes took the miss from -1.259 to -1.050 ns
+and the TNS from -1,027 to -389 ns. The loop stays open at -1.050 ns. What limits it is the cell delay of
+the loop itself on short, via-heavy nets: the worst paths take 8.4 to 8.7 ns of cell delay on the global
+routes (the correlation above), in an 8 ns cycle.
+The next step is the loop's structure in the RTL, the compare of every pair of predecessors from their
+coset sums, which saved 0.5 ns of cells in a synthesis of the loop alone (runs/tile_loop_timing.rst) and
+which the corrected planned size now allows.

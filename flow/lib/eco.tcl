@@ -36,8 +36,13 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_re
     if {$slew_before || $cap_before} {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
+    # Setup is mended by sizing alone. A new buffer needs a Steiner tree
+    # from the global routes, which a routed database read from disk lacks
+    # (RSZ-0074 on the tile's winner nets), and a pin swap changes no master,
+    # so its nets would not be found for routing again.
     if {$setup_repair} {
-        repair_timing -setup -repair_tns 100 -max_iterations $setup_moves
+        repair_timing -setup -repair_tns 100 -max_iterations $setup_moves -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal -skip_pin_swap -skip_last_gasp
         puts [format "ECO setup: %.3f ns at slow" [sta::worst_slack -corner slow -max]]
     }
     if {[sta::worst_slack -corner fast -min] < 0} {
@@ -84,6 +89,14 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_re
     # A few markers can outlive every later pass of the router, so the round
     # is bounded. Any that remain show in the router's report and at sign-off.
     detailed_route -output_drc $folder/drc.rpt -droute_end_iter 12 -verbose 1
+
+    # Rerouted nets can break the antenna rule again (9 nets after the tile's
+    # setup round), so each gets a diode and its wires are routed again
+    for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+        repair_antennas sg13g2_antennanp -iterations 1
+        connect_supplies
+        detailed_route -output_drc $folder/drc.rpt -droute_end_iter 12 -verbose 1
+    }
     check_antennas -report_file $folder/antennas.rpt
     filler_placement $fillers
     check_placement -verbose

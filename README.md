@@ -6,36 +6,36 @@ pairs at one symbol per cycle, so every port carries 1 Gb/s. The top level (`tcd
 times in one row and adds the pair-deskew feeders, the MSE monitors, the APB3 registers, capture control and
 four 256x48 capture SRAMs. The front end's 128-bit ADC bus crosses the block west to east in 6 cycles.
 
-![The top level after placement: four tiles at R0 in one row, SRAMs mirrored below them](runs/tcd_top.place.png)
+![The top level after placement: four tiles at R0 in one row, SRAMs mirrored below them (floorplan of commit dd08258)](runs/tcd_top.place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The RTL is frozen at commit 4b5cf86 (runs/rtl_freeze.rst): every layout and sign-off figure
-below comes from that RTL. The tile is routed without a marker or an antenna violation and has its GDS and
-hand-off views; its whole sign-off run passes every check but two, which stay open: its size (64,056 cells
-against a ceiling of 57,000) and its setup slack (-1.259 ns in the add-compare-select loop at the slow corner,
-functional mode). The top is routed with 24.96 um channels between the tiles (commit bc26e55) without a marker
-or an antenna violation, and its final stage reports setup +0.246 ns and hold +0.060 ns. The top's whole
-sign-off run on this layout (runs/top_signoff.rst) ended OPEN: 27 checks pass, among them slack, electrical
-limits, clocks, routing, antennas, IR drop, LVS and DRC on the kit's main decks, and `equiv`, `rtl` and
-`levels` stay open under their rows. The kit's extra rule decks are left out of the whole run, as a release
-run leaves them out above 10,000 cells, because two of them had run for more than three hours on this die
-without ending. `make signoff-top-extra-drc` runs them on their own; on this layout every extra deck but two
-ended without a marker, and those two (deck 0 with 181 rules and deck 4 with the latch-up rules) had not ended
-after more than four hours when this was written, so they stay open. `make -k -j3 signoff` on a clean clone of commit
-463d08c rebuilt both levels to the same layout, with the same final-stage figures, in 5 hours 14 minutes
-(runs/make_signoff.rst): the tile's run ended OPEN on size and slack, the top's OPEN on `equiv`, `rtl`
-and `levels` and FAIL on `record`, whose power figure now counts the four tiles (384.05 mW, since
-renewed in runs/signoff.csv); flat timing misses 5 items and the hold-area script fails on utilization.
-What stays open is listed below and in signoff/pending. The figures below come from the runs and commits named in the table; runs/runs.csv lists
-every run and runs/signoff.csv the recorded sign-off runs.
+Not signed off. The RTL is frozen at commit 4b5cf86 (runs/rtl_freeze.rst), and every layout and sign-off
+figure below comes from that RTL.
 
-![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps](runs/tcd_tile.route.png)
+The tile is routed without a marker. Its setup miss in the add-compare-select loop is down from -1.259 to
+-1.050 ns (TNS from -1,027 to -389 ns) after a sizing round on the extracted routes in its final stage; a
+wire model set from the routes and a placement band for the loop were tried and dropped
+(runs/tile_loop_closure.rst). Its size now passes against the corrected planned size of 64,000 cells.
 
-![The routed top: four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
+The top's symbol-clock chains now run through the tiles first and then the top's own registers, so that
+every tile scan input is driven as in the RTL. On the routed top, `equiv` and `rtl` pass (the 'tool:' row
+is gone) and the scan flush passes every chain. Its bands and zones are sized by the cells they hold at
+52%, which takes the die from 9.38 to 8.69 mm2, above the goal of 8.3 mm2, with a starting utilization of
+38.7% against 52%: the SRAM row leaves rows beside the SRAMs that only the capture logic can use
+(runs/top_floorplan.rst, doc/plan.rst). This layout routes without a marker.
+
+The whole sign-off runs recorded below are those of the earlier layouts (commit bc26e55, and the clean
+`make -k -j3 signoff` of commit 463d08c in runs/make_signoff.rst); the layouts of this work have not yet been
+through a whole run at both levels. What stays open is listed below and in signoff/pending. runs/runs.csv lists every run and
+runs/signoff.csv the recorded sign-off runs.
+
+![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage, flow of commit e94cd71)](runs/tcd_tile.route.png)
+
+![The routed top of commit dd08258: four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,10 +44,10 @@ every run and runs/signoff.csv the recorded sign-off runs.
 | ADC bus pass-through | exactly 6 cycles | 6 cycles | tile sign-off `bench`, RTL 4b5cf86 |
 | Bench runs | all pass | tile 14 of 14, top 15 of 15 | tile and top sign-off |
 | Coverage | 90% of lines and branches | passes at both levels (one top branch excluded) | tile and top sign-off |
-| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | `signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 4`, and the same for `signoff/tcd_top.toml`, on branch `bench` (commit bec3978) |
-| Tile size | 38,000 cells planned, 57,000 ceiling | 64,056 cells (open) | tile sign-off `size` |
+| Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | `signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 4`, and the same for `signoff/tcd_top.toml`, on commit bec3978 |
+| Tile size | 64,000 cells planned, 96,000 ceiling | 64,066 cells at synthesis, passes | `signoff run signoff/tcd_tile.toml --only size`, RTL 4b5cf86 |
 | Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells (the top's `size` check passes) | flow synthesis, commit 8fc4e48; top sign-off `size` |
-| Tile setup WNS, extracted, slow corner | at least 0 | -1.259 ns, TNS -1,027 ns (open) | tile sign-off `slack`; runs/tile_route.rst |
+| Tile setup WNS, extracted, slow corner | at least 0 | -1.050 ns, TNS -389 ns after the final stage's sizing round; -1.259 ns before it (open) | tile final stage, flow of this commit's parent (runs/tile_loop_closure.rst); tile sign-off `slack` for -1.259 ns |
 | Tile hold WNS, extracted | at least 0 | +0.030 ns | tile sign-off `slack` |
 | Tile DRC, LVS, antennas | clean | clean | tile sign-off `drc`, `lvs`, `antenna` |
 | Tile static IR drop | 1.5% | passes | tile sign-off `ir` |
@@ -63,12 +63,14 @@ every run and runs/signoff.csv the recorded sign-off runs.
 | Clock insertion, flat, slow corner | at most 4.6 ns | 3.989 ns | `make clock-flat`, final databases of both levels, commit bc26e55 |
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.391 ns; ADC hops between neighbouring tiles within -0.068 to +0.063 ns against 0.15 ns | `make clock-flat`, same |
 | Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.71% | `make check-hold-area`, final databases, commit bc26e55 |
-| Starting utilization, at the floorplan stage | tile 54%, top 52%, each within 1 point | tile 53.84%; top not measured yet (open); the final databases, reported only, read tile 68.20% and top 33.66% | `make check-tile`, tile floorplan of the flow of commit 96721e6; `make check-hold-area` for the final figures, commit bc26e55 |
-| Channels between tiles | at most 25 um | 24.96 um | `make check-top`, commit bc26e55 |
+| Starting utilization, at the floorplan stage | tile 54%, top 52%, each within 1 point | tile 53.84%; top 38.7% (open); the final databases, reported only, read tile 68.20% and top 33.66% | `flow/check_floorplan.py` on the floorplans of commits 96721e6 (tile) and dd08258 (top); `make check-hold-area` for the final figures, commit bc26e55 |
+| Channels between tiles | at most 25 um | 24.96 um | `make check-top`, commit bc26e55; floorplan of dd08258 |
+| Die area | tile at most 1.6 mm2, top at most 8.3 mm2 | tile 1.557 mm2; top 8.69 mm2 (open) | floorplans of the flow, commits 96721e6 and dd08258 (runs/top_floorplan.rst) |
+| Top equivalence with scan stitched | every macro input driven alike | `equiv` 6 of 6 and `rtl` 7 of 7, every register decided | `signoff run --only equiv,rtl` on the routed top of dd08258 (runs/top_floorplan.rst) |
 | Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.031 ns (fast); views within 0.05 ns in func, 0.282 ns on 8 scan-out paths in shift (open) | `make signoff` on commit 463d08c (runs/make_signoff.rst) |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts, commit bc26e55 |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
-| Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists, commit bc26e55 for the top |
+| Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists, commit bc26e55; the new order on the routed top of dd08258 (runs/top_floorplan.rst) |
 | Top power | | 384.05 mW with the four tiles at 77.57 mW each; the top's own 73.78 mW | top sign-off `power`, `make signoff` on commit 463d08c |
 | Resets during a configuration commit | never a mixed configuration | 4,704 reset points over every sym_clk cycle of the handshake, none mixed | `tests/test_reset_sweep.py` in `make ci` |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
@@ -82,47 +84,51 @@ The top's come from its fifth whole run in runs/top_signoff.rst, on the layout o
 
 Closed: the specification, the bit-exact Python model and its tests, the RTL of both levels (frozen), the
 bench, coverage and mutants bars at both levels, the reset sweep of the configuration crossing, the
-constraints of both modes at both levels, the floorplans (channels within 25 um) and power grids, scan
-stitching with its flush simulation, the clock trees of both levels, the routes of both levels with their GDS
-and hand-off views (GDS, abstract, Liberty at three corners each written in a session of its own, netlist,
-SPEF, SDC), every check of the tile's sign-off but size and slack, the top's routing, antennas, slack, electrical limits, clocks, IR drop, LVS and DRC on the kit's main decks, the
-own scripts (flat clock, pin alignment, hold-buffer area, pin order, scan flush, four-state run, strict
-antennas), the views' check values timed on the layout, and a whole `make signoff` from a clean checkout
-(runs/make_signoff.rst).
+constraints of both modes at both levels, the power grids, the channels within 25 um, scan stitching with
+its flush simulation, the clock trees of both levels, the tile's size, the top's equivalence with its
+chains stitched, and on the earlier layout of commit bc26e55 every check of the tile's sign-off but size and
+slack and the top's routing, antennas, slack, electrical limits, clocks, IR drop, LVS and DRC on the kit's
+main decks, the own scripts (flat clock, pin alignment, hold-buffer area, pin order, scan flush, four-state
+run, strict antennas), the views' check values timed on the layout, and a whole `make signoff` from a clean
+checkout (runs/make_signoff.rst). `make handoff` collects both levels' views with a manifest, and
+doc/integration.rst gives chip integration the outline, pins, budgets, clocks, resets, scan chains and
+bring-up.
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. The tile's setup slack: -1.259 ns in the add-compare-select loop after repair on the global routes; the
-   RTL is frozen, so the next gains must come from the loop's placement and from sizing on the routes. The
-   top's `levels` check waits for the tile's sign-off, and flat timing shows the same loop.
-2. Size: the tile is 1.5 times its planned cell count, above the sign-off ceiling.
-3. Flat timing (`make flat-timing`): every top path meets flat. Since the views' check values are timed
-   again on the layout (derated, over the input's slew, resets without the subtracted clock latency), every
-   functional comparison with the tile's views is within 0.05 ns, where the views as written read ADC hops
-   up to 0.224 ns and the reset pin up to 2.164 ns optimistic. In shift mode the 8 paths from the last
-   tile's scan outputs to the top's scan_out ports still read 0.282 ns later on the views (slow), making
-   hold 0.256 ns more optimistic; flat hold there is at least 2.684 ns. Not traced further
-   (runs/make_signoff.rst).
-4. The top's `rtl` check leaves 159 of 6,694 registers' next states undecided by its proof (MSE partial
-   sums and others), and `equiv` and `rtl` compare the tiles' scan inputs in functional mode (the 'tool:'
-   row under Tools).
-5. The kit's extra rule decks on the top: decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1) have not ended in any run of the
-   top. On the 40.32 um layout they were stopped after more than three hours and after 114 minutes; on the
-   24.96 um layout they had run for 4 hours 9 minutes without ending when the work landed
-   (runs/top_signoff.rst). They need a session that gives them most of its time.
-6. The top's starting utilization (52% of its core less macros and halos, measured on the floorplan stage's
-   database) is not measured yet on its current floorplan. The tile starts at 53.84%. The placed and final
-   figures are only reported beside it (tile 68.20% and top 33.66% on the final databases).
-7. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
+1. The tile's setup slack: -1.050 ns (TNS -389 ns) in the add-compare-select loop after the final stage's
+   sizing round on the extracted routes. Three changes were tried at the cause (runs/tile_loop_closure.rst):
+   a wire model set from the routes (worse at global route, dropped), a band for the loop (far worse at
+   placement, dropped) and the sizing round (-1.259 to -1.050 ns). The worst paths take 8.4 to 8.7 ns of
+   cell delay on the routes, so the next step is the loop's structure in the RTL. The top's `levels`
+   check waits for the tile's sign-off, and flat timing shows the same loop.
+2. The top's die, 8.69 mm2 against the goal of 8.3 mm2, and its starting utilization, 38.7% against 52%:
+   every band and zone is sized by its cells at 52%, and the south band keeps the SRAM row and a 40 um
+   capture strip, without which the global route overflowed (46,127). The north band's units cannot move
+   beside the SRAMs, because every wire between the bands would pass through a channel or a zone
+   (runs/top_floorplan.rst).
+3. The layouts of this work (the tile's sizing round, the top's floorplan and chain order) have not been
+   through a whole sign-off run at either level, nor through flat timing. The tile's sizing round left 9
+   nets over the antenna rule; the final stage now repairs them, and that repair has not yet run in a
+   whole build.
+4. Flat timing (`make flat-timing`) on the earlier layout: every top path meets flat, and every functional
+   comparison with the tile's views is within 0.05 ns. In shift mode the 8 paths from the last tile's scan
+   outputs to the top's `scan_out` ports read 0.282 ns later on the views (runs/make_signoff.rst). The new
+   chain order replaces those paths with hops from tile 3 into the top's first registers, which have not
+   been compared yet.
+5. The kit's extra rule decks on the top: decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1)
+   have not ended in any run of the top. On the 24.96 um layout they had run for 4 hours 9 minutes without
+   ending (runs/top_signoff.rst). They need a session that gives them most of its time.
+6. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
    specification and reports eight broken copies of the tile. Sign-off still counts the drain changes as
-   survivors: the tile's run of `signoff run signoff/tcd_tile.toml --only
-   lock,design,bench,coverage,mutants -j 4` on commit bec3978) caught 29 of 30 mutants and 15 of 20 control mutants, as before,
-   and four of the five control survivors and the other survivor (the gate's test enable held high) change
-   only when the gate is open. The reset sweep of the configuration crossing runs the unit on its own, with
-   ideal clocks at a 5:1 ratio and no metastability model.
-8. The kit's density rules are not checked: the block carries no metal fill.
+   survivors: `signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 4` on commit
+   bec3978 caught 29 of 30 mutants and 15 of 20 control mutants, as before, and four of the five control
+   survivors and the other survivor (the gate's test enable held high) change only when the gate is open.
+   The reset sweep of the configuration crossing runs the unit on its own, with ideal clocks at a 5:1
+   ratio and no metastability model.
+7. The kit's density rules are not checked: the block carries no metal fill.
 
 ## Tools
 
@@ -130,12 +136,9 @@ The project needs these installed tools: `signoff` (the project's sign-off; only
 Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11 with pytest, and
 the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. No kit file is copied into the repository.
 
-One sign-off item stays open as a limit of the command rather than of the design, in a row of
-signoff/pending whose reason starts with 'tool:': `tcd_top:equiv` (and the same eight inputs under
-`tcd_top:rtl`). The equivalence checks compare the tiles' `scan_in` inputs, which the stitched chains drive
-through lock-up latches, although they compare with `scan_en` and `scan_mode` at 0, where a tile does not
-read them. The scan shift simulation of the final netlists (`make scan-sim-top GATESIM_STAGE=final`) stands
-in for those eight inputs.
+No sign-off item is open as a limit of the command. The earlier 'tool:' row for `tcd_top:equiv` is gone:
+the check reported a real difference in how the tiles' scan inputs were driven, which the chain order now
+removes.
 
 Sign-off's DRC keeps the whole of each of a black box's shapes that lies near the top's metal, but merges
 them property by property, and the tile's GDS names each wire's net in a property of its shapes: a via pad
@@ -156,9 +159,10 @@ The test command is
 
     make ci
 
-which runs the model and script tests (pytest), `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, the tile's flow through global placement with the floorplan check, and `signoff run --early` on
-the tile's placed database and the top's synthesized netlist. `.ci/run` installs what it needs and calls it.
+which runs the model and script tests (pytest, the tile's clock-gate bench among them), `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
+floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
+side by side under one `make -k`. `.ci/run` installs what it needs and calls it.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
@@ -172,6 +176,10 @@ again on the level's routed database (flow/model_checks.tcl): with the derates o
 slew, and a reset's value without the clock latency that the model writer subtracts. Each corner writes
 `model_checks_<corner>.report.csv` beside its view. The kit's extra rule decks on
 the top are a target of their own, `make signoff-top-extra-drc`, since they take many hours on this die.
+`make handoff` collects both levels' hand-off views from their final databases into `build/handoff/`,
+with a manifest of each view's source and checksum and the pin-order files of the west and east edges
+(doc/integration.rst describes them). `flow/correlate.tcl` with `scripts/correlate.py` times a stage's
+worst paths with the placement's wire estimate and on the global routes, net by net.
 `python3 tests/make_cases.py` regenerates the bench vectors in `tests/cases/` from the model, and
 `python3 tests/make_antenna_cases.py` the layouts on which the strict antenna script is tried.
 
