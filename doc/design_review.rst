@@ -204,18 +204,89 @@ found and fixed in the plan.
      - reenable, with unequal pair delays, and noise
 
 
+Review of the chain order and the top's outline
+===============================================
+
+After RTL freeze the top's scan order and outline changed (doc/plan.rst,
+Scan and test and Floorplan). One reviewer who had no part in the change
+worked cases through the changed plan, the flow and the routed top of
+commit dd08258. No timing, hold or routing fault was shown; the cases
+below are faults of the plan's text or of the sizing.
+
+.. list-table:: Third review
+   :header-rows: 1
+   :widths: 6 30 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The top's own registers do not run east to west throughout. The
+       chain walks the south band, the zones and the north band in turn,
+       and one link crosses the die from the south-west to the north-east
+       (4,956 um, seven buffers).
+     - Low
+     - The plan now says that the chain walks the three groups in turn.
+       The link is a shift path at 25 MHz with 19 ns of setup to spare.
+     - Shift-mode timing of the routed top, one thread, fast corner:
+       hold +20.27 ns or more at tile 3's latch, +0.13 ns or more at
+       ``scan_out``
+   * - 2
+     - Tile 0 now takes ``scan_in`` straight from the port, where the plan
+       counted on a lock-up latch before it; its hold is +0.04 ns on
+       ``scan_in[2]``.
+     - Low
+     - The hop meets hold on the routed top. The port's budget is the
+       sign-off configuration's (20 ns each side in shift mode); the tile's
+       first register is held by it like any other input register.
+     - The same run; the top's whole sign-off run, not yet made on this
+       layout
+   * - 3
+     - The die cannot be recomputed from the plan's tables, which give the
+       tile outline and channels of the first synthesis.
+     - Low
+     - The table of the frozen RTL's outline names the tile's outline and
+       the channels.
+     - runs/top_floorplan.rst
+   * - 4
+     - The die is one site wider than its parts (5,005.92 um, not
+       5,005.44 um), since 4,905.6 / 0.48 rounds up in floating point.
+     - Low
+     - None yet: one site is 0.48 um of width, under 0.001 mm2 of die.
+       Listed for the next outline change.
+     - Not covered
+   * - 5
+     - The north band is not at 52%: the row cut for the rail clearance
+       along the tiles takes one of its rows (52.4%), placement reads
+       55.2%, and about 13,500 um2 of north-band cells sit outside it.
+     - Low
+     - None yet: the band's sizing will count the cut row at the next
+       outline change.
+     - Not covered
+   * - 6
+     - The zone sizing counts the tiles' 10 um halo as rows, which would
+       show once a zone's cells outgrow its 40 um floor.
+     - Low
+     - None yet; the west zone holds 23,261 um2 at 41.6%, under its floor.
+     - Not covered
+
+
 Open coverage
 =============
 
 These cases are not yet covered by a passing run:
 
-* R1, the loop. The routed tile misses setup by 1.259 ns in the
-  add-compare-select loop at the slow corner.
+* R1, the loop. The routed tile misses setup by 1.050 ns in the
+  add-compare-select loop at the slow corner after its final sizing round
+  (runs/tile_loop_closure.rst).
 * R2, the area. The tile and the top are larger than planned.
 * R3, the timing of the ADC and scan hops as the tile's views give it. Flat
   timing meets hold on every hop. With the views' check values timed again
   on the layout (flow/model_checks.tcl), every ADC and scan hop reads within
   0.01 ns of flat timing in both modes (runs/make_signoff.rst), where the
   views as written read hop setup up to 0.228 ns and hold up to 0.136 ns
-  more optimistically. The last tile's scan outputs into the top's ports
-  still read 0.28 ns apart in shift mode.
+  more optimistically. On that layout the last tile's scan outputs into the
+  top's ports read 0.28 ns apart in shift mode; the new chain order
+  replaces those paths and has not been compared yet.

@@ -980,6 +980,9 @@ included, at every run. Each part of the top takes its units' cells:
    * - East zone (ADC east register)
      - 9,057 um²
      - 40.32 um, its floor
+   * - Tile row
+     - four tiles of 1,207.68 × 1,288.98 um
+     - 4,905.60 um with three channels of 24.96 um
    * - Die
      -
      - 5,005.92 × 1,735.02 um, 8.69 mm² (2.9:1)
@@ -987,8 +990,9 @@ included, at every run. Each part of the top takes its units' cells:
 The zones' floor is the tiles' 10 um halo and a register column with room for
 its repair buffers. The capture strip carries the SRAM's pins and the tile's
 south pins to the capture logic beside the SRAM. Without it (a south band of
-151.20 um) the global route overflowed by 46,127 on Metal2 and Metal3 in the
-20 um between the two halos. With it the route has no overflow.
+151.20 um, 22 um between the SRAM's pin edge and the tile, nearly all of it
+halo) the global route overflowed by 46,127 on Metal2 and Metal3. With it the
+route has no overflow.
 
 The top's cells then start at 38.7% of the core less macros and halos, not
 52%, and the die is 8.69 mm² against the goal of 8.3 mm². The cause is the
@@ -1212,7 +1216,8 @@ The first flop of the next tile then gets half a shift period of hold margin.
 
 At the top, sym_clk chains 0 to 7 enter at ``scan_in[7:0]``, run through the
 same chain of tiles 0, 1, 2 and 3, then through the top's own sym_clk flops
-from east to west, and end in a lock-up latch that drives ``scan_out[7:0]``.
+in the south band, the zones and the north band in turn, and end in a lock-up
+latch that drives ``scan_out[7:0]``.
 Tile 3's own lock-up latch covers the hop into the top's first flop. Chain 8
 holds the apb_clk flops. No chain mixes the two clocks, and each clock shifts
 its chains at 25 MHz.

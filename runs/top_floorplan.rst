@@ -67,7 +67,8 @@ detailed route markers          0                    0                    not ro
 The starting utilization is measured on the floorplan database by flow/check_floorplan.py (the cells
 there over the core less macros and halos). The die shrinks by 7%, and the north band, at 241.92 um, is
 where the top's cells are. Without the capture strip the SRAM's pins and the tile's south pins have only
-the 20 um between the two halos to reach the capture logic beside the SRAM, and Metal2 and Metal3 overflow
+the 22 um between the SRAM's pin edge and the tile, nearly all of it halo, to reach the capture logic
+beside the SRAM, and Metal2 and Metal3 overflow
 there (``Total 1753751 677553 38.63% 16 / 11 / 46127``), so the strip stays.
 
 The start stays far below 52% and the die above the goal of 8.3 mm2, because the south band holds about

@@ -18,6 +18,7 @@ file mkdir build/tcd_top/final
 read_parasitics build/tcd_top/eco/tcd_top {slow fast}
 set fillers {sg13g2_fill_2 sg13g2_fill_1}
 set final_hold_margin 0.06
+set final_setup_moves 200
 # The hold repair routes its nets again among the others, which is only
 # worth doing on a clean route. A route that still has markers goes to the
 # final database as it is, so that sign-off reports on its layout; its opens,
@@ -44,7 +45,11 @@ if {$markers} {
     # as the inputs' reference arrived at nearly the same time; the cause of
     # the clock's difference is not traced. This last round keeps a wider
     # margin than the earlier stages.
-    repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $final_hold_margin 0
+    #
+    # Setup is mended by sizing on the extracted routes as well. With the
+    # north band sized by its cells, three MSE partial sums of port 2 missed
+    # by 0.33 ns after the eco stage.
+    repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $final_hold_margin 0 $final_setup_moves
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }
