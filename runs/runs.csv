@@ -83,3 +83,4 @@ bands sized by their cells,tcd_top,global route repaired,-0.407,-1.090,0.024,0,,
 bands sized by their cells,tcd_top,detailed route,-0.340,-0.994,-0.104,,0,45484,846675,top_floorplan.rst
 south band without capture strip,tcd_top,global route,,,,46127,,,,top_floorplan.rst
 setup sizing round on the routes,tcd_tile,final,-1.050,-388.987,0.042,,0,86994,1056890,tile_loop_closure.rst
+whole sign-off after the sizing round,tcd_tile,sign-off,-1.050,-388.9,0.033,,0,86994,1057800,tile_loop_closure.rst

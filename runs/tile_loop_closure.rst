@@ -149,3 +149,29 @@ routes (the correlation above), in an 8 ns cycle.
 The next step is the loop's structure in the RTL, the compare of every pair of predecessors from their
 coset sums, which saved 0.5 ns of cells in a synthesis of the loop alone (runs/tile_loop_timing.rst) and
 which the corrected planned size now allows.
+
+Sign-off of the tile after the sizing round
+-------------------------------------------
+
+``signoff run signoff/tcd_tile.toml -j 6`` on the final database of the sizing round (the final stage run
+by hand from the committed scripts of commit 2c8d84d's parent, before the antenna repair was added to the
+stage), 22:10 to 22:38, beside the top's eco and final stages::
+
+    FAIL  antenna      0 of 1 items passed, 118 s
+            fail nets: 9 nets break an antenna rule: net47877 on Metal3 at u_adc_stage.adc_out[88]$_DFF_P_/D
+            (ratio 306.21, at most 200.00), net48125 on Metal3 at output48125/A (ratio 606.65, at most 200.00), ...
+    OPEN  slack        35 of 36 items passed, 870 s
+            fail setup/func/slow_1p08V_125C: -1.0502 ns (at least 0), u_acs.branch_choice[94]$_DFFE_PN0P_/Q to
+            u_acs.kept_registers_0.decision[110]$_DFF_PN0_/D; 1566 of 9545 endpoints miss, by 388.9 ns in all
+    PASS  goals        1 of 1 items passed, 0 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: -1.0502, recorded as -1.2589 (within 0.16)
+    SIGNOFF FAIL tcd_tile (not signed off): 26 passed; failed: antenna, record; open: slack; not applicable:
+    frozen, macros, rebuilt, levels, faults
+
+``size`` and ``goals`` now pass (64,066 cells against 96,000; die 1.5567 mm2 against 1.6 mm2). ``record``
+fails because the setup figure moved by more than its tolerance, here for the better; it was not renewed,
+since this database is not the one that the committed stage builds. The 9 antenna nets are the sizing
+round's rerouted nets. The stage now repairs them: the same repair on this database in a session of its own
+(4 threads) gave ``Antenna violations before: 9`` and ``Antenna violations after: 0 in 2 rounds``, with 0
+route markers. The stage as committed has not yet run in a whole build.

@@ -19,7 +19,9 @@ figure below comes from that RTL.
 The tile is routed without a marker. Its setup miss in the add-compare-select loop is down from -1.259 to
 -1.050 ns (TNS from -1,027 to -389 ns) after a sizing round on the extracted routes in its final stage; a
 wire model set from the routes and a placement band for the loop were tried and dropped
-(runs/tile_loop_closure.rst). Its size now passes against the corrected planned size of 64,000 cells.
+(runs/tile_loop_closure.rst). Its whole sign-off run on that database ended FAIL with 26 checks passing:
+slack stays open, 9 nets that the round routed again broke the antenna rule (the stage now repairs them),
+and `record` fails because the setup figure improved. Its size and die goal now pass.
 
 The top's symbol-clock chains now run through the tiles first and then the top's own registers, so that
 every tile scan input is driven as in the RTL. On the routed top, `equiv` and `rtl` pass (the 'tool:' row
@@ -47,11 +49,11 @@ runs/signoff.csv the recorded sign-off runs.
 | Mutants caught | 26 of 30, 14 of 20 control | tile 29/30, 15/20; top 28/30, 20/20 | `signoff run signoff/tcd_tile.toml --only lock,design,bench,coverage,mutants -j 4`, and the same for `signoff/tcd_top.toml`, on commit bec3978 |
 | Tile size | 64,000 cells planned, 96,000 ceiling | 64,066 cells at synthesis, passes | `signoff run signoff/tcd_tile.toml --only size`, RTL 4b5cf86 |
 | Top's own size at synthesis | 12,000 cells planned, 36,000 ceiling | 32,423 cells (the top's `size` check passes) | flow synthesis, commit 8fc4e48; top sign-off `size` |
-| Tile setup WNS, extracted, slow corner | at least 0 | -1.050 ns, TNS -389 ns after the final stage's sizing round; -1.259 ns before it (open) | tile final stage, flow of this commit's parent (runs/tile_loop_closure.rst); tile sign-off `slack` for -1.259 ns |
-| Tile hold WNS, extracted | at least 0 | +0.030 ns | tile sign-off `slack` |
-| Tile DRC, LVS, antennas | clean | clean | tile sign-off `drc`, `lvs`, `antenna` |
+| Tile setup WNS, extracted, slow corner | at least 0 | -1.050 ns, 1,566 of 9,545 endpoints, TNS -389 ns, after the final stage's sizing round; -1.259 ns before it (open) | tile sign-off `slack` on the sizing round's database (runs/tile_loop_closure.rst) |
+| Tile hold WNS, extracted | at least 0 | +0.033 ns | tile sign-off `slack`, same run |
+| Tile DRC, LVS, antennas | clean | DRC and LVS clean; 9 antenna nets after the sizing round (open), which the final stage now repairs (0 after 2 rounds on the same database) | tile sign-off `drc`, `lvs`, `antenna`, same run |
 | Tile static IR drop | 1.5% | passes | tile sign-off `ir` |
-| Tile power | | 77.6 mW (the run's `power_mw` figure) | tile sign-off `power` |
+| Tile power | | 78.1 mW (the run's `power_mw` figure) | tile sign-off `power`, same run |
 | Top detailed route | no marker | 0 markers after the route, the eco stage and the final stage's hold repair | runs/top_route.rst; top sign-off `routing`, commit bc26e55 |
 | Top setup and hold WNS, extracted | at least 0 | passes, 36 of 36 (setup +0.246 ns slow, hold +0.028 ns fast) | top sign-off `slack`, commit bc26e55 |
 | Top static IR drop | 1.5% | 0.21% on VDD, 0.14% on VSS (static) | top sign-off `ir`, commit bc26e55 |
