@@ -469,12 +469,14 @@ Open items
      - 8.69 mm² against the goal of 8.3 mm², starting at 38.7% against 52%
        (Top floorplan, bands and zones sized by their cells)
    * - Whole sign-off of the current layouts
-     - not run yet at either level; the figures of the earlier layout below
-       stand until then
+     - the top passes 28 checks, slack and equivalence among them, with
+       ``levels`` and the die goal open; the tile fails ``antenna`` (9 nets
+       of its sizing round, which the flow now repairs) besides its slack
+       (Top floorplan, Whole sign-off of the new layout)
    * - Flat timing against the tile's views
-     - on the earlier layout, in shift mode, the 8 paths from tile 3's scan
-       outputs to the top's ``scan_out`` read 0.282 ns later on the views.
-       The new scan order replaces these paths and is not compared yet.
+     - the 8 hops from the ``scan_in`` ports into tile 0 read up to
+       0.077 ns apart from flat timing on the views, against 0.05 ns; every
+       other comparison agrees within 0.05 ns (same record)
    * - Kit's extra rule decks on the top
      - decks 0 and 4 have not ended in any run (over 4 hours on the 24.96 um
        layout)

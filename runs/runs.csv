@@ -84,3 +84,5 @@ bands sized by their cells,tcd_top,detailed route,-0.340,-0.994,-0.104,,0,45484,
 south band without capture strip,tcd_top,global route,,,,46127,,,,top_floorplan.rst
 setup sizing round on the routes,tcd_tile,final,-1.050,-388.987,0.042,,0,86994,1056890,tile_loop_closure.rst
 whole sign-off after the sizing round,tcd_tile,sign-off,-1.050,-388.9,0.033,,0,86994,1057800,tile_loop_closure.rst
+bands sized by their cells eco stage,tcd_top,eco,-0.335,-0.986,-0.076,,0,45451,846252,top_floorplan.rst
+bands sized by their cells final,tcd_top,final,0.153,0.000,0.061,,0,45558,848003,top_floorplan.rst

@@ -108,3 +108,55 @@ register, where the runs on the old order left 159 undecided. The scan flush of 
 Not run on this layout: the whole sign-off run, the views' comparison with flat timing (the 8 shift-mode
 scan-out paths of the last run no longer exist; tile 3's scan outputs now feed the top's first registers),
 and the kit's extra rule decks.
+
+Whole sign-off of the new layout
+--------------------------------
+
+The top went on through its eco and final stages on the routed tile's views (the tile's sizing round,
+runs/tile_loop_closure.rst), each stage run by hand from the committed scripts at 7 threads; the
+placement stages had run at 8 threads, where make pins 6, so the database is close to, but not the same as,
+the one that make builds. The eco stage left three MSE partial sums of port 2 at -0.335 ns, and the final
+stage's sizing round, added for it (commit b54dc01), brought them to +0.153 ns (``ECO: 107 new cells, 218
+nets routed again``, 0 markers, 0 antenna violations).
+
+``signoff run signoff/tcd_top.toml -j 8``, 22:45 to 22:57::
+
+    PASS  equiv, rtl, slack (36 of 36), electrical (19 of 19), clocks (16 of 16), antenna, routing, grid,
+          power (4 of 4), ir, lvs (11 of 11), drc (3 of 3, main decks), gatesim, bench, coverage, mutants, ...
+    OPEN  levels       0 of 1 items passed
+            fail tcd_tile: build/signoff/tcd_tile/report.json says FAIL
+    OPEN  goals        4 of 5 items passed
+            fail die_area_um2: 8.6854e+06 (at most 8.3e+06)
+    FAIL  record       15 of 18 items passed
+            fail core_area_um2: 8.5767e+06, recorded as 9.2697e+06 (within 1.85e+05)
+            fail die_area_um2: 8.6854e+06, recorded as 9.3828e+06 (within 1.88e+05)
+            fail wire_length_um: 4.1508e+06, recorded as 3.773e+06 (within 7.55e+04)
+    figures: ... power_mw=386.43 setup_slack_ns=0.15293 hold_slack_ns=0.061123 ...
+    SIGNOFF FAIL tcd_top (not signed off): 28 passed; failed: record; open: levels, goals
+
+``equiv`` and ``rtl`` pass in the whole run as well. ``record`` fails on the figures that the new outline
+changes (the die is 7% smaller and the wires 10% longer); it was not renewed, since this database is not
+exactly the one that make builds. The kit's extra rule decks were not run.
+
+Own scripts on the final databases of both levels (``make -k flat-timing clock-flat check-hold-area
+check-pins``):
+
+================== ===========================================================================
+script             result
+================== ===========================================================================
+clock-flat         PASS: slow insertion 4.368 ns, skew 0.361 ns over 23,854 registers; fast 1.795
+                   and 0.140 ns
+check-pins         PASS: 128 ADC and 8 scan bits at identical offsets
+check-hold-area    FAIL on the top's starting utilization (38.69% against 51% to 53%); the tile
+                   starts at 53.84%; hold buffers pass (tile 0.26%, top 1.61%)
+flat-timing        FAIL, 5 items: flat setup -1.050 ns inside the tiles (slow, func); every view
+                   comparison within 0.05 ns but the 8 hops from the ``scan_in`` ports into
+                   ``u_tile0/scan_in[n]``, which read up to 0.077 ns more optimistic for setup and
+                   0.068 ns more pessimistic for hold on the views (slow corner, both modes)
+================== ===========================================================================
+
+The 8 paths from the last tile's scan outputs to the ``scan_out`` ports, which read 0.282 ns apart on the
+earlier layout, no longer exist: tile 3's scan outputs now feed the top's first registers, and those hops
+agree within 0.039 ns. The new misses are the hops from the ports into tile 0, which before the reorder ran
+from the top's lock-up latches. They were not traced. Flat hold there is met at both corners (the worst
+top-to-tile hold is +0.498 ns slow and +0.147 ns fast).

@@ -30,10 +30,13 @@ is gone) and the scan flush passes every chain. Its bands and zones are sized by
 38.7% against 52%: the SRAM row leaves rows beside the SRAMs that only the capture logic can use
 (runs/top_floorplan.rst, doc/plan.rst). This layout routes without a marker.
 
-The whole sign-off runs recorded below are those of the earlier layouts (commit bc26e55, and the clean
-`make -k -j3 signoff` of commit 463d08c in runs/make_signoff.rst); the layouts of this work have not yet been
-through a whole run at both levels. What stays open is listed below and in signoff/pending. runs/runs.csv lists every run and
-runs/signoff.csv the recorded sign-off runs.
+The top of this work, on the routed tile's views, has been through a whole sign-off run: 28 checks pass,
+slack (+0.153 ns setup, +0.061 ns hold), equivalence, LVS and the kit's main DRC decks among them; `levels`
+and the die goal stay open, and `record` fails on the figures that the new outline moves
+(runs/top_floorplan.rst). Both levels were built by hand stage by stage from the committed scripts in
+this work, not yet by one `make signoff` from a clean checkout, whose last run (commit 463d08c, the earlier
+layouts) is in runs/make_signoff.rst. What stays open is listed below and in signoff/pending. runs/runs.csv
+lists every run and runs/signoff.csv the recorded sign-off runs.
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage, flow of commit e94cd71)](runs/tcd_tile.route.png)
 
@@ -54,33 +57,32 @@ runs/signoff.csv the recorded sign-off runs.
 | Tile DRC, LVS, antennas | clean | DRC and LVS clean; 9 antenna nets after the sizing round (open), which the final stage now repairs (0 after 2 rounds on the same database) | tile sign-off `drc`, `lvs`, `antenna`, same run |
 | Tile static IR drop | 1.5% | passes | tile sign-off `ir` |
 | Tile power | | 78.1 mW (the run's `power_mw` figure) | tile sign-off `power`, same run |
-| Top detailed route | no marker | 0 markers after the route, the eco stage and the final stage's hold repair | runs/top_route.rst; top sign-off `routing`, commit bc26e55 |
-| Top setup and hold WNS, extracted | at least 0 | passes, 36 of 36 (setup +0.246 ns slow, hold +0.028 ns fast) | top sign-off `slack`, commit bc26e55 |
-| Top static IR drop | 1.5% | 0.21% on VDD, 0.14% on VSS (static) | top sign-off `ir`, commit bc26e55 |
-| Top antennas | clean | clean; sign-off does not judge the tiles' inputs, and the strict antenna script passes on this layout and on the 40.32 um one | top sign-off `antenna`; `make strict-antenna` |
-| Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 (worst slew 0.404 ns against 0.595 ns, at an SRAM address pin) | top sign-off `electrical`, commit bc26e55 |
-| Top port skew | at most 0.5 ns | passes, 16 of 16 (sym_clk port skew at most 0.072 ns) | top sign-off `clocks`, commit bc26e55 |
-| Top LVS | clean | clean (the tile and the SRAM as black boxes, the tile on its own passing run) | top sign-off `lvs`, commit bc26e55 |
-| Top DRC | clean | the main decks (590 rules) and extra decks 1, 2, 3 and 5 without a marker; extra decks 0 and 4 not ended after four hours (open) | top sign-off `drc`, commit bc26e55; `make signoff-top-extra-drc` |
-| Clock insertion, flat, slow corner | at most 4.6 ns | 3.989 ns | `make clock-flat`, final databases of both levels, commit bc26e55 |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.391 ns; ADC hops between neighbouring tiles within -0.068 to +0.063 ns against 0.15 ns | `make clock-flat`, same |
-| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.71% | `make check-hold-area`, final databases, commit bc26e55 |
+| Top detailed route | no marker | 0 markers after the route, the eco stage and the final stage's sizing and hold round | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `routing` |
+| Top setup and hold WNS, extracted | at least 0 | passes, 36 of 36 (setup +0.153 ns slow, hold +0.061 ns fast) | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `slack` |
+| Top static IR drop | 1.5% | 0.45% (5.4 mV) at the worst rail (static) | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `ir` |
+| Top antennas | clean | clean; sign-off does not judge the tiles' inputs, and the strict antenna script passed on the earlier layouts but was not run on this one | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `antenna`; `make strict-antenna`, commit bc26e55 |
+| Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `electrical` |
+| Top port skew | at most 0.5 ns | passes, 16 of 16 (port skew 0.259 ns) | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `clocks` |
+| Top LVS | clean | clean (the tile and the SRAM as black boxes, the tile on its own run) | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `lvs` |
+| Top DRC | clean | the main decks pass; the kit's extra decks were not run on this layout, and decks 0 and 4 have never ended (open) | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `drc`; `make signoff-top-extra-drc` on commit bc26e55 |
+| Clock insertion, flat, slow corner | at most 4.6 ns | 4.368 ns | `make -k flat-timing clock-flat check-hold-area check-pins` on the final databases of both levels of this work (runs/top_floorplan.rst) |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.361 ns (fast corner 0.140 ns) | `make -k flat-timing clock-flat check-hold-area check-pins` on the final databases of both levels of this work (runs/top_floorplan.rst) |
+| Hold-buffer area | under 8% of cell area | tile 0.26%, top 1.61% | `make -k flat-timing clock-flat check-hold-area check-pins` on the final databases of both levels of this work (runs/top_floorplan.rst) |
 | Starting utilization, at the floorplan stage | tile 54%, top 52%, each within 1 point | tile 53.84%; top 38.7% (open); the final databases, reported only, read tile 68.20% and top 33.66% | `flow/check_floorplan.py` on the floorplans of commits 96721e6 (tile) and dd08258 (top); `make check-hold-area` for the final figures, commit bc26e55 |
 | Channels between tiles | at most 25 um | 24.96 um | `make check-top`, commit bc26e55; floorplan of dd08258 |
 | Die area | tile at most 1.6 mm2, top at most 8.3 mm2 | tile 1.557 mm2; top 8.69 mm2 (open) | floorplans of the flow, commits 96721e6 and dd08258 (runs/top_floorplan.rst) |
 | Top equivalence with scan stitched | every macro input driven alike | `equiv` 6 of 6 and `rtl` 7 of 7, every register decided | `signoff run --only equiv,rtl` on the routed top of dd08258 (runs/top_floorplan.rst) |
-| Flat timing, final databases | met | every top path met flat; setup -1.259 ns inside the tiles; hold +0.031 ns (fast); views within 0.05 ns in func, 0.282 ns on 8 scan-out paths in shift (open) | `make signoff` on commit 463d08c (runs/make_signoff.rst) |
+| Flat timing, final databases | met | every top path met flat; setup -1.050 ns inside the tiles; hold +0.062 ns (fast); views within 0.05 ns but the 8 hops from the scan_in ports into tile 0, up to 0.077 ns (open) | `make -k flat-timing clock-flat check-hold-area check-pins` on the final databases of both levels of this work (runs/top_floorplan.rst) |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts, commit bc26e55 |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
 | Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists, commit bc26e55; the new order on the routed top of dd08258 (runs/top_floorplan.rst) |
-| Top power | | 384.05 mW with the four tiles at 77.57 mW each; the top's own 73.78 mW | top sign-off `power`, `make signoff` on commit 463d08c |
+| Top power | | 386.43 mW with the four tiles at 78.09 mW each | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `power` |
 | Resets during a configuration commit | never a mixed configuration | 4,704 reset points over every sym_clk cycle of the handshake, none mixed | `tests/test_reset_sweep.py` in `make ci` |
 | Four-state run after reset | no unknown control output | none in 1,546 sym_clk and 309 apb_clk cycles | `make xsim`, RTL 4b5cf86 |
 
-The tile's sign-off figures come from its last whole run in runs/tile_signoff.rst, on the flow of commit
-e94cd71 and the GDS as streamed with commit 54ff63e, the one that the top's `levels` check reads.
-The top's come from its fifth whole run in runs/top_signoff.rst, on the layout of the flow of commit bc26e55
-(24.96 um channels), and the own scripts ran on the final databases of that layout and of the tile.
+The tile's figures come from its whole run on the database of its sizing round (runs/tile_loop_closure.rst),
+and the top's and the own scripts' from the run on the top of commit b54dc01 with that tile
+(runs/top_floorplan.rst). Rows that name another run or commit come from the earlier layouts.
 
 ## What is closed and what is open
 
@@ -109,15 +111,15 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    capture strip, without which the global route overflowed (46,127). The north band's units cannot move
    beside the SRAMs, because every wire between the bands would pass through a channel or a zone
    (runs/top_floorplan.rst).
-3. The layouts of this work (the tile's sizing round, the top's floorplan and chain order) have not been
-   through a whole sign-off run at either level, nor through flat timing. The tile's sizing round left 9
-   nets over the antenna rule; the final stage now repairs them, and that repair has not yet run in a
-   whole build.
-4. Flat timing (`make flat-timing`) on the earlier layout: every top path meets flat, and every functional
-   comparison with the tile's views is within 0.05 ns. In shift mode the 8 paths from the last tile's scan
-   outputs to the top's `scan_out` ports read 0.282 ns later on the views (runs/make_signoff.rst). The new
-   chain order replaces those paths with hops from tile 3 into the top's first registers, which have not
-   been compared yet.
+3. The tile's sizing round left 9 nets over the antenna rule, and its whole run fails `antenna` and
+   `record` (the setup figure improved). The final stage now repairs those nets (0 after 2 rounds on the
+   same database), but has not yet run in a whole build, and the top's `record` waits for the same
+   rebuild. Both levels need one `make signoff` from a clean checkout on this flow.
+4. Flat timing (`make flat-timing`): every top path meets flat, and every comparison with the tile's views
+   is within 0.05 ns but the 8 hops from the `scan_in` ports into tile 0, which read up to 0.077 ns more
+   optimistic for setup and 0.068 ns more pessimistic for hold on the views (slow corner, both modes). The
+   0.282 ns on the last tile's scan outputs of the earlier layout is gone with the new chain order. The new
+   difference is not traced.
 5. The kit's extra rule decks on the top: decks 0 (181 rules) and 4 (the latch-up rules LU.c and LU.c1)
    have not ended in any run of the top. On the 24.96 um layout they had run for 4 hours 9 minutes without
    ending (runs/top_signoff.rst). They need a session that gives them most of its time.
