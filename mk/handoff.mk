@@ -10,7 +10,8 @@ HANDOFF_LEVELS := tcd_tile tcd_top
 # prerequisites, and only the netlists with supplies, the constraints and
 # the pin-order files are written, here.
 HANDOFF_SOURCE ?= build
-HANDOFF_REPOSITORY ?= $(if $(filter build,$(HANDOFF_SOURCE)),.,$(HANDOFF_SOURCE)/..)
+# The checkout is named by text, since build/ is often a link elsewhere
+HANDOFF_REPOSITORY ?= $(if $(filter build,$(HANDOFF_SOURCE)),.,$(patsubst %/build,%,$(HANDOFF_SOURCE)))
 
 handoff_views = $(1).gds $(1).lef $(1).v \
 	$(foreach corner,slow typical fast,$(1)_$(corner).lib $(1)_$(corner).spef)
