@@ -74,7 +74,7 @@ lists every run and runs/signoff.csv the recorded sign-off runs.
 | Top equivalence with scan stitched | every macro input driven alike | `equiv` 6 of 6 and `rtl` 7 of 7, every register decided | `signoff run --only equiv,rtl` on the routed top of dd08258 (runs/top_floorplan.rst) |
 | Flat timing, final databases | met | every top path met flat; setup -1.050 ns inside the tiles; hold +0.062 ns (fast); views within 0.05 ns but the 8 hops from the scan_in ports into tile 0, up to 0.077 ns (open) | `make -k flat-timing clock-flat check-hold-area check-pins` on the final databases of both levels of this work (runs/top_floorplan.rst) |
 | Pin-order files | written for both abstracts | tcd_top 232 west and 128 east pins, tcd_tile 136 and 136 | `make pin-order`, final abstracts, commit bc26e55 |
-| Hand-off views | GDS, LEF, Liberty at 3 corners, netlists, SPEF, SDC of both modes, pin-order files | 26 views of both levels collected with their manifest; the check passes (VDD and VSS are supply pins in every Liberty view) | `make handoff HANDOFF_SOURCE=<build>` on the final databases of this work, commit 71dfbf8 with the fix to mk/handoff.mk |
+| Hand-off views | GDS, LEF, Liberty at 3 corners, netlists, SPEF, SDC of both modes, pin-order files | 26 views of both levels collected with their manifest; the check passes (VDD and VSS are supply pins in every Liberty view) | `make handoff HANDOFF_SOURCE=<build>` (commit aa1ee8b) on the final databases of this work |
 | Tile pins, west against east | identical offsets | 128 ADC and 8 scan bits aligned | `make check-pins`, final abstract |
 | Scan chains | every chain shifts | tile 8 of 8 chains of 596; top 8 sym_clk chains of 2,976 to 2,977 through the four tiles and the apb_clk chain of 1,934 | `make scan-sim-tile scan-sim-top GATESIM_STAGE=final`, final netlists, commit bc26e55; the new order on the routed top of dd08258 (runs/top_floorplan.rst) |
 | Top power | | 386.43 mW with the four tiles at 78.09 mW each | top sign-off on the layout of commit b54dc01 (runs/top_floorplan.rst), `power` |
