@@ -168,7 +168,7 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. On a fresh clone of
-commit 71dfbf8 with an empty HOME it passed in 7 min 18 s (12 min 40 s for the commit before, with the
+commit 71dfbf8 with an empty HOME it passed in 7 min 18 s (12 min 40 s on commit 2c8d84d, with the
 machine busy with layout runs), where the earlier order of the same checks took 22 to 25 minutes.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
