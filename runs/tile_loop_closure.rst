@@ -175,3 +175,24 @@ since this database is not the one that the committed stage builds. The 9 antenn
 round's rerouted nets. The stage now repairs them: the same repair on this database in a session of its own
 (4 threads) gave ``Antenna violations before: 9`` and ``Antenna violations after: 0 in 2 rounds``, with 0
 route markers. The stage as committed has not yet run in a whole build.
+
+A second sizing round
+---------------------
+
+The same final stage was run again on the final database of the first round (its SPEF as the input
+parasitics, in a clone of commit 6145b8f), to see whether a second round gains more. It stopped at once::
+
+    [ERROR ODB-0359] Attempt to change the origin of LOCKED instance place35964
+
+The stage locked every cell before the repairs, and sizing a locked cell that has to move is refused. The
+stage now locks the unchanged cells only after the repairs, for the legalizer alone (flow/lib/eco.tcl).
+Run again with that change::
+
+    Routed: setup -1.050 ns at slow, hold 0.042 ns at fast, 0 slew and 0 capacitance misses
+    ECO setup: -0.942 ns at slow
+    ECO: 0 new cells, 4693 nets routed again
+
+The router was still at 163 markers in its seventh pass over the 4,693 nets (from 13,335 in its first)
+when this was written, so no extracted figure of the second round exists. Judging from the first round,
+which lost 0.23 ns of its estimate on the new routes, a second round would gain well under 0.1 ns; the
+loop's structure remains the step that can close it.

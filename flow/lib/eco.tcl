@@ -20,17 +20,13 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_re
         return
     }
 
-    # Every cell that exists now stays where it is. The fillers come out
-    # first: remove_fillers leaves locked fillers in place, and the new cells
-    # then find no free site.
+    # The fillers come out first, so that new and resized cells find free
+    # sites.
     remove_fillers
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
     }
     global_route -start_incremental
     if {$slew_before || $cap_before} {
@@ -48,15 +44,19 @@ proc repair_routed {folder fillers slew_margin cap_margin hold_margin {design_re
     if {[sta::worst_slack -corner fast -min] < 0} {
         repair_timing -hold -hold_margin $hold_margin
     }
-    # Only the new and resized cells move: a resized cell that stayed locked
-    # overlapped its neighbours, and the router then ended with Metal1 shorts
-    # that no pass could mend (66 markers at the top). A hold buffer beside a
+    # Only the new and resized cells move, so every other cell is locked
+    # for the legalizer. A resized cell that stayed locked overlapped its
+    # neighbours, and the router then ended with Metal1 shorts that no pass
+    # could mend (66 markers at the top). Cells are locked only after the
+    # repairs, since sizing a locked cell that has to move stops the repair
+    # (ODB-0359, in a second setup round on the tile). A hold buffer beside a
     # tile pin in a channel without rows finds its row in a band, up to about
     # 170 rows away at the top.
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $before $name] ne [[$inst getMaster] getName]} {
-            $inst setPlacementStatus PLACED
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
         }
     }
     detailed_placement -max_displacement {1000 400}
