@@ -193,6 +193,6 @@ Run again with that change::
     ECO: 0 new cells, 4693 nets routed again
 
 The router was still at 163 markers in its seventh pass over the 4,693 nets (from 13,335 in its first)
-when this was written, so no extracted figure of the second round exists. Judging from the first round,
-which lost 0.23 ns of its estimate on the new routes, a second round would gain well under 0.1 ns; the
-loop's structure remains the step that can close it.
+when this was written, so no extracted figure of the second round exists. If it loses as much of its
+estimate on the new routes as the first round did (0.23 ns), it gains little, and the loop's structure
+remains the step that can close it.
