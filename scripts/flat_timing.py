@@ -6,6 +6,7 @@ import collections
 import concurrent.futures
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import time
@@ -19,6 +20,20 @@ CELL_LIBRARIES = {"slow": "sg13g2_stdcell_slow_1p08V_125C.lib", "fast": "sg13g2_
 SRAM_LIBRARIES = {"slow": f"{SRAM}_slow_1p08V_125C.lib", "fast": f"{SRAM}_fast_1p32V_m55C.lib"}
 CHECKS = {"max": "setup", "min": "hold"}
 HOPS = {("adc_out", "adc_in"): "adc hop", ("scan_out", "scan_in"): "scan hop"}
+MEAN_CALL = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\s*\]")
+PINNED = """# Written by scripts/flat_timing.py from {source}: the port budgets count from
+# the reference pins that the session with the tile views chose at this mode
+# and corner. In the flat design the mean arrival would also count the tiles'
+# registers, and the two sessions would time the ports against different edges.
+proc pinned_arrival {{clock name}} {{
+    set pins [get_pins -quiet $name]
+    if {{[llength $pins] != 1}} {{
+        error "flat_timing: the reference pin $name of $clock matches [llength $pins] pins"
+    }}
+    return [list -clock $clock -reference_pin $pins]
+}}
+
+"""
 
 
 class Session:
@@ -26,6 +41,7 @@ class Session:
 
     def __init__(self, path):
         self.tiles, self.buses, self.summary, self.paths = [], {}, {}, []
+        self.references = {}
         self.annotation = None
         finished = False
         with open(path) as handle:
@@ -38,6 +54,10 @@ class Session:
                     self.annotation = (int(fields[1]), int(fields[2]))
                 elif kind == "summary":
                     self.summary[fields[1]] = (float(fields[2]), float(fields[3]))
+                elif kind == "reference":
+                    if self.references.get(fields[1], fields[2]) != fields[2]:
+                        raise ValueError(f"{path}:{number}: a second reference pin for {fields[1]}")
+                    self.references[fields[1]] = fields[2]
                 elif kind == "bus":
                     self.buses[fields[1]] = (fields[2], int(fields[3]))
                 elif kind == "path":
@@ -75,7 +95,20 @@ class Session:
         return worst
 
 
-def run_session(arguments, mode, corner, view):
+def pinned_constraints(text, source, references):
+    """The constraints with every at_mean_arrival replaced by the reference pin that the views' session chose."""
+    calls = set(MEAN_CALL.findall(text))
+    if calls != set(references):
+        raise ValueError(f"{source} calls at_mean_arrival for {', '.join(sorted(calls)) or 'no clock'}, and the session "
+                         f"with the tile views chose reference pins for {', '.join(sorted(references)) or 'no clock'}")
+    pinned = MEAN_CALL.sub(lambda call: f"[pinned_arrival {call[1]} {{{references[call[1]]}}}]", text)
+    for number, line in enumerate(pinned.splitlines(), 1):
+        if "mean_arrival" in line.split("#")[0] or "mean_clock_arrival" in line.split("#")[0]:
+            raise ValueError(f"{source}:{number}: a mean arrival that can't be pinned: {line.strip()!r}")
+    return PINNED.format(source=source) + pinned
+
+
+def run_session(arguments, mode, corner, view, sdc=None):
     out = ROOT / arguments.out
     stem = f"{mode}_{corner}_{view}"
     result = out / f"{stem}.tsv"
@@ -91,7 +124,7 @@ def run_session(arguments, mode, corner, view):
         "TILE_NETLIST": arguments.tile_netlist,
         "TOP_SPEF": arguments.top_spef.format(corner=corner),
         "TILE_SPEF": arguments.tile_spef.format(corner=corner),
-        "SDC": arguments.sdc.format(mode=mode),
+        "SDC": sdc or arguments.sdc.format(mode=mode),
     })
     command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", "1", str(ROOT / "scripts" / "flat_timing.tcl")]
     began = time.time()
@@ -138,16 +171,33 @@ def main():
         return 1
     os.makedirs(ROOT / arguments.out, exist_ok=True)
 
-    # One session for each mode, corner and view
+    # One session for each mode, corner and view: the tile views first, then
+    # the flat design on the same port budgets (pinned_constraints)
     sessions, failed = {}, []
-    jobs = [(mode, corner, view) for mode in arguments.modes for corner in arguments.corners for view in ("flat", "model")]
+    cases = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
+
+    def flat_job(mode, corner):
+        model = sessions.get(f"{mode}_{corner}_model")
+        if model is None:
+            return f"{mode}_{corner}_flat", None, "no session with the tile views to take the port budgets from", 0.0
+        source = arguments.sdc.format(mode=mode)
+        try:
+            text = pinned_constraints((ROOT / source).read_text(), source, model.references)
+        except ValueError as error:
+            return f"{mode}_{corner}_flat", None, str(error), 0.0
+        pinned = ROOT / arguments.out / f"{mode}_{corner}_flat.sdc"
+        pinned.write_text(text)
+        return run_session(arguments, mode, corner, "flat", str(pinned))
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        for stem, session, error, seconds in pool.map(lambda job: run_session(arguments, *job), jobs):
-            print(f"{'ran' if session else 'ERROR'} {stem}: {seconds:.0f} s{' ' + error if error else ''}")
-            if session:
-                sessions[stem] = session
-            else:
-                failed.append(stem)
+        for batch in ([lambda mode=mode, corner=corner: run_session(arguments, mode, corner, "model") for mode, corner in cases],
+                      [lambda mode=mode, corner=corner: flat_job(mode, corner) for mode, corner in cases]):
+            for stem, session, error, seconds in pool.map(lambda job: job(), batch):
+                print(f"{'ran' if session else 'ERROR'} {stem}: {seconds:.0f} s{' ' + error if error else ''}")
+                if session:
+                    sessions[stem] = session
+                else:
+                    failed.append(stem)
     if failed:
         print(f"FAIL flat_timing: {len(failed)} sessions did not run ({', '.join(failed)})")
         return 1
@@ -163,6 +213,8 @@ def main():
         for corner in arguments.corners:
             flat, model = sessions[f"{mode}_{corner}_flat"], sessions[f"{mode}_{corner}_model"]
             where = f"{mode} {corner}"
+            for clock, pin in sorted(model.references.items()):
+                print(f"note {where}: {clock} port budgets count from {pin} in both sessions")
 
             # Whole design
             for check in ("setup", "hold"):

@@ -4,6 +4,15 @@ set result [open $::env(RESULT) w]
 source [file join [file dirname [info script]] flat_design.tcl]
 puts $result "tiles\t[join $tiles ,]"
 
+# The reference pin that the port budgets of each clock count from, as the
+# constraints chose it (at_mean_arrival)
+if {[array exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+        set comma [string first , $key]
+        puts $result "reference\t[string range $key 0 [expr {$comma - 1}]]\t[string range $key [expr {$comma + 1}] end]"
+    }
+}
+
 # Nets without parasitics
 report_parasitic_annotation > $::env(RESULT).annotation
 set report [open $::env(RESULT).annotation]

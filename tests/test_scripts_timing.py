@@ -47,6 +47,23 @@ def test_session_that_stops_fails(tmp_path):
     assert "FAIL flat_timing: 2 sessions did not run" in output
 
 
+def test_flat_session_takes_the_views_reference(tmp_path):
+    code, output = flat(tmp_path, "--sdc", str(CASES / "tiny_top_mean.sdc"))
+    assert "ran func_fast_model" in output and "ran func_fast_flat" in output, output
+    found = re.search(r"note func fast: sym_clk port budgets count from (\S+) in both sessions", output)
+    assert found, output
+    pinned = (tmp_path / "func_fast_flat.sdc").read_text()
+    assert "at_mean_arrival" not in pinned.split("proc pinned_arrival")[1]
+    assert f"[pinned_arrival sym_clk {{{found[1]}}}]" in pinned
+
+
+def test_unpinned_mean_arrival_fails(tmp_path):
+    code, output = flat(tmp_path, "--sdc", str(CASES / "tiny_top_mean_hidden.sdc"))
+    assert code == 1
+    assert "ERROR func_fast_flat: " in output and "calls at_mean_arrival for no clock" in output, output
+    assert "FAIL flat_timing: 1 sessions did not run (func_fast_flat)" in output
+
+
 def test_missing_parasitics_fail(tmp_path):
     code, output = flat(tmp_path, "--sdc", str(CASES / "tiny_top.sdc"), "--top-spef", str(tmp_path / "none.spef"))
     assert code == 1
