@@ -86,3 +86,5 @@ setup sizing round on the routes,tcd_tile,final,-1.050,-388.987,0.042,,0,86994,1
 whole sign-off after the sizing round,tcd_tile,sign-off,-1.050,-388.9,0.033,,0,86994,1057800,tile_loop_closure.rst
 bands sized by their cells eco stage,tcd_top,eco,-0.335,-0.986,-0.076,,0,45451,846252,top_floorplan.rst
 bands sized by their cells final,tcd_top,final,0.153,0.000,0.061,,0,45558,848003,top_floorplan.rst
+release 1.0 make signoff from a clean clone,tcd_tile,sign-off,-1.050,-389.1,0.032,,0,87179,1057897,release_1_0.rst
+release 1.0 make signoff from a clean clone,tcd_top,sign-off,0.147,0.000,0.061,,0,46809,854813,release_1_0.rst
