@@ -11,8 +11,9 @@ tile. The front end's 128-bit ADC bus crosses the block in exactly 6 cycles.
 The block is configured over APB3 and runs on ``sym_clk`` (125 MHz) and
 ``apb_clk`` (25 MHz, asynchronous).
 
-The block is not signed off. The open items at the end list what is missing,
-with their figures. Every figure here names its run record and commit. A
+The block is not signed off. Release 1.0 was built by one ``make signoff``
+from a clean checkout of commit dd30e68 (Release 1.0, runs/release_1_0.rst).
+The open items at the end list what is missing, with their figures. Every figure here names its run record and commit. A
 figure marked *estimate* rests on the tile's abstract or timing views, or on
 typical-corner models only.
 
@@ -81,9 +82,8 @@ The block is about 3:1, long from west to east. Tiles 0 to 3 run from west to
 east in the order of the ADC bus, each with its port's SRAM mirrored (MX)
 below it, its pins facing the tile.
 
-The outline below is that of the floorplan of commit dd08258, whose top was
-routed on the tile's early views (runs/top_floorplan.rst). Its whole sign-off
-run has not been made yet.
+The outline below is that of the floorplan of commit dd08258
+(runs/top_floorplan.rst), which release 1.0 rebuilt unchanged.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -187,20 +187,18 @@ chip's own drop up to those pins comes on top and is the chip's budget.
      - Metal1 rails (0.44 um), Metal5 over the SRAMs (2.0 um every
        10.08 um), TopMetal1 and TopMetal2 straps of 2.2 um every 75.6 um
      - 1.5% per rail
-     - 0.213% VDD, 0.141% VSS (estimate)
+     - 0.447% VDD, 0.215% VSS (estimate)
    * - ``tcd_tile``
      - Metal1 rails (0.44 um), vertical TopMetal1 straps of 2.2 um every
        75.6 um, which are its pins
      - 1.5% per rail
-     - passes
+     - 0.090% VDD, 0.089% VSS
 
-The top's drop comes from its fifth whole sign-off run (Sign-off of the top,
-bc26e55) and the tile's from its whole run (Sign-off of the tile, e94cd71).
+Both drops come from the release 1.0 sign-off runs (Release 1.0, dd30e68).
 The top's figure is an estimate because each tile counts there as the current
-at its pins. The block draws about 384 mW on the testbench's workload
-(typical corner, tiles counted with 77.57 mW each from the tile's own run), or
-about 320 mA at 1.2 V, which is an estimate (Whole sign-off from a clean
-checkout, 463d08c).
+at its pins. The block draws about 386 mW on the testbench's workload
+(typical corner, tiles counted with 78.1 mW each from the tile's own run), or
+about 322 mA at 1.2 V, which is an estimate (same run).
 
 
 Halos and keep-outs
@@ -236,17 +234,17 @@ at 40 ns and each shifts its own chains.
    * - ``sym_clk``
      - 8 ns (shift 40 ns)
      - at most 4.6 ns, skew at most 0.6 ns over both levels
-     - latest 3.989 ns and skew 0.391 ns at the slow corner, 1.663 ns and
-       0.155 ns at the fast corner, over 23,854 registers of both levels
+     - latest 4.368 ns and skew 0.361 ns at the slow corner, 1.795 ns and
+       0.140 ns at the fast corner, over 23,854 registers of both levels
    * - ``apb_clk``
      - 40 ns, asynchronous
      - not set
-     - port registers within 0.237 ns of their mean
+     - port registers within 0.159 ns of their mean (functional mode)
 
-The ``sym_clk`` figures are measured flat on both levels' final databases
-(Whole sign-off from a clean checkout, 463d08c), and the port skews by the
-top's fifth sign-off run (bc26e55). The ``sym_clk`` port registers lie within
-0.072 ns of the mean arrival.
+The ``sym_clk`` figures are measured flat on both levels' final databases,
+and the port skews by the top's sign-off run (both Release 1.0, dd30e68). The
+``sym_clk`` port registers lie within 0.089 ns of the mean arrival in
+functional mode.
 
 The block's port budgets count from the mean clock arrival at its registers.
 The chip therefore balances ``sym_clk`` so that the block's registers and the
@@ -255,7 +253,7 @@ with it are clocked together. The block's pin is a sink whose own insertion
 is the one that the top's Liberty views give for the ``sym_clk`` pin at each
 corner, and the chip delivers the clock to it that much earlier than to its
 neighbours' registers. With the slow-corner figures above, the block's
-registers are clocked 3.60 to 3.99 ns after its pin.
+registers are clocked 4.01 to 4.37 ns after its pin.
 
 
 Resets
@@ -344,11 +342,12 @@ and loads an output with at most 15 fF.
      - 20 ns in and out
      - ``scan_out`` strobed against the falling edge
 
-The top's sign-off passes every budget, with setup +0.246 ns at the slow
-corner and hold +0.028 ns at the fast corner (Sign-off of the top, fifth
-whole run, bc26e55). These slacks are estimates, since the top is timed on
-the tile's Liberty views. Flat timing of both final databases meets every top
-path (Whole sign-off from a clean checkout, 463d08c).
+The top's sign-off passes every budget, with setup +0.147 ns at the slow
+corner and hold +0.061 ns at the fast corner (Release 1.0, dd30e68). These
+slacks are estimates, since the top is timed on the tile's Liberty views.
+Flat timing of both final databases meets every top path, and every path
+across a tile pin reads within 0.05 ns of the views in both modes at both
+corners (Release 1.0; Flat timing against the tile's views).
 
 
 Latency
@@ -413,8 +412,8 @@ low, so each chain's last bit changes after the falling edge.
      - 1,934
      - all in the top
 
-The lengths come from the scan shift simulation of the final netlists (Whole
-sign-off from a clean checkout, 463d08c). The new order moves no register
+The lengths come from the scan shift simulation of the final netlists
+(Release 1.0, dd30e68). The new order moves no register
 between chains. A full load takes 2,977 shifts, or 119 us at 25 MHz.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1
@@ -461,29 +460,21 @@ Open items
      - Figure
    * - Tile setup slack
      - -1.050 ns at the slow corner in the add-compare-select loop, TNS
-       -389 ns, after the tile's final sizing round (Closing the tile's
-       add-compare-select loop). Flat timing shows the same loop.
+       -389 ns, after the tile's final sizing round (Release 1.0; Closing the
+       tile's add-compare-select loop). Flat timing shows the same loop.
    * - Top's ``levels`` check
      - open while the tile's own sign-off does not pass
    * - Top die and utilization
      - 8.69 mm² against the goal of 8.3 mm², starting at 38.7% against 52%
-       (Top floorplan, bands and zones sized by their cells)
-   * - Whole sign-off of the current layouts
-     - the top passes 28 checks, slack and equivalence among them, with
-       ``levels`` and the die goal open; the tile fails ``antenna`` (9 nets
-       of its sizing round, which the flow now repairs) besides its slack
-       (Top floorplan, Whole sign-off of the new layout)
-   * - Flat timing against the tile's views
-     - the 8 hops from the ``scan_in`` ports into tile 0 read up to
-       0.077 ns apart from flat timing on the views, against 0.05 ns; every
-       other comparison agrees within 0.05 ns (same record)
+       (Top floorplan, bands and zones sized by their cells; Release 1.0)
    * - Kit's extra rule decks on the top
-     - decks 0 and 4 have not ended in any run (over 4 hours on the 24.96 um
-       layout)
+     - every deck ended without a marker on the hand-built top of the same
+       floorplan, with the tiles as black boxes (2 hours 32 minutes); the
+       run on the release 1.0 top is given in The kit's extra rule decks on
+       the top
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked
 
 Each row names its run record. The other figures in these notes come from the
-whole sign-off from a clean checkout (463d08c) and the top's fifth whole
-sign-off run (bc26e55), unless they name another.
+release 1.0 run (dd30e68), unless they name another.
