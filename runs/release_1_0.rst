@@ -108,8 +108,31 @@ are gone from signoff/pending. ``signoff run signoff/tcd_tile.toml --only antenn
 passed (48 s).
 
 The tile's record run started at 02:48, while the hand-off was being collected, and wrote
-runs/signoff.csv in the clone before the manifest was written at 02:59, so the manifest names its commit
-``dd30e68+changes``; the only changed file was that table of figures.
+runs/signoff.csv in the clone before the manifest was written at 02:59, so the manifest named its commit
+``dd30e68+changes``; the only changed file was that table of figures. With the clone's files back at
+commit dd30e68, the manifest was written again by the same ``scripts/handoff.py collect`` command (04:25):
+``26 views of commit dd30e68``, every file and checksum as before, and its check passed.
+
+Whole runs with the renewed records
+-----------------------------------
+
+The whole ``signoff run`` of each level again, on the same databases, with the pending list and the
+records of commit 62680af (03:26 to 04:20, tile with ``-j 4``, then the top with ``-j 8``)::
+
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -1.0497 ns (at least 0), ...
+    SIGNOFF OPEN tcd_tile (not signed off): 28 passed; open: slack; not applicable: frozen, macros,
+    rebuilt, levels, faults
+
+    OPEN  levels       0 of 1 items passed
+            fail tcd_tile: build/signoff/tcd_tile/report.json says OPEN
+    OPEN  goals        4 of 5 items passed
+            fail die_area_um2: 8.6854e+06 (at most 8.3e+06)
+    SIGNOFF OPEN tcd_top (not signed off): 29 passed; open: levels, goals; not applicable: frozen,
+    rebuilt, faults
+
+Every failing check of the two runs has its row on the pending list, and each of the list's rows for
+these levels' checks still fails; the list's other rows are those of the own scripts.
 
 Own scripts
 -----------

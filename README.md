@@ -23,7 +23,9 @@ In that run the tile's `signoff` ended FAIL with 26 checks passing. Its setup sl
 failed only because the pending list still named 9 nets that the final stage now repairs. Every net meets
 the rule. The top's `signoff` ended OPEN with 28 checks passing: `levels` waits on the tile, the die misses
 its goal, and `record` held the earlier outline's figures. Those records are now renewed and the stale rows
-are gone. The misses that stay, each in signoff/pending:
+are gone. The whole runs again on the same databases with the renewed records end SIGNOFF OPEN at both
+levels: the tile with 28 checks passing and slack open, the top with 29 passing and `levels` and its die
+goal open (runs/release_1_0.rst). The misses that stay, each in signoff/pending:
 
 1. `tcd_tile:slack`: setup -1.050 ns (TNS -389 ns, 1,565 of 9,545 endpoints, slow corner) in the
    add-compare-select loop.
@@ -156,8 +158,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. On a fresh clone of
-commit 71dfbf8 with an empty HOME it passed in 7 min 18 s (12 min 40 s on commit 2c8d84d, with the
-machine busy with layout runs), where the earlier order of the same checks took 22 to 25 minutes.
+commit c36bcec with an empty HOME it passed in 9 min (539 s), with the machine busy with sign-off runs
+(7 min 18 s on commit 71dfbf8), where the earlier order of the same checks took 22 to 25 minutes.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
