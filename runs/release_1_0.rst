@@ -110,7 +110,7 @@ passed (48 s).
 The tile's record run started at 02:48, while the hand-off was being collected, and wrote
 runs/signoff.csv in the clone before the manifest was written at 02:59, so the manifest named its commit
 ``dd30e68+changes``; the only changed file was that table of figures. With the clone's files back at
-commit dd30e68, the manifest was written again by the same ``scripts/handoff.py collect`` command (04:25):
+commit dd30e68, the manifest was written again by the same ``scripts/handoff.py collect`` command (04:20):
 ``26 views of commit dd30e68``, every file and checksum as before, and its check passed.
 
 Whole runs with the renewed records
