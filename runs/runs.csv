@@ -88,3 +88,4 @@ bands sized by their cells eco stage,tcd_top,eco,-0.335,-0.986,-0.076,,0,45451,8
 bands sized by their cells final,tcd_top,final,0.153,0.000,0.061,,0,45558,848003,top_floorplan.rst
 release 1.0 make signoff from a clean clone,tcd_tile,sign-off,-1.050,-389.1,0.032,,0,87179,1057897,release_1_0.rst
 release 1.0 make signoff from a clean clone,tcd_top,sign-off,0.147,0.000,0.061,,0,46809,854813,release_1_0.rst
+second sizing round on the release database,tcd_tile,final,-1.103,-284.567,0.048,,0,86994,1066040,tile_loop_closure.rst

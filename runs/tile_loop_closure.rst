@@ -150,6 +150,32 @@ The next step is the loop's structure in the RTL, the compare of every pair of p
 coset sums, which saved 0.5 ns of cells in a synthesis of the loop alone (runs/tile_loop_timing.rst) and
 which the corrected planned size now allows.
 
+A second sizing round on the release's database
+-----------------------------------------------
+
+The tile's final stage (flow/tcd_tile/eco.tcl, unchanged, 8 threads) was run once more in a scratch build.
+Its input was the release 1.0 tile's final database and that database's extracted parasitics, which stood
+in for the fill stage and the route stage's extraction. This is a figure only: the flow keeps one round.
+04:24 to 05:26 on 2026-12-23, beside the top's extra rule decks::
+
+    Routed: setup -1.050 ns at slow, hold 0.042 ns at fast, 0 slew and 0 capacitance misses
+       final |       0 |    1983 |        0 |      0 |     0 |    +0.9% |   -0.996 |     -763.8 |     -204.4 |   1035 | u_acs.kept_registers_0.decision[1]
+    ECO: 0 new cells, 4681 nets routed again
+    [INFO ANT-0002] Found 9 net violations.     (the stage's repair left 0)
+
+========================= ========= =========== ========= =============
+final stage               WNS       TNS         hold      area (um2)
+========================= ========= =========== ========= =============
+release 1.0 (one round)   -1.050    -389.2      +0.042    1,056,890
+a second round            -1.103    -284.6      +0.048    1,066,040
+========================= ========= =========== ========= =============
+
+The round sized 1,983 cells up and estimated -0.996 ns on the old wires. Once the 4,681 changed nets were
+routed again and extracted, the worst endpoint (``u_acs.kept_registers_0.decision[9]``) read 0.053 ns worse
+than before the round, while the total fell by 105 ns. Sizing on the routes spreads the gain over the loop's
+many endpoints and gives the worst path nothing: its cells are already sized, and the moved cells' new
+routes take back what the estimate promised. More rounds of this kind are not a way to close the loop.
+
 Sign-off of the tile after the sizing round
 -------------------------------------------
 

@@ -99,7 +99,8 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
 1. The tile's setup slack: -1.050 ns (TNS -389 ns) in the add-compare-select loop after the final stage's
    sizing round on the extracted routes. Three changes were tried at the cause (runs/tile_loop_closure.rst).
    A wire model set from the routes was worse at global route and was dropped. A band for the loop was far
-   worse at placement and was dropped. The sizing round took the slack from -1.259 to -1.050 ns. The worst
+   worse at placement and was dropped. The sizing round took the slack from -1.259 to -1.050 ns. A second round, run once on the release's
+   database, left the worst path at -1.103 ns and the TNS at -285 ns, so the flow keeps one. The worst
    paths take 8.4 to 8.7 ns of cell delay on the routes, so the next step is the loop's structure in the
    RTL. Comparing every pair of predecessors from their coset sums saved 0.5 ns of cells in a synthesis of
    the loop alone, but added about 7,000 cells (runs/tile_loop_timing.rst). By an estimate at the tile's
