@@ -467,11 +467,6 @@ Open items
    * - Top die and utilization
      - 8.69 mm² against the goal of 8.3 mm², starting at 38.7% against 52%
        (Top floorplan, bands and zones sized by their cells; Release 1.0)
-   * - Kit's extra rule decks on the top
-     - every deck ended without a marker on the hand-built top of the same
-       floorplan, with the tiles as black boxes (2 hours 32 minutes); the
-       run on the release 1.0 top is given in The kit's extra rule decks on
-       the top
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked

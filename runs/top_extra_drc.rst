@@ -40,4 +40,17 @@ On the release 1.0 top
 ----------------------
 
 The same command on the release 1.0 build (``build/signoff/tcd_top_extra`` of that clone), started at
-02:47. Where it stands is below.
+02:47 beside the release's sign-off runs and own scripts::
+
+    PASS  drc          3 of 3 items passed, 9682 s
+            note: black boxes, not checked inside: tcd_tile (passed in .../signoff/tcd_tile/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL tcd_top_extra (not signed off): 1 passed; not run: ...
+
+862 KLayout rules, no marker, and no shape or cell of the database missing from the GDS. Extra deck 2
+ended at 03:01, extra 1 at 03:04, extra 5 at 03:11, extra 3 at 03:12, the well and front-end decks at
+03:17 and 03:18, the back-end deck at 03:23, extra deck 4 at 04:46 and extra deck 0 at 05:28 (2 hours 41
+minutes). The tile report that the note names is the tile's whole run on the release database, whose
+``drc`` passed with every deck. The top of release 1.0 passes the kit's main and extra rule decks; density
+is not checked.

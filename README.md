@@ -64,7 +64,7 @@ tile's and the top's whole `signoff` runs on their final databases, and the own 
 | Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 | release 1.0, top `electrical` |
 | Top port skew | at most 0.5 ns | 0.259 ns | release 1.0, top `clocks` |
 | Top LVS | clean | clean (the tile and the SRAM as black boxes) | release 1.0, top `lvs` |
-| Top DRC | clean | the kit's main decks pass; main and extra decks pass on the hand-built top of the same floorplan, with the tiles as black boxes (runs/top_extra_drc.rst) | release 1.0, top `drc`; `signoff run signoff/tcd_top_extra.toml --only drc` |
+| Top DRC | clean | the kit's main and extra decks pass (862 rules, the tiles as black boxes, each checked by its own run with every deck); density not checked | release 1.0, top `drc`, and `signoff run signoff/tcd_top_extra.toml --only drc` on the release top, 2 h 41 min (runs/top_extra_drc.rst) |
 | Top equivalence with scan stitched | every macro input driven alike | `equiv` 6 of 6 and `rtl` 6 of 6, every register decided | release 1.0, top `equiv`, `rtl` |
 | Clock insertion, flat, slow corner | at most 4.6 ns | 4.368 ns | release 1.0, `clock-flat` |
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.361 ns (fast corner 0.140 ns) | release 1.0, `clock-flat` |
@@ -88,7 +88,8 @@ both levels (frozen), the bench, coverage and mutants bars at both levels, the r
 configuration crossing, the constraints of both modes at both levels, the power grids, the channels within
 25 um, scan stitching with its flush simulation, the clock trees of both levels, the tile's size and die,
 every check of the tile's sign-off but slack, and every check of the top's but `levels` and its die goal:
-equivalence, routing, antennas, slack, electrical limits, clocks, IR drop, LVS and the kit's main DRC decks.
+equivalence, routing, antennas, slack, electrical limits, clocks, IR drop, LVS and the kit's main DRC decks,
+with the extra decks on their own run (runs/top_extra_drc.rst).
 The own scripts pass but for the top's starting utilization and the tile's loop seen flat. Flat timing agrees
 with the tile's views within 0.05 ns everywhere. `make handoff` collects both levels' views with a
 manifest, and doc/integration.rst gives chip integration the outline, pins, budgets, clocks, resets, scan
@@ -99,8 +100,9 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
 1. The tile's setup slack: -1.050 ns (TNS -389 ns) in the add-compare-select loop after the final stage's
    sizing round on the extracted routes. Three changes were tried at the cause (runs/tile_loop_closure.rst).
    A wire model set from the routes was worse at global route and was dropped. A band for the loop was far
-   worse at placement and was dropped. The sizing round took the slack from -1.259 to -1.050 ns. A second round, run once on the release's
-   database, left the worst path at -1.103 ns and the TNS at -285 ns, so the flow keeps one. The worst
+   worse at placement and was dropped. The sizing round took the slack from -1.259 to -1.050 ns. A second
+   round, run once on the release's database, left the worst path at -1.103 ns and the TNS at -285 ns, so
+   the flow keeps one. The worst
    paths take 8.4 to 8.7 ns of cell delay on the routes, so the next step is the loop's structure in the
    RTL. Comparing every pair of predecessors from their coset sums saved 0.5 ns of cells in a synthesis of
    the loop alone, but added about 7,000 cells (runs/tile_loop_timing.rst). By an estimate at the tile's
@@ -112,11 +114,7 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    strip, without which the global route overflowed (46,127). The north band's units cannot move beside
    the SRAMs, because every wire between the bands would then pass through a channel or a zone
    (runs/top_floorplan.rst).
-3. The kit's extra rule decks on the release's top layout: the run started at 02:47 with its own `--out`.
-   runs/top_extra_drc.rst gives where it stands. On the hand-built top of the same floorplan every deck
-   ended without a marker in 2 hours 32 minutes, with the tiles as black boxes, which the tile's own run
-   checks with every deck.
-4. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
+3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
    specification and reports eight broken copies of the tile. Sign-off still counts the drain changes as
@@ -124,7 +122,7 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    and the other survivor (the gate's test enable held high) change only when the gate is open. The reset
    sweep of the configuration crossing runs the unit on its own, with ideal clocks at a 5:1 ratio and no
    metastability model.
-5. The kit's density rules are not checked: the block carries no metal fill.
+4. The kit's density rules are not checked: the block carries no metal fill.
 
 ## Tools
 
@@ -174,7 +172,7 @@ again on the level's routed database (flow/model_checks.tcl): with the derates o
 slew, and a reset's value without the clock latency that the model writer subtracts. Each corner writes
 `model_checks_<corner>.report.csv` beside its view. The kit's extra rule decks on
 the top are a target of their own, `make signoff-top-extra-drc`, since they take hours on this die (2 hours
-32 minutes on the hand-built top of runs/top_extra_drc.rst). From an empty `build/`, `make -k -j3 signoff
+41 minutes on the release 1.0 top, runs/top_extra_drc.rst). From an empty `build/`, `make -k -j3 signoff
 handoff` took 3 hours 22 minutes (runs/release_1_0.rst).
 `make handoff` collects both levels' hand-off views from their final databases into `build/handoff/`,
 with a manifest of each view's source and checksum and the pin-order files of the west and east edges
