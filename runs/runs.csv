@@ -89,3 +89,11 @@ bands sized by their cells final,tcd_top,final,0.153,0.000,0.061,,0,45558,848003
 release 1.0 make signoff from a clean clone,tcd_tile,sign-off,-1.050,-389.1,0.032,,0,87179,1057897,release_1_0.rst
 release 1.0 make signoff from a clean clone,tcd_top,sign-off,0.147,0.000,0.061,,0,46809,854813,release_1_0.rst
 second sizing round on the release database,tcd_tile,final,-1.103,-284.567,0.048,,0,86994,1066040,tile_loop_closure.rst
+SRAMs on the core edge and a 20 um capture strip,tcd_top,global route repaired,-12.964,-376.262,-0.346,1600,,45304,839701,top_floorplan.rst
+north band at 0.67 for the die goal,tcd_top,global route repaired,-10.929,-615.045,-0.138,80641,,46262,853884,top_floorplan.rst
+compare of all coset pairs,tcd_tile,placement,-0.294,-106.128,0.089,,,94115,1092996,tile_loop_closure.rst
+compare of all coset pairs,tcd_tile,post-tree repair,-0.468,-260.200,0.044,,,95325,1120989,tile_loop_closure.rst
+compare of all coset pairs,tcd_tile,global route repaired,-1.079,-1430.017,0.050,0,,95464,1124391,tile_loop_closure.rst
+placement buffers of one or two loads removed,tcd_tile,placement,-1.330,-1469.909,0.089,,,72497,914078,tile_loop_closure.rst
+placement buffers of one or two loads removed,tcd_tile,global route repaired,-1.932,-2495.830,0.047,0,,73864,945028,tile_loop_closure.rst
+Metal2 adjustment 0.40,tcd_tile,global route repaired,-1.311,-1614.812,0.023,0,,86995,1046834,tile_loop_closure.rst

@@ -222,3 +222,64 @@ The router was still at 163 markers in its seventh pass over the 4,693 nets (fro
 when this was written, so no extracted figure of the second round exists. If it loses as much of its
 estimate on the new routes as the first round did (0.23 ns), it gains little, and the loop's structure
 remains the step that can close it.
+
+Further attempts on the loop
+----------------------------
+
+Four more changes were judged on 2026-12-23, each at the repaired global route, as the baseline above was.
+Each ran at three threads, by hand from the committed scripts with one change in a scratch copy, on the
+release 1.0 inputs (commit dd30e68). None of them was committed. Worst slack at the slow corner, in ns:
+
+=================================== ========= =========== =========== =========== ==============
+change                              placement after tree  global      TNS at      cell area at
+                                                          route       global      global route
+                                                          repaired    route       (um2)
+=================================== ========= =========== =========== =========== ==============
+none (release 1.0)                  -0.377    -0.572      -1.221      -1,584      1,043,783
+compare of all coset pairs (RTL)    -0.294    -0.468      -1.079      -1,430      1,124,391
+placement buffers removed           -1.330    -1.457      -1.932      -2,496      945,028
+Metal2 adjustment 0.40 (not 0.65)   -0.377    -0.572      -1.311      -1,615      1,046,834
+=================================== ========= =========== =========== =========== ==============
+
+Compare of all coset pairs. Each pair of predecessors was compared on all four pairs of their coset sums, so
+that the coset choice and the branch-metric select leave the compare. The later predecessor wins when one of
+its coset sums, with the path-metric offset, is below both of the earlier one's. The next path metric was
+formed from both coset sums of each branch and selected by winner and coset choice together. This is the
+restructure that the earlier synthesis of the loop alone put at 0.5 ns. The tile grew from 64,431 to 70,960
+cells and from 760,978 to 815,146 um2 in synthesis (``u_acs`` from 29,399 to 35,848 cells), and its outline
+from 1,207.68 x 1,288.98 um (1.557 mm2) to 1,244.64 x 1,326.78 um (1.651 mm2), over the goal of 1.6 mm2.
+At the global route the loop's endpoints gained 0.13 to 0.17 ns (decisions -0.99 against -1.16 ns, path
+metrics -1.07 against -1.20 ns), and the look-ahead metrics, which start at the same decision registers,
+now lead at -1.08 ns (``u_lookahead.metric_b[450]``). The gain is a tenth of the miss, the look-ahead path
+is as long, and the tile's die would break its goal, so the change was not made. It was not run through the
+bench.
+
+Placement buffers removed. Timing-driven global placement leaves about 20,000 buffers in the tile (``place*``,
+19,980 in the release's final database), and 13,566 of them drive one or two loads. The worst routed path
+holds several in series on short nets (``place38647`` and ``place38646``, two ``sg13g2_buf_1`` on 9.6 and
+4.4 fF, 0.30 ns). They were removed at the start of the placement stage
+(``[INFO RSZ-0026] Removed 13566 buffers.``) and left to the stage's repairs. The tile lost 10% of its cell
+area and 0.7 ns of slack: on the placement's wires the buffers serve as repeaters, and the bounded repairs
+put back only 1,166 of them.
+
+Metal2 adjustment. With 0.40 instead of 0.65 on Metal2, short nets keep more Metal2, Metal4's demand fell from
+148,472 to 83,977, and the routes before repair read -1.995 ns against -2.046 ns. After the stage's repair the
+tile read -1.311 ns, 0.09 ns worse than the baseline, so the setting stays.
+
+Synthesis delay target. ABC maps each unit against a required time, and with ``map -D 5000`` and the same
+target for ``upsize`` and ``dnsize``, the netlists of ``u_acs`` and ``u_lookahead`` came out with the same gate
+count and area as with the clock period. ABC's view of the units is set by their unbuffered high-fanout nets (its
+``stime`` reports 41 ns for ``u_acs`` and 220 ns for the look-ahead), so no target below those reaches the
+loop's cones. The run stopped after synthesis.
+
+What limits the loop
+~~~~~~~~~~~~~~~~~~~~
+
+Every failing path starts at the loop's decision registers, either through the entry select, the coset sums
+and the compare back to the decisions and path metrics, or through the newest symbol, the ISI sum and the
+slicer into the look-ahead metrics. On the final database of release 1.0 the decisions read -1.05 ns, the
+path metrics -0.95 ns and the look-ahead metrics -0.75 ns (the final stage's ``setup_endpoints.rpt``). About
+2 ns of the worst path is buffering of the select values, the coset choice and the winners across the
+loop's patch of the tile. A faster compare alone leaves the look-ahead within 0.3 ns of the loop, so closing
+the tile needs both cycles shortened by about 0.8 to 1.1 ns. In the plan each of them is one cycle by
+definition, and no change to that pipeline was made.

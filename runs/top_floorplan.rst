@@ -160,3 +160,55 @@ earlier layout, no longer exist: tile 3's scan outputs now feed the top's first 
 agree within 0.039 ns. The new misses are the hops from the ports into tile 0, which before the reorder ran
 from the top's lock-up latches. They were not traced. Flat hold there is met at both corners (the worst
 top-to-tile hold is +0.498 ns slow and +0.147 ns fast).
+
+A lower south band and a denser north band
+------------------------------------------
+
+Two more outlines were tried on 2026-12-23, each from the floorplan to the repaired global route at six threads.
+They ran by hand from the committed scripts on the release 1.0 inputs (the top's synthesis and the tile's
+repair-stage views of commit dd30e68), with the settings below changed in a scratch copy. Neither change was
+committed.
+
+* South band. Each SRAM stands on the core's south edge, so its lower halo lies outside the core, and the
+  capture strip is 20 um instead of 40 um. The band is 162.54 um instead of 189.00 um.
+* North band. The same south band, and the north band sized for the die goal, with its cells at 0.67 of its
+  rows instead of 0.52. The band is 189.00 um instead of 241.92 um.
+
+The floorplan script reported::
+
+    Outline: west zone 40.32, east zone 40.32, south band 162.54, north band 241.92, die 5005.92 x 1708.56 um
+    Outline: west zone 40.32, east zone 40.32, south band 162.54, north band 189.00, die 5005.92 x 1655.64 um
+
+=============================== ==================== ==================== ====================
+figure                          release 1.0          lower south band     and denser north
+=============================== ==================== ==================== ====================
+die                             8.69 mm2             8.55 mm2             8.29 mm2
+starting utilization            38.69%               41.13%               48.69%
+global route overflow           0                    1,600                80,641
+setup, repaired global route    -0.407 ns            -12.964 ns           -10.929 ns
+hold, repaired global route     +0.024 ns            -0.346 ns            -0.138 ns
+=============================== ==================== ==================== ====================
+
+The starting utilization is that of ``scripts/check_hold_area.py`` on each floorplan database. With the
+lower south band, global routing overflowed where the capture logic meets the SRAMs' pin edges, mostly on
+Metal3 (``Total 1804903 625504 34.66% 7 / 4 / 1600``). About 660 of the overflow lay in the south band and
+900 in the channels and zones beside the tiles. A sym_clk reset net to the PCS registers of port 0 detoured through that region and read
+-12.96 ns as a recovery path. The 40 um strip stays. The denser north band met the die goal, but the cells that
+it could not hold spread into the zones and the south band. Their wires to the north band then crossed the
+tile row in the channels, and global routing overflowed 80,641 times (``Total 1557603 764789 49.10% 15 / 13 /
+80641``). Even that layout started at 48.69%, below the accepted 51%.
+
+Where 52% would need logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 52% the top's 699,000 um2 of cells need 1.34 mm2 of free core. The tile row and the SRAM row take the rest
+of an outline whose width is set by the tiles. Beside the SRAMs and in the capture strip, the south band has
+about 0.55 mm2 of rows, and only the capture logic and the PCS registers (80,000 um2) connect there. Every
+other unit of a port feeds the tile's north edge or the APB registers. To start at 52%, the south band would
+need about 286,000 um2 of cells, which means about three of the four MSE monitors. One monitor needs about 290
+wires across the tile row (samples, taps and results), and only Metal2 and Metal4 in the three channels and
+two zones can carry them, about 640 tracks in all, of which the present layout already uses about 215. Its
+80,000 um2 would also fill its port's rows beside the SRAM to about 70%. This was worked out from the
+floorplan's figures and was not run. With the plan's arrangement (the SRAM row below the tiles, the capture
+logic beside it and every other unit above the tiles), the starting utilization stays near 39% and the die
+near 8.7 mm2. Only a change to that arrangement can move them, and none was made.

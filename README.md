@@ -28,7 +28,7 @@ levels: the tile with 28 checks passing and slack open, the top with 29 passing 
 goal open (runs/release_1_0.rst). The misses that stay, each in signoff/pending:
 
 1. `tcd_tile:slack`: setup -1.050 ns (TNS -389 ns, 1,565 of 9,545 endpoints, slow corner) in the
-   add-compare-select loop.
+   add-compare-select loop, with eight attempts recorded.
 2. `tcd_top:levels`: the tile's run does not pass.
 3. `tcd_top:goals`: the die is 8.69 mm2 against 8.3 mm2.
 4. `check_hold_area` and `check_top_floorplan`: the top starts at 38.7% utilization against 52%.
@@ -97,23 +97,25 @@ chains and bring-up.
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. The tile's setup slack: -1.050 ns (TNS -389 ns) in the add-compare-select loop after the final stage's
-   sizing round on the extracted routes. Three changes were tried at the cause (runs/tile_loop_closure.rst).
-   A wire model set from the routes was worse at global route and was dropped. A band for the loop was far
-   worse at placement and was dropped. The sizing round took the slack from -1.259 to -1.050 ns. A second
-   round, run once on the release's database, left the worst path at -1.103 ns and the TNS at -285 ns, so
-   the flow keeps one. The worst
-   paths take 8.4 to 8.7 ns of cell delay on the routes, so the next step is the loop's structure in the
-   RTL. Comparing every pair of predecessors from their coset sums saved 0.5 ns of cells in a synthesis of
-   the loop alone, but added about 7,000 cells (runs/tile_loop_timing.rst). By an estimate at the tile's
-   mean cell area and 54% starting utilization, that needs about 0.15 mm2 more die, and the die goal
-   leaves 0.04 mm2. The top's `levels` check waits for the tile's sign-off, and flat timing
-   shows the same loop.
+1. The tile's setup slack: -1.050 ns (TNS -389 ns) after the final stage's sizing round on the extracted
+   routes. Every failing path starts at the add-compare-select loop's decision registers. Eight changes were
+   tried at the cause (runs/tile_loop_closure.rst). A wire model set from the routes and a band for the loop
+   were worse before detailed routing. The sizing round took the slack from -1.259 to -1.050 ns and stays in
+   the flow, and a second round left -1.103 ns. Comparing every pair of predecessors on their coset sums, in
+   the RTL, gained 0.14 ns at the global route but added 7% of cell area and would give a die of 1.651 mm2
+   over the goal of 1.6 mm2, so it was not made. Removing the placement's buffers cost 0.7 ns and a lower
+   Metal2 adjustment 0.09 ns. A tighter delay target in synthesis left the loop's gate count and area as
+   they were. The look-ahead's one-cycle path starts at the same registers and reads -0.75 ns, so a faster
+   compare alone cannot close the tile, and in the plan each of the two paths is one cycle. The top's `levels`
+   check waits for the tile's sign-off, and flat timing shows the same loop.
 2. The top's die, 8.69 mm2 against the goal of 8.3 mm2, and its starting utilization, 38.7% against 52%.
-   Every band and zone is sized by its cells at 52%. The south band keeps the SRAM row and a 40 um capture
-   strip, without which the global route overflowed (46,127). The north band's units cannot move beside
-   the SRAMs, because every wire between the bands would then pass through a channel or a zone
-   (runs/top_floorplan.rst).
+   Every band and zone is sized by its cells at 52%, but the south band's rows beside the SRAMs and in the
+   40 um capture strip serve only the capture logic, since every other unit of a port feeds the tile's north
+   edge. Three other outlines were tried (runs/top_floorplan.rst). Without the strip, and with the SRAMs on the
+   core's edge and a 20 um strip, global routing overflowed at the SRAMs' pin edges (46,127 and 1,600). A
+   north band sized for the die goal (8.29 mm2) overflowed 80,641 times in the channels and still started at
+   48.7%. Moving a port's MSE monitor beside its SRAM would take about 290 wires through channels and zones
+   that have about 640 tracks in all.
 3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
