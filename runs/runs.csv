@@ -97,3 +97,4 @@ compare of all coset pairs,tcd_tile,global route repaired,-1.079,-1430.017,0.050
 placement buffers of one or two loads removed,tcd_tile,placement,-1.330,-1469.909,0.089,,,72497,914078,tile_loop_closure.rst
 placement buffers of one or two loads removed,tcd_tile,global route repaired,-1.932,-2495.830,0.047,0,,73864,945028,tile_loop_closure.rst
 Metal2 adjustment 0.40,tcd_tile,global route repaired,-1.311,-1614.812,0.023,0,,86995,1046834,tile_loop_closure.rst
+setup repair on all endpoints at global route,tcd_tile,global route repaired,-1.073,-1186.767,0.035,0,,87351,1056834,tile_loop_closure.rst

@@ -226,7 +226,7 @@ remains the step that can close it.
 Further attempts on the loop
 ----------------------------
 
-Four more changes were judged on 2026-12-23, each at the repaired global route, as the baseline above was.
+Five more changes were judged on 2026-12-23, each at the repaired global route, as the baseline above was.
 Each ran at three threads, by hand from the committed scripts with one change in a scratch copy, on the
 release 1.0 inputs (commit dd30e68). None of them was committed. Worst slack at the slow corner, in ns:
 
@@ -239,6 +239,7 @@ none (release 1.0)                  -0.377    -0.572      -1.221      -1,584    
 compare of all coset pairs (RTL)    -0.294    -0.468      -1.079      -1,430      1,124,391
 placement buffers removed           -1.330    -1.457      -1.932      -2,496      945,028
 Metal2 adjustment 0.40 (not 0.65)   -0.377    -0.572      -1.311      -1,615      1,046,834
+setup repair on all endpoints       -0.377    -0.572      -1.073      -1,187      1,056,834
 =================================== ========= =========== =========== =========== ==============
 
 Compare of all coset pairs. Each pair of predecessors was compared on all four pairs of their coset sums, so
@@ -265,6 +266,19 @@ put back only 1,166 of them.
 Metal2 adjustment. With 0.40 instead of 0.65 on Metal2, short nets keep more Metal2, Metal4's demand fell from
 148,472 to 83,977, and the routes before repair read -1.995 ns against -2.046 ns. After the stage's repair the
 tile read -1.311 ns, 0.09 ns worse than the baseline, so the setting stays.
+
+Setup repair on all endpoints. The global-route stage bounds its setup repair to the worst fifth of the
+failing endpoints and 300 moves. Without the bound (``-repair_tns 100 -max_iterations 5000``) the repair ran
+one pass of 3,500 moves and estimated -0.859 ns. The stage took 56 minutes, against about 9 with the bound
+in the release run::
+
+    3500* |      15 |    2034 |      501 |      0 |   641 |    +1.2% |   -0.866 |    -1008.8 |    -1211.9 |   1919 | u_lookahead.metric_b\[88\]
+    final |      15 |    2154 |      501 |      0 |   671 |    +1.2% |   -0.859 |     -995.0 |    -1131.7 |   1862 | u_lookahead.metric_a\[512\]
+
+Once the moved cells were routed again the tile read -1.073 ns, 0.15 ns better than the bounded repair, with
+the TNS down by a quarter (decisions -1.07, path metrics -0.97, look-ahead metrics -0.91 ns). The stage keeps
+its bound, since the gain is a seventh of the miss and the final stage's sizing round works on the same
+endpoints after extraction.
 
 Synthesis delay target. ABC maps each unit against a required time, and with ``map -D 5000`` and the same
 target for ``upsize`` and ``dnsize``, the netlists of ``u_acs`` and ``u_lookahead`` came out with the same gate

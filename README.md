@@ -28,7 +28,7 @@ levels: the tile with 28 checks passing and slack open, the top with 29 passing 
 goal open (runs/release_1_0.rst). The misses that stay, each in signoff/pending:
 
 1. `tcd_tile:slack`: setup -1.050 ns (TNS -389 ns, 1,565 of 9,545 endpoints, slow corner) in the
-   add-compare-select loop, with eight attempts recorded.
+   add-compare-select loop, with nine attempts recorded.
 2. `tcd_top:levels`: the tile's run does not pass.
 3. `tcd_top:goals`: the die is 8.69 mm2 against 8.3 mm2.
 4. `check_hold_area` and `check_top_floorplan`: the top starts at 38.7% utilization against 52%.
@@ -98,14 +98,15 @@ chains and bring-up.
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
 1. The tile's setup slack: -1.050 ns (TNS -389 ns) after the final stage's sizing round on the extracted
-   routes. Every failing path starts at the add-compare-select loop's decision registers. Eight changes were
+   routes. Every failing path starts at the add-compare-select loop's decision registers. Nine changes were
    tried at the cause (runs/tile_loop_closure.rst). A wire model set from the routes and a band for the loop
    were worse before detailed routing. The sizing round took the slack from -1.259 to -1.050 ns and stays in
    the flow, and a second round left -1.103 ns. Comparing every pair of predecessors on their coset sums, in
    the RTL, gained 0.14 ns at the global route but added 7% of cell area and would give a die of 1.651 mm2
    over the goal of 1.6 mm2, so it was not made. Removing the placement's buffers cost 0.7 ns and a lower
-   Metal2 adjustment 0.09 ns. A tighter delay target in synthesis left the loop's gate count and area as
-   they were. The look-ahead's one-cycle path starts at the same registers and reads -0.75 ns, so a faster
+   Metal2 adjustment 0.09 ns. Setup repair on every endpoint at the global route gained 0.15 ns, in a
+   stage of 56 minutes instead of about 9. A tighter delay target in synthesis left the loop's gate count
+   and area as they were. The look-ahead's one-cycle path starts at the same registers and reads -0.75 ns, so a faster
    compare alone cannot close the tile, and in the plan each of the two paths is one cycle. The top's `levels`
    check waits for the tile's sign-off, and flat timing shows the same loop.
 2. The top's die, 8.69 mm2 against the goal of 8.3 mm2, and its starting utilization, 38.7% against 52%.
