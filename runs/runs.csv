@@ -98,3 +98,5 @@ placement buffers of one or two loads removed,tcd_tile,placement,-1.330,-1469.90
 placement buffers of one or two loads removed,tcd_tile,global route repaired,-1.932,-2495.830,0.047,0,,73864,945028,tile_loop_closure.rst
 Metal2 adjustment 0.40,tcd_tile,global route repaired,-1.311,-1614.812,0.023,0,,86995,1046834,tile_loop_closure.rst
 setup repair on all endpoints at global route,tcd_tile,global route repaired,-1.073,-1186.767,0.035,0,,87351,1056834,tile_loop_closure.rst
+MSE monitors beside the SRAMs,tcd_top,global placement (stopped: RSZ-2008 at overflow 0.634),,,,,,,,top_floorplan.rst
+MSE monitors beside the SRAMs without timing-driven placement,tcd_top,detailed placement (stopped: DPL-0017),,,,,,,,top_floorplan.rst

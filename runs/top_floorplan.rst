@@ -198,6 +198,33 @@ it could not hold spread into the zones and the south band. Their wires to the n
 tile row in the channels, and global routing overflowed 80,641 times (``Total 1557603 764789 49.10% 15 / 13 /
 80641``). Even that layout started at 48.69%, below the accepted 51%.
 
+Each port's MSE monitor beside its SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third outline put each port's MSE monitor in the south band below its tile, as an inclusive region from
+the core's south edge to the tile's halo over the tile's width, and sized the north band without the
+monitors (scratch copy of the same inputs, eight threads)::
+
+    Cell area: west 23261, east 9057, north 290892, south 375606 um2
+    Outline: west zone 40.32, east zone 40.32, south band 189.00, north band 124.74, die 5005.92 x 1617.84 um
+    Cells beside SRAM 0: 4699
+
+That outline would give a die of 8.10 mm2 and start at 57.18%, but it could not be placed. Each region holds
+about 74,000 um2 of monitor and 20,000 um2 of capture logic in about 135,000 um2 of rows beside the SRAM and
+in the strip. Timing-driven global placement warned that its density of 0.60 was too low for the free area,
+stayed at an overflow of 0.634, and stopped when its buffering met a net from port 3's monitor to the north
+band. At a density of 0.75 the warning went, but the overflow and the stop were the same::
+
+    [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+    [CRITICAL RSZ-2008] buffering pin g_port\[3\].u_mse.take_q$_DFF_PN0_/Q: wire step options empty
+
+Without timing-driven placement, global placement ended, the stage's design repair added 9,692 buffers, and
+detailed placement could not fit the monitors' cells into their regions
+(``[ERROR DPL-0017] cannot place instance g_port\[0\].u_mse.g_pair\[2\].older2\[0\]$_DFF_P_.``). The
+crossing of the tile row was therefore not judged. Half a monitor (two of its pairs) would fit the rows, but
+by the same sums it gives a die of about 8.4 mm2 and a start of about 46%, so neither figure passes and it
+was not run.
+
 Where 52% would need logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -209,6 +236,6 @@ need about 286,000 um2 of cells, which means about three of the four MSE monitor
 wires across the tile row (samples, taps and results), and only Metal2 and Metal4 in the three channels and
 two zones can carry them, about 640 tracks in all, of which the present layout already uses about 215. Its
 80,000 um2 would also fill its port's rows beside the SRAM to about 70%. This was worked out from the
-floorplan's figures and was not run. With the plan's arrangement (the SRAM row below the tiles, the capture
+floorplan's figures before the run above. With the plan's arrangement (the SRAM row below the tiles, the capture
 logic beside it and every other unit above the tiles), the starting utilization stays near 39% and the die
 near 8.7 mm2. Only a change to that arrangement can move them, and none was made.

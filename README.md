@@ -112,11 +112,12 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
 2. The top's die, 8.69 mm2 against the goal of 8.3 mm2, and its starting utilization, 38.7% against 52%.
    Every band and zone is sized by its cells at 52%, but the south band's rows beside the SRAMs and in the
    40 um capture strip serve only the capture logic, since every other unit of a port feeds the tile's north
-   edge. Three other outlines were tried (runs/top_floorplan.rst). Without the strip, and with the SRAMs on the
+   edge. Four other outlines were tried (runs/top_floorplan.rst). Without the strip, and with the SRAMs on the
    core's edge and a 20 um strip, global routing overflowed at the SRAMs' pin edges (46,127 and 1,600). A
    north band sized for the die goal (8.29 mm2) overflowed 80,641 times in the channels and still started at
-   48.7%. Moving a port's MSE monitor beside its SRAM would take about 290 wires through channels and zones
-   that have about 640 tracks in all.
+   48.7%. With each port's MSE monitor in a region beside its SRAM (8.10 mm2 by the outline), the monitors'
+   cells could not be placed in their regions (DPL-0017), and each monitor also needs about 290 wires
+   through channels and zones that have about 640 tracks in all.
 3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
