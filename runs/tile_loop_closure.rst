@@ -294,6 +294,9 @@ and the compare back to the decisions and path metrics, or through the newest sy
 slicer into the look-ahead metrics. On the final database of release 1.0 the decisions read -1.05 ns, the
 path metrics -0.95 ns and the look-ahead metrics -0.75 ns (the final stage's ``setup_endpoints.rpt``). About
 2 ns of the worst path is buffering of the select values, the coset choice and the winners across the
-loop's patch of the tile. A faster compare alone leaves the look-ahead within 0.3 ns of the loop, so closing
+loop's patch of the tile. On the same path the capturing decision register's clock arrives 0.25 ns before
+the launching register's (2.084 against 2.336 ns, of which pessimism removal returns 0.084 ns), so a tree
+that balances the loop's registers more tightly could give back up to about 0.17 ns. That was not tried.
+A faster compare alone leaves the look-ahead within 0.3 ns of the loop, so closing
 the tile needs both cycles shortened by about 0.8 to 1.1 ns. In the plan each of them is one cycle by
 definition, and no change to that pipeline was made.

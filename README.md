@@ -161,8 +161,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. On a fresh clone of
-commit c36bcec with an empty HOME it passed in 9 min (539 s), with the machine busy with sign-off runs
-(7 min 18 s on commit 71dfbf8), where the earlier order of the same checks took 22 to 25 minutes.
+commit 7a351d2 with an empty HOME it passed in 7 min 49 s (469 s), and in 9 min (539 s) on commit c36bcec
+with the machine busy with sign-off runs, where the earlier order of the same checks took 22 to 25 minutes.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
