@@ -367,21 +367,21 @@ Latency
      - 6
    * - Tile input to decision, L
      - at most 22 cycles
-     - ``SURVIVOR_DEPTH`` + 5 = 19
-     - 19
+     - ``SURVIVOR_DEPTH`` + 5 = 17
+     - 17
    * - ``eq<p>`` to ``pcs<p>``, pair delays 0
      -
-     - L + 2 = 21
+     - L + 2 = 19
      -
    * - Sample to its decision in a capture word
      -
-     - L - 1 = 18 words
+     - L - 1 = 16 words
      - checked by the capture run
 
 Both latencies are fixed and never depend on the traffic. A cycle without
-``eq<p>_valid`` is a gap, and ``pcs<p>_valid`` repeats the pattern of gaps 21
-cycles later. The measured figures are the testbench's, from the tile's
-sign-off on the frozen RTL (4b5cf86). A pair with a nonzero delay waits that
+``eq<p>_valid`` is a gap, and ``pcs<p>_valid`` repeats the pattern of gaps 19
+cycles later. The measured figures are the testbench's, from the locked
+bench on the RTL at survivor depth 12. A pair with a nonzero delay waits that
 many accepted beats before its sample reaches the tile.
 
 

@@ -164,7 +164,7 @@ Ports of tcd_top
 Ports of tcd_tile
 =================
 
-The tile has one parameter, ``SURVIVOR_DEPTH`` (default 14, accepted 12 to
+The tile has one parameter, ``SURVIVOR_DEPTH`` (default 12, accepted 12 to
 16). All pins except the resets and the scan controls are on ``sym_clk``.
 
 .. list-table::
@@ -252,18 +252,18 @@ Timing at the ports
    * - From
      - To, in cycles
    * - Tile ``in_valid`` and ``in_data`` (accepted word)
-     - ``out_valid`` and ``out_data`` after L = SURVIVOR_DEPTH + 5 (19 at
-       depth 14)
+     - ``out_valid`` and ``out_data`` after L = SURVIVOR_DEPTH + 5 (17 at
+       depth 12)
    * - Tile accepted word
      - ``echo_valid`` and ``echo_data`` after 1
    * - Tile ``adc_in``
      - ``adc_out`` after 1
    * - ``eq<p>`` beat, all pair delays 0
-     - ``pcs<p>`` after L + 2 (21 at depth 14)
+     - ``pcs<p>`` after L + 2 (19 at depth 12)
    * - Top ``adc_in``
      - ``adc_out`` after 6
    * - Sample in a capture word
-     - Its decision in the word L - 1 later (18 at depth 14)
+     - Its decision in the word L - 1 later (16 at depth 12)
 
 Each port takes and gives one symbol per sym_clk cycle without a break, or 1
 Gb/s at 8 bits per symbol. A pair with a delay d waits for d further accepted

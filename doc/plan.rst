@@ -92,7 +92,7 @@ samples and decisions side by side without a wire across the tile.
 
 The instances in ``tcd_top`` are ``u_tile0`` to ``u_tile3`` and ``u_ram0`` to
 ``u_ram3``. The top instantiates the tile without a parameter override, so the
-survivor depth is set by the default of ``SURVIVOR_DEPTH``. It is 14, and any
+survivor depth is set by the default of ``SURVIVOR_DEPTH``. It is 12, and any
 depth from 12 to 16 is accepted. The depth moves the tile's size more than
 anything else.
 
@@ -341,11 +341,11 @@ traffic, because all stages move in each cycle. The specification's limit is
 
    * - SURVIVOR_DEPTH
      - L (cycles)
-   * - 12
+   * - 12 (default)
      - 17
    * - 13
      - 18
-   * - 14 (default)
+   * - 14
      - 19
    * - 15
      - 20
@@ -424,9 +424,9 @@ reaches the core then ends cycle a + L + 1, or cycle f if that is later, and
 the core gets no further edge until ``enable`` rises again. If ``enable``
 rises in cycle e after the gate has closed, the first edge that reaches the
 core ends cycle e + 1 and loads E0 with the word at the pins in that cycle.
-For example, at depth 14 (L = 19) a port disabled in running traffic has
-a = f. Its core gets 20 edges after the one that loads the last word, and the
-19th of them clears ``out_valid`` after that word's decision. If the stream
+For example, at depth 12 (L = 17) a port disabled in running traffic has
+a = f. Its core gets 18 edges after the one that loads the last word, and the
+17th of them clears ``out_valid`` after that word's decision. If the stream
 stopped 30 cycles before the disable, the last edge ends cycle f.
 
 
@@ -583,9 +583,9 @@ register stage.
 
 The echo register adds one cycle to the sample and none to the decision, so a
 decision in word i belongs to the sample in word i - (L - 1). For example, at
-depth 14 (L = 19) a sample at the tile's pins in cycle 100 leaves the echo in
-cycle 101 and its decision leaves the tile in cycle 119. If cycle 101 is
-captured as word 20, the decision is in word 38, 18 words later. The offset
+depth 12 (L = 17) a sample at the tile's pins in cycle 100 leaves the echo in
+cycle 101 and its decision leaves the tile in cycle 117. If cycle 101 is
+captured as word 20, the decision is in word 36, 16 words later. The offset
 holds across gaps, because both sides are fixed in cycles.
 
 Start and read have handshakes of their own. The sym_clk side decides each
@@ -880,7 +880,8 @@ and the east zone holds the ADC east register.
 
 The sizes are derived from the cell area and the target utilization, which a
 script of ours measures as standard-cell area over the core less macros and
-their halos. The tile is sized at the largest accepted depth (16).
+their halos. The first estimate below sized the tile at the largest accepted
+depth (16). The flow sizes it from the cells of the synthesized depth.
 
 ::
 
@@ -931,7 +932,10 @@ The first synthesis replaced the estimate. At the planned depth of 14 the tile
 synthesizes to 68,535 cells and 787,000 um² (look-ahead 32,261 cells, loop
 28,391, survivors 6,731, input stage 1,270), and the top's own logic to about
 38,700 cells. Each survivor stage adds only about 470 cells, so no depth from
-12 to 16 comes near the estimated 19,000 cells, and the depth stays at 14. The
+12 to 16 comes near the estimated 19,000 cells. Release 1.0 was built at the
+planned 14. Since every accepted depth gives more than three times the estimate,
+release 1.1 takes 12, the accepted depth nearest it, which saves 192 scan flops
+and their survivor muxes and brings L to 17 cycles. The
 look-ahead table and the loop's mux trees are the function itself (160
 residual subtractors and slicers, 32 mux trees of 20 terms), so the corrected
 planned size is about 70,000 cells for the tile and 40,000 for the top's own

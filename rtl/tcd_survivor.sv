@@ -5,7 +5,7 @@
 // each symbol still leaves after the same number of cycles, and the column
 // valids mark which columns hold symbols.
 module tcd_survivor #(
-  parameter int DEPTH = 14
+  parameter int DEPTH = 12
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

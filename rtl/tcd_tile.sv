@@ -4,7 +4,7 @@
 // and the pipeline has drained. The enable, restart and drain control, the echo
 // register and the ADC bus stage stay on the free clock.
 module tcd_tile #(
-  parameter int SURVIVOR_DEPTH = 14
+  parameter int SURVIVOR_DEPTH = 12
 ) (
   input  logic         sym_clk,
   input  logic         sym_rst_n,

@@ -39,7 +39,7 @@ def verilator():
         pytest.fail("verilator is not installed")
 
 
-def run_bench(folder, tile_text, depth=14):
+def run_bench(folder, tile_text, depth=12):
     """Builds the bench around the given tile text and returns the simulation output."""
     tile = folder / "tcd_tile.sv"
     tile.write_text(tile_text)
