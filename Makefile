@@ -38,6 +38,13 @@ build/tcd_tile/synth/tcd_tile.v: build/tcd_tile/synth/inputs.sha
 	@test -n "$(TILE_RTL)" || { echo "designs/tcd_tile.json lists no RTL"; exit 1; }
 	LEVEL=tcd_tile OUT=$(@D) FILES="$(TILE_RTL)" $(YOSYS) -l $(@D)/synth.log -c flow/synth.tcl
 
+# Zero-wire timing of the loop and the look-ahead, read off the synthesized
+# tile before any placement
+build/tcd_tile/synth/zero_wire.log: build/tcd_tile/synth/tcd_tile.v scripts/zero_wire.tcl
+	NETLIST=$< sta -no_init -exit scripts/zero_wire.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^zero_wire' $@
+
 build/tcd_top/synth/inputs.sha: FORCE
 	@$(call fingerprint,$(TOP_RTL) $(TILE_RTL) flow/synth.tcl)
 
@@ -145,12 +152,13 @@ TILE_HANDOFF := $(foreach view,tcd_tile.gds tcd_tile.lef tcd_tile_slow.lib tcd_t
 	tcd_tile.func.sdc tcd_tile.shift.sdc,build/tcd_tile/final/$(view))
 
 # Targets by level and stage
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
+.PHONY: tile-synth tile-zero-wire tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
 .PHONY: tile-final tile-gds tile-final-views tile-views
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
 .PHONY: all synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
 
 tile-synth: build/tcd_tile/synth/tcd_tile.v
+tile-zero-wire: build/tcd_tile/synth/zero_wire.log
 tile-floorplan: build/tcd_tile/floorplan/tcd_tile.odb
 tile-pdn: build/tcd_tile/pdn/tcd_tile.odb
 tile-global: build/tcd_tile/global/tcd_tile.odb

@@ -35,3 +35,24 @@ proc report_stage {level stage} {
     report_checks -unconstrained -path_delay max -group_path_count 20 -format end > $folder/unconstrained.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
 }
+
+# Spread of the clock's arrival at one group of registers, slow corner
+proc report_register_skew {file label pattern} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[string match $pattern [get_full_name $pin]]} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register clock pin matches $pattern"
+    }
+    set arrivals [lsort -real $arrivals]
+    set first [lindex $arrivals 0]
+    set last [lindex $arrivals end]
+    set handle [open $file w]
+    puts $handle [format "%s: %d registers, clock arrival %.3f to %.3f ns, skew %.3f ns" \
+        $label [llength $arrivals] $first $last [expr {$last - $first}]]
+    close $handle
+    puts [exec cat $file]
+}

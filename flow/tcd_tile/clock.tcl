@@ -29,5 +29,6 @@ estimate_parasitics -placement
 
 report_stage tcd_tile clock
 report_clock_skew > build/tcd_tile/clock/skew.rpt
+report_register_skew build/tcd_tile/clock/loop_skew.rpt "loop" u_acs.*
 report_cts -out_file build/tcd_tile/clock/cts.rpt
 save_stage tcd_tile clock

@@ -29,3 +29,4 @@ write_verilog -remove_cells $fillers build/tcd_tile/final/tcd_tile.v
 write_parasitics build/tcd_tile/final/tcd_tile
 read_parasitics build/tcd_tile/final/tcd_tile {slow fast}
 report_stage tcd_tile final
+report_register_skew build/tcd_tile/final/loop_skew.rpt "loop" u_acs.*

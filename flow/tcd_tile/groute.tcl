@@ -32,5 +32,6 @@ global_route -end_incremental -congestion_report_file build/tcd_tile/groute/cong
 estimate_parasitics -global_routing
 
 report_stage tcd_tile groute
+report_register_skew build/tcd_tile/groute/loop_skew.rpt "loop" u_acs.*
 report_wire_length -global_route -summary
 save_stage tcd_tile groute
