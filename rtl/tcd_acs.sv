@@ -1,12 +1,12 @@
 // Select-add-compare loop of the 8-state trellis
 //
-// Every state picks its look-ahead entries with its own last decision and last
-// symbols, forms the coset sums of its four branches and keeps the smaller as
-// the branch metric. The radix-4 compare adds path metric differences, which
-// are ready early, to the difference of the late branch metrics, so no
-// full-width add sits in the loop. The winner only loads the decision and path
-// metric registers: the symbol of every branch is registered ahead of the
-// compare, and the histories are read through the decision afterwards.
+// Every state picks its look-ahead entries by the symbol of each branch first
+// and by its last decision last, so the decision registers drive only the
+// final level of the select. Each branch's coset sums are formed alone, for
+// the coset choice and branch metric, and with the path metric relative to
+// one predecessor, so the radix-4 compare is a plain compare of the smaller
+// totals. The candidate path metrics are added while the compare runs, and
+// the winner only loads the decision and path metric registers.
 module tcd_acs (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -31,8 +31,11 @@ module tcd_acs (
                                          4'b0100, 4'b1100, 4'b1000, 4'b0000};
 
   // Loop registers: the winning branch of each state, one copy for each pair's
-  // entry select and one for the histories, and the symbol of every branch
+  // entry select and one for the histories, and the symbol of every branch.
+  // Bit 0 of the decision is stored inverted, so that all of its registers
+  // reset to zero and none needs the inverters of a set flop.
   (* keep *) logic [7:0][3:0][3:0] decision;
+  logic [7:0][3:0][3:0]            select;
   (* keep *) logic [7:0][3:0]      history_decision;
   logic [7:0][3:0][3:0][4:0]       branch_choice;
 
@@ -43,8 +46,9 @@ module tcd_acs (
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       for (int k = 0; k < 4; k++) begin
+        select[p][k] = decision[p][k] ^ 4'b0001;
         for (int d = 0; d < 4; d++) begin
-          select_term[p][k][d] = {5{decision[p][k][d]}} & branch_choice[p][d][k];
+          select_term[p][k][d] = {5{select[p][k][d]}} & branch_choice[p][d][k];
         end
       end
     end
@@ -68,11 +72,16 @@ module tcd_acs (
     end
   end
 
-  // Entry select
-  logic [7:0][3:0][3:0] pick_a;
-  logic [7:0][3:0][3:0] pick_b;
-  logic [7:0][3:0]      pick_outer;
-  logic [7:0][3:0]      pick_negative;
+  // Entry select, by the symbol of each branch first and then by the decision,
+  // so that the decision registers drive the last level of the tree only
+  logic [7:0][3:0][3:0][3:0] branch_a;
+  logic [7:0][3:0][3:0][3:0] branch_b;
+  logic [7:0][3:0][3:0]      branch_outer;
+  logic [7:0][3:0][3:0]      branch_negative;
+  logic [7:0][3:0][3:0]      pick_a;
+  logic [7:0][3:0][3:0]      pick_b;
+  logic [7:0][3:0]           pick_outer;
+  logic [7:0][3:0]           pick_negative;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -82,12 +91,20 @@ module tcd_acs (
         pick_outer[p][k] = '0;
         pick_negative[p][k] = '0;
         for (int d = 0; d < 4; d++) begin
+          branch_a[p][k][d] = '0;
+          branch_b[p][k][d] = '0;
+          branch_outer[p][k][d] = '0;
+          branch_negative[p][k][d] = '0;
           for (int a = 0; a < 5; a++) begin
-            pick_a[p][k] |= {4{select_term[p][k][d][a]}} & metric_a[2 * d + p / 4][k][a];
-            pick_b[p][k] |= {4{select_term[p][k][d][a]}} & metric_b[2 * d + p / 4][k][a];
-            pick_outer[p][k] |= select_term[p][k][d][a] & outer[2 * d + p / 4][k][a];
-            pick_negative[p][k] |= select_term[p][k][d][a] & negative[2 * d + p / 4][k][a];
+            branch_a[p][k][d] |= {4{branch_choice[p][d][k][a]}} & metric_a[2 * d + p / 4][k][a];
+            branch_b[p][k][d] |= {4{branch_choice[p][d][k][a]}} & metric_b[2 * d + p / 4][k][a];
+            branch_outer[p][k][d] |= branch_choice[p][d][k][a] & outer[2 * d + p / 4][k][a];
+            branch_negative[p][k][d] |= branch_choice[p][d][k][a] & negative[2 * d + p / 4][k][a];
           end
+          pick_a[p][k] |= {4{select[p][k][d]}} & branch_a[p][k][d];
+          pick_b[p][k] |= {4{select[p][k][d]}} & branch_b[p][k][d];
+          pick_outer[p][k] |= select[p][k][d] & branch_outer[p][k][d];
+          pick_negative[p][k] |= select[p][k][d] & branch_negative[p][k][d];
         end
       end
     end
@@ -106,8 +123,28 @@ module tcd_acs (
     end
   end
 
-  // Branch metrics, per state s and predecessor i
+  // Path metrics of the predecessors relative to one of them, a different
+  // one for each state of a group, so that no difference drives more than two
+  // coset totals. Path metrics never spread by more than 120, so nine bits
+  // compare any two totals exactly. A restart starts from equal metrics.
+  logic [7:0][9:0]      start_metric;
+  logic [7:0][3:0][8:0] relative_metric;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      start_metric[p] = first ? 10'd0 : path_metric[p];
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        relative_metric[s][i] = first ? 9'd0 : path_metric[2 * i + s / 4][8:0] - path_metric[2 * (s % 4) + s / 4][8:0];
+      end
+    end
+  end
+
+  // Coset sums of every branch, per state s and predecessor i, alone and with
+  // the relative path metric
   logic [7:0][3:0][1:0][5:0] coset_sum;
+  logic [7:0][3:0][1:0][8:0] coset_total;
   logic [7:0][3:0]           coset_choice;
   logic [7:0][3:0][5:0]      branch_metric;
 
@@ -119,65 +156,36 @@ module tcd_acs (
         automatic logic [3:0] mask = COSET_B[j];
         coset_sum[s][i][0] = 6'(sum_low[p][mask[1:0]]) + 6'(sum_high[p][mask[3:2]]);
         coset_sum[s][i][1] = 6'(sum_low[p][~mask[1:0]]) + 6'(sum_high[p][~mask[3:2]]);
+        if (i == s % 4) begin
+          coset_total[s][i][0] = 9'(coset_sum[s][i][0]);
+          coset_total[s][i][1] = 9'(coset_sum[s][i][1]);
+        end else begin
+          coset_total[s][i][0] = 9'(sum_low[p][mask[1:0]]) + 9'(sum_high[p][mask[3:2]]) + relative_metric[s][i];
+          coset_total[s][i][1] = 9'(sum_low[p][~mask[1:0]]) + 9'(sum_high[p][~mask[3:2]]) + relative_metric[s][i];
+        end
         coset_choice[s][i] = coset_sum[s][i][1] < coset_sum[s][i][0];
         branch_metric[s][i] = coset_choice[s][i] ? coset_sum[s][i][1] : coset_sum[s][i][0];
       end
     end
   end
 
-  // Compare offsets, one per pair of predecessors of a state group: the metric
-  // difference plus one, clamped to -60..62. Path metrics never spread by more
-  // than 120, so eight bits hold the difference exactly, and beyond the clamp
-  // it decides the compare alone. A restart starts from equal metrics.
-  logic [7:0][9:0]           start_metric;
-  logic [1:0][3:0][3:0][7:0] offset;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      start_metric[p] = first ? 10'd0 : path_metric[p];
-    end
-    offset = '0;
-    for (int g = 0; g < 2; g++) begin
-      for (int i = 0; i < 4; i++) begin
-        for (int j = i + 1; j < 4; j++) begin
-          automatic logic signed [7:0] difference = path_metric[2 * j + g][7:0] - path_metric[2 * i + g][7:0] + 8'd1;
-          if (first) begin
-            offset[g][i][j] = 8'd1;
-          end else if (difference > 8'sd62) begin
-            offset[g][i][j] = 8'd62;
-          end else if (difference < -8'sd60) begin
-            offset[g][i][j] = -8'sd60;
-          end else begin
-            offset[g][i][j] = difference;
-          end
-        end
-      end
-    end
-  end
-
-  // Sign of (plus - minus + bias - 1), the three operands reduced carry-save
-  function automatic logic below(input logic [5:0] plus, input logic [5:0] minus, input logic [7:0] bias);
-    logic [7:0] x;
-    logic [7:0] y;
-    logic [7:0] total;
-    x = {2'b00, plus};
-    y = {2'b11, ~minus};
-    total = (x ^ y ^ bias) + {(x[6:0] & y[6:0]) | (x[6:0] & bias[6:0]) | (y[6:0] & bias[6:0]), 1'b0};
-    return total[7];
-  endfunction
-
-  // Radix-4 compare. Six compares give, for each pair of predecessors, whether
-  // the later one is strictly better, so ties go to the lower predecessor.
+  // Radix-4 compare of the smaller coset totals. Six compares give, for each
+  // pair of predecessors, whether the later one is strictly better, so ties
+  // go to the lower predecessor.
+  logic [7:0][3:0][8:0] branch_total;
   logic [7:0][3:0][3:0] later_less;
   logic [7:0][3:0]      winner;
-  logic [7:0][3:0][9:0] candidate;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       later_less[s] = '0;
       for (int i = 0; i < 4; i++) begin
+        branch_total[s][i] = coset_choice[s][i] ? coset_total[s][i][1] : coset_total[s][i][0];
+      end
+      for (int i = 0; i < 4; i++) begin
         for (int j = i + 1; j < 4; j++) begin
-          later_less[s][i][j] = below(branch_metric[s][j], branch_metric[s][i], offset[s / 4][i][j]);
+          automatic logic [8:0] difference = branch_total[s][j] - branch_total[s][i];
+          later_less[s][i][j] = difference[8];
         end
       end
       for (int i = 0; i < 4; i++) begin
@@ -189,7 +197,6 @@ module tcd_acs (
             winner[s][i] &= ~later_less[s][i][j];
           end
         end
-        candidate[s][i] = start_metric[2 * i + s / 4] + 10'(branch_metric[s][i]);
       end
     end
   end
@@ -214,13 +221,22 @@ module tcd_acs (
     end
   end
 
+  // Candidate path metric, its upper bits chosen by the carry of the lower
+  function automatic logic [9:0] select_add(input logic [9:0] base, input logic [5:0] step);
+    logic [6:0] low;
+    low = 7'(base[5:0]) + 7'(step);
+    return {low[6] ? base[9:6] + 4'd1 : base[9:6], low[5:0]};
+  endfunction
+
   // Path metric select
-  logic [7:0][9:0] next_metric;
+  logic [7:0][3:0][9:0] candidate;
+  logic [7:0][9:0]      next_metric;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       next_metric[s] = '0;
       for (int i = 0; i < 4; i++) begin
+        candidate[s][i] = select_add(start_metric[2 * i + s / 4], branch_metric[s][i]);
         next_metric[s] |= {10{winner[s][i]}} & candidate[s][i];
       end
     end
@@ -246,21 +262,40 @@ module tcd_acs (
   // own, and clears the history decision, which reads the histories as zero.
   // The loop is idle in that cycle: after a reset nothing is in flight, and an
   // enable rise follows at least one cycle without input.
+  logic [7:0][3:0][3:0] next_decision;
+
+  // The hold and restart are applied here and not in the registers' enable,
+  // because the kept registers are mapped apart from the winner's cone.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (restart) begin
+          next_decision[s][k] = 4'b0000;
+        end else if (valid) begin
+          next_decision[s][k] = winner[s] ^ 4'b0001;
+        end else begin
+          next_decision[s][k] = decision[s][k];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision <= {32{4'b0001}};
+      decision <= '0;
+    end else begin
+      decision <= next_decision;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       history_decision <= '0;
       branch_choice <= {128{5'b00100}};
     end else if (restart) begin
-      decision <= {32{4'b0001}};
       history_decision <= '0;
       branch_choice <= {128{5'b00100}};
     end else if (valid) begin
-      for (int s = 0; s < 8; s++) begin
-        for (int k = 0; k < 4; k++) begin
-          decision[s][k] <= winner[s];
-        end
-      end
       history_decision <= winner;
       branch_choice <= branch_symbol;
     end
