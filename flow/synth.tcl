@@ -6,6 +6,7 @@ set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set slow_lib $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set sram_lib $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+set period_ps 8000
 
 # The clock gate is instantiated in its wrapper, so sg13g2_slgcp_1 stays usable.
 # Delay cells are kept for hold repair in placement.
@@ -66,31 +67,12 @@ yosys rename -wire t:\$_*DFF*
 # Mapping
 dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
-
-# ABC has no flops in its library, so a register output is driven as by a
-# buf_1, which is about as strong as the flop's Q, and a register input loads
-# its cone with about one D pin.
-set constraints $out/abc.constr
-set handle [open $constraints w]
-puts $handle "set_driving_cell sg13g2_buf_1\nset_load 2.0"
-close $handle
-
-# The delay target lies below the logic's share of the period (about 6.7 ns),
-# because ABC times without wires and dnsize slows every path up to the target.
-# Buffer trees keep to the library's fanout limit of 8.
-set delay_ps 4000
-set abc_script "+strash;dch;map,-B,0.9,{D};topo;buffer,-p,-N,8;upsize,{D};dnsize,{D};upsize,{D};dnsize,{D};stime,-p"
-
-proc map_logic {} {
-    abc -liberty $::slow_lib {*}$::dont_use_args -constr $::constraints -D $::delay_ps -script $::abc_script
-    setundef -zero
-    splitnets
-    opt_clean -purge
-    hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
-}
-
-design -save registers_mapped
-map_logic
+abc -liberty $slow_lib {*}$dont_use_args -D $period_ps \
+    -script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 
 # Area by unit, before the hierarchy is flattened
 tee -o $out/check.txt check
@@ -99,22 +81,10 @@ tee -q -o $out/stat.json stat -json -liberty $slow_lib -liberty $sram_lib -top $
 tee -q -o $out/units.txt ls
 if {$count} {
     tee -o $out/kept.txt select -list kept_registers_* %m
-}
-
-# The tile's one-cycle paths run from the decision registers in u_acs through
-# u_lookahead, so the tile is mapped again as a whole for its netlist, and the
-# mapping by unit above serves only the report. The top keeps its mapping by
-# unit, since its floorplan finds each unit's cells by their names.
-if {$level eq "tcd_tile"} {
-    design -load registers_mapped
-}
-if {$count} {
     setattr -mod -unset keep_hierarchy kept_registers_*
 }
+
 flatten
-if {$level eq "tcd_tile"} {
-    map_logic
-}
 setattr -unset keep w:*
 opt_clean -purge
 autoname
