@@ -7,8 +7,9 @@ The review worked concrete cases through the plan and recomputed its budgets,
 and it kept only faults that it could show with a failing case. The plan was
 fixed for each accepted finding. Each row names the testbench run (by its
 ``+test=`` name) or the timing run that covers the case. The testbench runs
-named here pass at both levels at commit 0d31223. Where a row names a run
-that is not built or not passing, it says so.
+named here pass at both levels on the RTL of release 1.1 (survivor depth 12
+and the restructured loop, ``signoff run ... --only bench`` at both levels).
+Where a row names a run that is not built or not passing, it says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -28,9 +29,10 @@ that is not built or not passing, it says so.
        registered one-hot with AND-OR mux trees, the sums are carry-save,
        the coset min runs in parallel, and the decision register is
        duplicated.
-     - Placed slow-corner timing of the tile, loop path group with scan,
-       clock gates, OCV and uncertainty. It has been run, and the loop
-       misses its budget (see the placement records in ``runs/``).
+     - Slow-corner timing of the tile with scan, clock gates, OCV and
+       uncertainty. The loop misses: -1.050 ns on release 1.0's routed
+       tile, and -1.060 ns at the repaired global route of release 1.1's
+       RTL (runs/tile_loop_restructure.rst).
    * - R2
      - At depth 14 the flops and survivor muxes alone exceed the tile area
        that was planned. A fuller count gives about 640,000 um², and the
@@ -40,7 +42,8 @@ that is not built or not passing, it says so.
        are at least 150 um, the shadows moved to the north band, and the
        first estimate is a 1,040 × 1,110 um tile in a 4,550 × 1,510 um die.
      - First synthesis, recorded in ``runs/first_synthesis.rst``. The tile
-       and the top are larger than planned.
+       and the top are larger than planned, and the outline joined the
+       limits at RTL freeze as goals (tile 1.6 mm², top 8.3 mm²).
    * - R3
      - At the fast corner an ADC hop between tiles gives about 0.45 ns of
        data delay against about 0.65 ns needed with the skew between tiles.
@@ -49,9 +52,10 @@ that is not built or not passing, it says so.
      - Delay cells at each tile's ``adc_in`` sized by the hop hold budget,
        and a lock-up latch at the end of each tile chain and of the top's
        segment
-     - Flat timing script at the fast corner in both modes, every hop
-       listed, and the hold-buffer area script. The flat timing script is
-       not built yet.
+     - Flat timing script (``make flat-timing``) at the fast corner in both
+       modes, every hop listed, and the hold-buffer area script. On the
+       release 1.0 databases every hop meets hold flat (+0.062 ns worst,
+       runs/release_1_0.rst).
    * - R4
      - A sample at the tile pins in cycle 100 is echoed in cycle 101, and
        its decision leaves in cycle 100 + L. In the capture SRAM they are

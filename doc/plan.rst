@@ -299,6 +299,15 @@ winning predecessor (its last symbol followed by the first entry of its
 history), and Hp takes the whole starting history of all states. When v2 is 0
 all loop registers hold.
 
+Inside the loop the entry of each branch is selected by its registered symbol
+first and by the decision last, so only a four-term AND-OR follows the
+decision register. Each coset total of state s carries the predecessor's path
+metric relative to one fixed predecessor of s, and the compare takes the
+smaller of the two totals of each branch and compares them as 9-bit numbers.
+That is exact while the path metrics of the predecessors lie within 195 of
+each other, far above the 120 that they can reach. Bit 0 of each decision
+register is stored inverted, so that every copy resets to 0.
+
 The winner drives about 55 loads when it also steers the histories and the
 symbols, and the buffer trees for that fanout cost about 4 ns after
 placement. The decision register is therefore kept in several copies through
@@ -316,8 +325,9 @@ output register takes cv[N-1] as ``out_valid`` and, when it is set, column N-1
 of state B as ``out_data``, otherwise 0.
 
 After reset the tile's registers are 0, except restart_pending, which is 1,
-the one-hot decision and symbol registers, which point at index 0 and symbol
-0, and the ADC stage, which has no reset.
+the one-hot symbol registers, which point at symbol 0, and the ADC stage,
+which has no reset. The decision registers also point at index 0, which is
+0 in their storage, since bit 0 is kept inverted.
 
 
 Latency
@@ -1048,9 +1058,10 @@ Internal paths
    * - Path
      - Budget
    * - Tile loop E2 to E3
-     - At most 6.0 ns of cells, clock-to-output and setup included
+     - 8 ns less uncertainty, and at zero wire at least 1.3 ns better than
+       release 1.0's netlist
    * - Look-ahead E1 to E2
-     - About 5.5 ns
+     - At zero wire at least 1.0 ns better than release 1.0's netlist
    * - SRAM read, ``A_CLK`` to the read register
      - 5.3 ns plus a short wire
    * - Top ports
@@ -1071,6 +1082,15 @@ winner's fanout was buffered across the whole tile and the loop's registers
 were spread over it. Timing-driven global placement, the decision copies and
 the registered branch symbols described above bring the placed tile to
 -0.38 ns (runs/tile_loop_timing.rst).
+
+Release 1.0 reached those 6.0 ns at zero wire and still missed by about
+1.0 ns once routed, with about 2 ns of buffering on the worst path. Since
+1.05 × (6.0 + 2.0) + 0.24 = 8.64 ns, a budget in cells alone lets a change
+pass that misses again after routing. A change to either path is therefore
+timed at zero wire against release 1.0's own netlist (``make tile-zero-wire``)
+and must gain the margins in the table before it is placed. Release 1.0 reads
++1.210 ns on the loop and +0.476 ns on the look-ahead there
+(runs/tile_loop_restructure.rst).
 
 
 Clock insertion
@@ -1317,8 +1337,9 @@ them. The last MSE window of the matching candidate is checked as well.
        on all four ports. Commits land while the streams are paused, and the
        MSE results are polled during traffic. Port 0 then restarts with a
        tap set and 22 words that drive two compared path metrics 62 or more
-       apart, which reaches the clamp of the loop's compare offsets; the
-       vector generator checks that spread in the model.
+       apart. Release 1.0's compare clamped its offsets there, and the run
+       now exercises the same spread in the relative totals; the vector
+       generator checks that spread in the model.
 
 All eleven runs pass with the sign-off configurations of both levels (the
 lock, design and bench checks of the sign-off run), and together they reach

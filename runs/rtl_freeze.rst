@@ -1,12 +1,42 @@
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 4b5cf86. Every later result in runs/ (routing, GDS, hand-off
-views and the sign-off runs) is built from that RTL, and ``git diff 4b5cf86 -- rtl/`` is empty at each
-commit that records one. From now on an RTL change needs a reason from a report, a review or a failing test,
-named in its commit message, and it reopens the levels that it touches.
+Release 1.1
+-----------
 
-The last two changes before the freeze came from the layout and sign-off runs:
+The RTL of both levels is frozen again at commit 56a114c for release 1.1. ``git diff 56a114c -- rtl/`` is
+empty at each later commit that records a result. Two changes reopened the tile after release 1.0:
+
+============================= ========== ===============================================================
+change                        commit     reason
+============================= ========== ===============================================================
+survivor depth 12             10b29c1    every accepted depth gives more than three times the size
+                                         estimate, so the depth nearest it is taken (doc/plan.rst)
+loop restructure (tcd_acs)    c5fe006    release 1.0's routed tile misses setup by 1.050 ns, every
+                                         failing path starting at the decision registers
+============================= ========== ===============================================================
+
+The tile's figures decide it as far as they go. Of the candidates judged at the repaired global route, this
+RTL reads -0.934 ns against -1.269 ns at depth 12 alone (runs/tile_loop_restructure.rst). It misses the
+plan's zero-wire bar for the loop (it gains 0.437 ns of the 1.3 ns asked) and gains only 0.024 ns on the
+look-ahead. The carry-save look-ahead, which passed its own bar, was left out because of its area.
+
+The bench, coverage and mutants were run on this RTL at both levels (``signoff run --only
+lock,design,bench,coverage,mutants``): the tile 14 of 14 bench items, 100% of lines and branches, mutants
+29 of 30 and control mutants 15 of 20; the top 15 of 15, 100% and 100%, mutants 28 of 30 and 20 of 20. The
+decoder latency is 17 cycles. The loop's restructure got one review against the requirements and the plan
+(doc/design_review.rst, fourth review), whose co-simulation of the old and the new loop agreed in every
+cycle. The new compare is exact while the path metrics of a state's predecessors lie within 195 of each
+other; a proof of that by induction did not finish in 900 s and is not claimed.
+
+Release 1.0
+-----------
+
+The RTL of both levels was frozen at commit 4b5cf86. Every result of release 1.0 in runs/ (routing, GDS,
+hand-off views and the sign-off runs) is built from that RTL. An RTL change needs a reason from a report, a
+review or a failing test, named in its commit message, and it reopens the levels that it touches.
+
+The last changes before that freeze came from the layout and sign-off runs:
 
 ========================= ========== ==================================================================
 change                    commit     reason

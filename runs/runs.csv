@@ -100,3 +100,14 @@ Metal2 adjustment 0.40,tcd_tile,global route repaired,-1.311,-1614.812,0.023,0,,
 setup repair on all endpoints at global route,tcd_tile,global route repaired,-1.073,-1186.767,0.035,0,,87351,1056834,tile_loop_closure.rst
 MSE monitors beside the SRAMs,tcd_top,global placement (stopped: RSZ-2008 at overflow 0.634),,,,,,,,top_floorplan.rst
 MSE monitors beside the SRAMs without timing-driven placement,tcd_top,detailed placement (stopped: DPL-0017),,,,,,,,top_floorplan.rst
+release 1.0 netlist: loop at zero wire,tcd_tile,synthesis,1.210,,,,,64066,757273,tile_loop_restructure.rst
+release 1.0 netlist: look-ahead at zero wire,tcd_tile,synthesis,0.476,,,,,64066,757273,tile_loop_restructure.rst
+depth 12 and loop restructure: loop at zero wire,tcd_tile,synthesis,1.647,,,,,,749831,tile_loop_restructure.rst
+depth 12 and loop restructure: look-ahead at zero wire,tcd_tile,synthesis,0.500,,,,,,749831,tile_loop_restructure.rst
+depth 12,tcd_tile,global route repaired,-1.269,,0.028,0,,87117,1036971,tile_loop_restructure.rst
+depth 12 and synthesis with buffering,tcd_tile,global route repaired,-1.303,-1642.967,0.054,0,,84582,1012323,tile_loop_restructure.rst
+depth 12 synthesis with buffering and loop restructure,tcd_tile,global route repaired,-1.060,-1167.250,0.046,0,,81484,981093,tile_loop_restructure.rst
+depth 12 synthesis with buffering loop restructure and carry-save look-ahead,tcd_tile,global route repaired,-1.019,-979.701,0.052,0,,84410,1013751,tile_loop_restructure.rst
+depth 12 and loop restructure (adopted),tcd_tile,global route repaired,-0.934,-1048.095,0.022,0,,83082,1011475,tile_loop_restructure.rst
+tree clusters of 30 um with balanced levels,tcd_tile,clock tree,-0.647,-437.612,,,,,1021531,tile_loop_restructure.rst
+tree with two clustering levels,tcd_tile,clock tree,-0.612,-433.578,,,,,1011013,tile_loop_restructure.rst
