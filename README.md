@@ -13,34 +13,47 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.0 is not signed off.** It was built by one `make -k -j3 signoff handoff` from a clean clone of
-commit dd30e68 with an empty `build/` (3 hours 22 minutes, runs/release_1_0.rst). The RTL is frozen at
-commit 4b5cf86 (runs/rtl_freeze.rst). The commits after dd30e68 change the flat-timing script, the pending
-list, the recorded sign-off figures and the documents, and no input of any stage, so `make signoff` on
-this commit builds the same layouts.
+**Release 1.1 is not built and not signed off. The last whole sign-off run is release 1.0, which is not
+signed off either.** Release 1.1 changes the tile's RTL (survivor depth 12 and a restructured
+add-compare-select loop, frozen at commit 56a114c, runs/rtl_freeze.rst) and the top's arrangement
+(@@TOPSTATE@@). Its tile was run through the repaired global route, where setup reads -0.934 ns at the slow
+corner (runs/tile_loop_restructure.rst). Detailed routing waits for about -0.1 ns there, so neither level
+has been routed on this RTL and no sign-off run of release 1.1 exists. The bench, coverage and mutants pass
+on it at both levels, with a decoder latency of 17 cycles.
 
-In that run the tile's `signoff` ended FAIL with 26 checks passing. Its setup slack is open, and `antenna`
-failed only because the pending list still named 9 nets that the final stage now repairs. Every net meets
-the rule. The top's `signoff` ended OPEN with 28 checks passing: `levels` waits on the tile, the die misses
-its goal, and `record` held the earlier outline's figures. Those records are now renewed and the stale rows
-are gone. The whole runs again on the same databases with the renewed records end SIGNOFF OPEN at both
-levels: the tile with 28 checks passing and slack open, the top with 29 passing and `levels` and its die
-goal open (runs/release_1_0.rst). The misses that stay, each in signoff/pending:
+Release 1.0 was built by one `make -k -j3 signoff handoff` from a clean clone of commit dd30e68 (RTL of
+commit 4b5cf86) with an empty `build/`. That took 3 hours 22 minutes on one machine of 15 cores
+(runs/release_1_0.rst); another build of the same commit took about 7 hours, most of it in the tile's
+detailed route. `make signoff` on this commit builds release 1.1's RTL and flow, not those layouts. The
+release 1.0 figures below come from the release 1.0 run. Its sign-off ended SIGNOFF OPEN at both levels.
+The misses that stay, each in signoff/pending with its best figure:
 
-1. `tcd_tile:slack`: setup -1.050 ns (TNS -389 ns, 1,565 of 9,545 endpoints, slow corner) in the
-   add-compare-select loop, with nine attempts recorded.
+1. `tcd_tile:slack`: setup -1.050 ns on release 1.0's routed tile (TNS -389 ns, 1,565 of 9,545 endpoints,
+   slow corner) in the add-compare-select loop; release 1.1's RTL reads -0.934 ns at the repaired global
+   route.
 2. `tcd_top:levels`: the tile's run does not pass.
-3. `tcd_top:goals`: the die is 8.69 mm2 against 8.3 mm2.
-4. `check_hold_area` and `check_top_floorplan`: the top starts at 38.7% utilization against 52%.
-5. `flat_timing`: the same loop, seen flat. Every comparison with the tile's views now agrees within
-   0.05 ns (runs/flat_timing.rst).
+3. @@GOALS@@
+4. @@UTIL@@
+5. `flat_timing`: the same loop, seen flat. Every comparison with the tile's views agrees within 0.05 ns
+   on release 1.0 (runs/flat_timing.rst).
+
+| Release 1.1, run so far | Specification | Measured | Run |
+|---|---|---|---|
+| Decoder latency, tile input to decision | at most 22 cycles | 17 cycles | tile and top `bench` on the RTL of commit 56a114c |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30, 14 of 20 control | tile 14 of 14, 100% and 100%, 29/30 and 15/20; top 15 of 15, 100% and 100%, 28/30 and 20/20 | `signoff run --only lock,design,bench,coverage,mutants` at both levels, RTL of commit 56a114c |
+| Tile size | 96,000 cells ceiling | 62,532 cells at synthesis | tile `size`, commit ce9d5c1 |
+| Loop and look-ahead at zero wire | 1.3 ns and 1.0 ns better than release 1.0 | 0.437 ns and 0.024 ns better (open) | `make tile-zero-wire` (runs/tile_loop_restructure.rst) |
+| Tile setup WNS, repaired global route, slow corner | at least 0 | -0.934 ns, TNS -1,048 ns, no overflow (open) | tile global route, commit ce9d5c1 |
+| Tile die | at most 1.6 mm2 | 1.538 mm2 (1,200.00 x 1,281.42 um) | tile floorplan, commit ce9d5c1 |
+@@TOPROWS@@
 
 ![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage, flow of commit e94cd71)](runs/tcd_tile.route.png)
 
 ![The routed top of commit dd08258: four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
 
-Unless a row names another run, the figures come from the release 1.0 run (runs/release_1_0.rst): the
-tile's and the top's whole `signoff` runs on their final databases, and the own scripts of the same build.
+Unless a row names another run, the figures of the next table come from the release 1.0 run
+(runs/release_1_0.rst): the tile's and the top's whole `signoff` runs on their final databases, and the own
+scripts of the same build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -107,8 +120,15 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    Metal2 adjustment 0.09 ns. Setup repair on every endpoint at the global route gained 0.15 ns, in a
    stage of 56 minutes instead of about 9. A tighter delay target in synthesis left the loop's gate count
    and area as they were. The look-ahead's one-cycle path starts at the same registers and reads -0.75 ns, so a faster
-   compare alone cannot close the tile, and in the plan each of the two paths is one cycle. The top's `levels`
-   check waits for the tile's sign-off, and flat timing shows the same loop.
+   compare alone cannot close the tile, and in the plan each of the two paths is one cycle. Release 1.1
+   tried four changes at the structure (runs/tile_loop_restructure.rst). The loop's restructure is kept:
+   -0.934 ns at the repaired global route against -1.269 ns at depth 12 alone. A carry-save look-ahead
+   gained 1.39 ns at zero wire but only 0.04 ns more at global route for about 44,000 um2, and synthesis
+   that maps the loop's cone as one with buffering gained 0.8 ns at zero wire and lost 0.13 ns at global
+   route, so neither is kept. Two clock-tree settings left the spread over the loop's registers at 0.19 to
+   0.22 ns. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2,
+   and placement adds about 2 ns of buffering and wire to each path. The top's `levels` check waits for
+   the tile's sign-off, and flat timing shows the same loop.
 2. The top's die, 8.69 mm2 against the goal of 8.3 mm2, and its starting utilization, 38.7% against 52%.
    Every band and zone is sized by its cells at 52%, but the south band's rows beside the SRAMs and in the
    40 um capture strip serve only the capture logic, since every other unit of a port feeds the tile's north
