@@ -20,6 +20,7 @@ LEFS = [os.path.join(PLATFORM, "lef", name) for name in (
     "sg13g2_tech.lef", "sg13g2_stdcell.lef", "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")]
 SRAM = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 TILE = "tcd_tile"
+ROW_HEIGHT = 3.78
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 # The plan of each level. Its utilization is the starting one, held on the
@@ -74,13 +75,13 @@ class Report:
         self.failed += not good
 
 
-def load(odb_path, def_path):
+def load(odb_path, def_path, lefs=()):
     import odb
     database = odb.dbDatabase.create()
     if odb_path:
         odb.read_db(database, odb_path)
     else:
-        for lef in LEFS:
+        for lef in LEFS + list(lefs):
             odb.read_lef(database, lef)
         odb.read_def(database.getTech(), def_path)
     return database
@@ -99,7 +100,7 @@ def start_block(arguments):
         return None, "no floorplan database given (--start-odb)"
     if not os.path.isfile(path):
         return None, f"{path} does not exist"
-    chip = load(arguments.start_odb, arguments.start_def).getChip()
+    chip = load(arguments.start_odb, arguments.start_def, arguments.lef).getChip()
     if chip is None or chip.getBlock() is None:
         return None, f"{path} holds no design"
     return chip.getBlock(), path
@@ -157,18 +158,28 @@ def check_macros(block, plan, setup, report, units):
             report.item(f"channel {west.getName()}-{east.getName()}", 0 <= gap <= plan["channel_um"],
                         f"{gap:.2f} um, at most {plan['channel_um']:.0f}")
 
+    # Each SRAM stands in the north band above a tile, in the middle of the
+    # band's height, with its pin edge toward the tile and the capture logic
+    core_top = block.getCoreArea().yMax()
     for inst in macros:
         if inst.getMaster().getName() != SRAM:
             continue
         box = inst.getBBox()
         pins = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getNet() is not None and not iterm.getSigType() in ("POWER", "GROUND")]
-        pin_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins) if pins else box.yMin()
+        pin_y = sum((pin.yMin() + pin.yMax()) / 2 for pin in pins) / len(pins) if pins else box.yMax()
         middle = (box.xMin() + box.xMax()) / 2
-        above = [tile for tile in tiles if tile.getBBox().xMin() <= middle <= tile.getBBox().xMax() and tile.getBBox().yMin() >= box.yMax()]
-        facing = pin_y > (box.yMin() + box.yMax()) / 2
-        report.item(f"sram {inst.getName()}", bool(above) and facing,
-                    f"orientation {inst.getOrient()}, pins on the {'north' if facing else 'south'} edge, "
-                    f"{'below ' + above[0].getName() if above else 'below no tile'}")
+        below = [tile for tile in tiles if tile.getBBox().xMin() <= middle <= tile.getBBox().xMax() and tile.getBBox().yMax() <= box.yMin()]
+        facing = pin_y < (box.yMin() + box.yMax()) / 2
+        if below:
+            halo = below[0].getHalo()
+            band_bottom = below[0].getBBox().yMax() + (halo.yMax() if halo else 0)
+            under, over = (box.yMin() - band_bottom) / units, (core_top - box.yMax()) / units
+            centred = abs(under - over) <= 2 * ROW_HEIGHT
+            place = f"above {below[0].getName()}, {under:.2f} um of band below it and {over:.2f} um above"
+        else:
+            centred, place = False, "above no tile"
+        report.item(f"sram {inst.getName()}", bool(below) and facing and centred,
+                    f"orientation {inst.getOrient()}, pins on the {'south' if facing else 'north'} edge, {place}")
 
 
 def check_pins(block, plan, setup, report, units):
@@ -295,6 +306,7 @@ def main():
     start = parser.add_mutually_exclusive_group()
     start.add_argument("--start-odb", help="the floorplan stage's database, for the starting utilization")
     start.add_argument("--start-def", help="the floorplan stage as DEF, read like --def")
+    parser.add_argument("--lef", nargs="*", default=[], help="further LEFs for a DEF, such as the tile's abstract")
     parser.add_argument("--settings", help="the flow's setup file (default flow/LEVEL/setup.tcl)")
     parser.add_argument("--only", nargs="+", choices=sorted(CHECKS), help="run only these groups")
     arguments = parser.parse_args()
@@ -316,7 +328,7 @@ def main():
     plan = PLANS[arguments.level]
     setup_path = arguments.settings or os.path.join("flow", arguments.level, "setup.tcl")
     setup = settings(setup_path)
-    block = load(arguments.odb, arguments.defn).getChip().getBlock()
+    block = load(arguments.odb, arguments.defn, arguments.lef).getChip().getBlock()
     units = block.getDbUnitsPerMicron()
     report = Report()
     for name, check in CHECKS.items():

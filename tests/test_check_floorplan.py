@@ -1,4 +1,4 @@
-"""The floorplan check passes a good input and fails on a pin, a layer or a starting utilization off the plan."""
+"""The floorplan check passes a good input and fails on a pin, a layer, a starting utilization or an SRAM off the plan."""
 
 import pathlib
 import subprocess
@@ -54,3 +54,25 @@ def test_utilization_without_floorplan_database_fails():
     code, output = run("--def", PLACED, "--only", "utilization")
     assert code == 1
     assert "FAIL start_utilization: no floorplan database given (--start-odb)" in output
+
+
+def run_top(case):
+    command = [sys.executable, str(ROOT / "flow" / "check_floorplan.py"), "--level", "tcd_top",
+               "--def", str(ROOT / "tests" / "cases" / f"top_sram_{case}.def"),
+               "--lef", str(ROOT / "tests" / "cases" / "top_tile_block.lef"), "--only", "macros"]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    return result.stdout
+
+
+def test_sram_in_the_middle_of_the_band_facing_its_tile_passes():
+    assert "PASS sram u_ram0: orientation R0, pins on the south edge, above u_tile0, 69.65 um of band below it " \
+        "and 69.65 um above" in run_top("above")
+
+
+def test_sram_facing_away_from_its_tile_fails():
+    assert "FAIL sram u_ram0: orientation MX, pins on the north edge" in run_top("mirrored")
+
+
+def test_sram_off_the_middle_of_the_band_fails():
+    assert "FAIL sram u_ram0: orientation R0, pins on the south edge, above u_tile0, 10.00 um of band below it " \
+        "and 129.30 um above" in run_top("low")

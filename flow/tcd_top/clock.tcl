@@ -1,6 +1,6 @@
 # tcd_top clock trees. Each clock runs from the middle of the north band
 # along a balanced trunk over the tile row, with a tap above each tile and a
-# drop through the channels to the south band. Each region's registers get a
+# drop through the channels to the PCS rows below the tiles. Each region's registers get a
 # tree of their own below their tap, and each tile pin a buffer of its own.
 source flow/lib/views.tcl
 source flow/lib/reports.tcl
@@ -14,8 +14,9 @@ set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 file mkdir build/tcd_top/clock
 
-# Floorplan landmarks: the tiles from west to east, the middle of the north
-# band, and the middle of the capture logic between the SRAMs and the tiles
+# Floorplan landmarks: the tiles from west to east, the middle of the rows
+# between the tiles and the SRAMs, where the tile clock pins and the capture
+# logic are, and the PCS rows below the tiles
 set tiles {}
 set srams {}
 foreach inst [$block getInsts] {
@@ -31,10 +32,10 @@ set row_west [[[lindex $tiles 0] getBBox] xMin]
 set row_east [[[lindex $tiles end] getBBox] xMax]
 set row_top [[[lindex $tiles 0] getBBox] yMax]
 set row_bottom [[[lindex $tiles 0] getBBox] yMin]
-set sram_top [[[lindex $srams 0] getBBox] yMax]
+set sram_bottom [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] yMin }]]
 set halo [expr {int($macro_halo * $units)}]
-set north_y [expr {($row_top + [[$block getCoreArea] yMax]) / 2}]
-set south_y [expr {($sram_top + $halo + $row_bottom - $halo) / 2}]
+set north_y [expr {($row_top + $sram_bottom) / 2}]
+set south_y [expr {([[$block getCoreArea] yMin] + $row_bottom - $halo) / 2}]
 set columns [lmap tile $tiles { expr {([[$tile getBBox] xMin] + [[$tile getBBox] xMax]) / 2} }]
 proc channel {west east} {
     expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}
@@ -53,7 +54,7 @@ proc clock_buffer {name master x y input} {
     return $output
 }
 
-# Both clocks reach the same regions: the band above or below each tile,
+# Both clocks reach the same regions: the band above or the row below each tile,
 # and the west and east zones. A region's root sits at its registers'
 # centre.
 proc region_of {inst} {
@@ -73,7 +74,7 @@ proc region_of {inst} {
 
 # Trunk: the root at the middle of the north band, one branch for each pair
 # of tiles at the channel between them, and a tap above each tile. A drop at
-# each branch runs down its channel to the south band, where it feeds a tap
+# each branch runs down its channel to the PCS rows, where it feeds a tap
 # below each tile. Returns the taps by region.
 proc build_trunk {prefix net} {
     global tiles columns north_y south_y
@@ -202,9 +203,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach sram $srams {
-    set box [$sram getBBox]
+    set box [[$sram findITerm A_CLK] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [$box yMax]
+    set y [$box yMin]
     set nearest [lindex [lsort -integer -index 0 [lmap leaf $leaves {
         list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
     }]] 0]
@@ -214,8 +215,8 @@ foreach sram $srams {
     puts [format "%s clocked from %s, %.0f um from its pin edge" [$sram getName] [$net getName] [expr {double($distance) / $units}]]
 }
 
-# The capture logic above each SRAM is packed, and the nearest free rows
-# lie past the SRAM's ends, farther than the legalizer's default reach.
+# The rows below the tiles are short, and the nearest free site of a drop
+# or a tap there can lie farther than the legalizer's default reach.
 set reach {1300 100}
 set_propagated_clock [all_clocks]
 detailed_placement -max_displacement $reach

@@ -1,4 +1,4 @@
-# tcd_top floorplan: tiles in one row, SRAMs below them, zones, bands and pins
+# tcd_top floorplan: tiles in one row, the SRAMs in the north band, zones, bands and pins
 source flow/lib/views.tcl
 source flow/lib/pins.tcl
 source flow/tcd_top/setup.tcl
@@ -28,10 +28,43 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Cell area of the units for each part of the floorplan. Synthesis lists its
-# modules as TYPE$tcd_top.PATH, so the cells of a unit are found by path.
+# The PCS output registers: the registers behind the pcs ports, each with the
+# tile pin that feeds it
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_master [[ord::get_db] findMaster tcd_tile]
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+set pcs_registers [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^pcs(\d)_} [$bterm getName] -> port]} continue
+    set driver [driver_of [$bterm getNet]]
+    while {$driver ne "" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "" || [[$driver getInst] findITerm D] eq "NULL"} {
+        error "no register drives [$bterm getName]"
+    }
+    set register [$driver getInst]
+    set source ""
+    foreach iterm [[[$register findITerm D] getNet] getITerms] {
+        if {[[$iterm getInst] getMaster] eq $tile_master} {
+            set source $iterm
+        }
+    }
+    dict set pcs_registers [$register getName] [list $port [$bterm getName] $source]
+}
+puts "PCS output registers: [dict size $pcs_registers]"
+
+# Cell area of the units for each part of the floorplan. Synthesis lists its
+# modules as TYPE$tcd_top.PATH, so the cells of a unit are found by path.
+# Whatever no zone claims goes to the north band.
 set unit_types [dict create]
 foreach line [split [exec cat build/tcd_top/synth/units.txt] \n] {
     if {[regexp {^\s*(\w+)\$tcd_top\.(\S+)$} $line -> type path]} {
@@ -39,28 +72,32 @@ foreach line [split [exec cat build/tcd_top/synth/units.txt] \n] {
     }
 }
 set area [dict create west 0.0 east 0.0 north 0.0 south 0.0]
+set column 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set name [string map {\\ ""} [$inst getName]]
-    set part south
-    dict for {path type} $unit_types {
-        if {[string first "$path." $name] == 0} {
-            if {$path in $west_instances} {
-                set part west
-            } elseif {$path in $east_instances} {
-                set part east
-            } elseif {$type in $west_units} {
-                set part west
-                foreach prefix $north_registers {
-                    if {[string first "$path.$prefix" $name] == 0} {
-                        set part north
+    set part north
+    if {[dict exists $pcs_registers [$inst getName]]} {
+        set part south
+    } else {
+        dict for {path type} $unit_types {
+            if {[string first "$path." $name] == 0} {
+                if {$path in $west_instances} {
+                    set part west
+                } elseif {$path in $east_instances} {
+                    set part east
+                    set column [expr {max($column, double([$master getWidth]) / $units)}]
+                } elseif {$type in $west_units} {
+                    set part west
+                    foreach prefix $north_registers {
+                        if {[string first "$path.$prefix" $name] == 0} {
+                            set part north
+                        }
                     }
                 }
-            } elseif {$type in $north_units} {
-                set part north
+                break
             }
-            break
         }
     }
     dict set area $part [expr {[dict get $area $part] + double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -68,7 +105,6 @@ foreach inst [$block getInsts] {
 puts [format "Cell area: west %.0f, east %.0f, north %.0f, south %.0f um2" {*}[dict values $area]]
 
 # Tiles in data-flow order: the ADC bus runs from each tile into the next
-set tile_master [[ord::get_db] findMaster tcd_tile]
 set sram_master_cell [[ord::get_db] findMaster $sram_master]
 set tile_width [expr {double([$tile_master getWidth]) / $units}]
 set tile_height [expr {double([$tile_master getHeight]) / $units}]
@@ -97,26 +133,45 @@ while {[llength $order] < [llength $tiles]} {
     }
 }
 puts "Tiles from west to east: [lmap inst $order { $inst getName }]"
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $sram_master_cell} {
+        incr sram_count
+    }
+}
 
-# Outline. Each band and zone is sized by the cells that it holds at the
-# planned utilization, counting only the rows outside the halos. The north
-# band takes the deskew, MSE and configuration units and the APB slave's
-# per-port copies over the width of the tile row, above the tiles' halo. The
-# south band is as tall as an SRAM with its halos and the capture strip, and
-# holds the capture logic beside each SRAM. The zones take the rest of the
-# height, so their width follows the core height.
-set row_width [expr {4 * $tile_width + 3 * $channel}]
+# Outline. The core has rows only where the top's cells go. The south strip
+# is one row of PCS registers below the tiles' halo and its rail clearance.
+# The east zone is the tiles' halo and the ADC output column, the west zone
+# holds its cells at the planned utilization. The north band holds the rest,
+# the SRAMs among it, and its height is solved so that the cells at the
+# floorplan fill the planned share of the core less macros and halos.
+set row_width [expr {ceil((4 * $tile_width + 3 * $channel) / 0.48) * 0.48}]
 set row_height [expr {ceil($tile_height / 3.78) * 3.78}]
-set north [expr {ceil(([dict get $area north] / $utilization / $row_width + $macro_halo) / 3.78) * 3.78}]
-set south [expr {ceil(($sram_height + 3 * $macro_halo + $capture_strip) / 3.78) * 3.78}]
-set core_height [expr {$south + $row_height + $north}]
-set west [expr {ceil(max($zone_floor, [dict get $area west] / $utilization / $core_height) / 0.48) * 0.48}]
-set east [expr {ceil(max($zone_floor, [dict get $area east] / $utilization / $core_height) / 0.48) * 0.48}]
-set core_width [expr {$west + ceil($row_width / 0.48) * 0.48 + $east}]
+set south [expr {ceil(($macro_halo + $rail_clearance + $south_rows * 3.78) / 3.78) * 3.78}]
+set east [expr {ceil(($macro_halo + $column + $column_room) / 0.48) * 0.48}]
+set free_area [expr {[tcl::mathop::+ {*}[dict values $area]] / $utilization}]
+set tile_keepout [expr {4 * ($tile_width + 2 * $macro_halo) * ($tile_height + 2 * $macro_halo)
+    - 3 * max(0.0, 2 * $macro_halo - $channel) * ($tile_height + 2 * $macro_halo)}]
+set sram_keepout [expr {$sram_count * ($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo)}]
+
+# The west zone's width and the band's height depend on each other through
+# the core height, so both are settled in a few rounds.
+set west [expr {ceil(($macro_halo + $column + $column_room) / 0.48) * 0.48}]
+for {set round 0} {$round < 4} {incr round} {
+    set core_width [expr {$west + $row_width + $east}]
+    set north [expr {round((($free_area + $tile_keepout + $sram_keepout) / $core_width - $south - $row_height) / 3.78) * 3.78}]
+    set north [expr {max($north, ceil(($sram_height + 3 * $macro_halo + 2 * $rail_clearance) / 3.78) * 3.78)}]
+    set core_height [expr {$south + $row_height + $north}]
+    set west [expr {ceil(max($macro_halo + $column + $column_room,
+        $macro_halo + [dict get $area west] / $utilization / $core_height) / 0.48) * 0.48}]
+}
+set core_width [expr {$west + $row_width + $east}]
 set width [expr {$core_width + 2 * $margin_x}]
 set height [expr {$core_height + 2 * $margin_y}]
-puts [format "Outline: west zone %.2f, east zone %.2f, south band %.2f, north band %.2f, die %.2f x %.2f um" \
-    $west $east $south $north $width $height]
+set start [expr {[tcl::mathop::+ {*}[dict values $area]] / ($core_width * $core_height - $tile_keepout - $sram_keepout)}]
+puts [format "Outline: west zone %.2f, east zone %.2f, south strip %.2f, north band %.2f, die %.2f x %.2f um (%.3f mm2), start %.1f%%" \
+    $west $east $south $north $width $height [expr {$width * $height / 1e6}] [expr {100 * $start}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] \
     -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 
@@ -137,8 +192,10 @@ foreach inst $order {
     incr index
 }
 
-# Each SRAM goes below the tile whose echo and decisions it captures, mirrored
-# so that its pins, all on one long edge, face the capture logic above it.
+# Each SRAM goes above the tile whose echo and decisions it captures, at the
+# tile's west end next to that port's corridor, and in the middle of the
+# band's height. Its pins, all on its south edge, face the capture logic
+# between it and the tile.
 proc fed_by_tile {sram tile_master} {
     set seen [dict create]
     set frontier [list [[$sram findITerm "A_DIN\[0\]"] getNet]]
@@ -165,13 +222,16 @@ proc fed_by_tile {sram tile_master} {
     return ""
 }
 
+set tile_top [expr {$tile_y + $tile_height}]
+set band_middle [expr {($tile_top + $macro_halo + $margin_y + $core_height) / 2}]
+set sram_y [expr {$margin_y + round(($band_middle - $sram_height / 2 - $margin_y) / 3.78) * 3.78}]
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $sram_master_cell} continue
     set tile [fed_by_tile $inst $tile_master]
     set tile_x [expr {double([[$tile getBBox] xMin]) / $units}]
-    set x [expr {round(($tile_x + ($tile_width - $sram_width) / 2) / 0.48) * 0.48}]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$margin_y + $macro_halo}]] -orientation MX -exact
-    puts "[$inst getName] below [$tile getName]"
+    set x [expr {round(($tile_x + $macro_halo) / 0.48) * 0.48}]
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0 -exact
+    puts "[$inst getName] above [$tile getName]"
 }
 
 # Keep-outs: no rows under the macros and their halos, which also fills the
@@ -185,14 +245,25 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The rows that meet the tiles' halos from the north and the south keep one
-# rail that no TopMetal1 strap can reach: a strap's via pad there would stand
-# closer to the halo than TopMetal1's spacing, so the grid ends one rail short.
-# With that row in place, the top row of the south band drew its current
-# along 1.2 mm of Metal1 and dropped 39.8 mV (3.3%) beside tile 3. Rows whose
-# rail lies within the clearance of a tile's halo are therefore cut along the
-# tile row.
-set rail_clearance 3.0
+# The PCS pins sit right below the tile pins that feed their registers, and
+# each register between the two, packed in the south row in pin order.
+set pcs_pins [dict create]
+dict for {register entry} $pcs_registers {
+    lassign $entry port pin source
+    set box [$source getBBox]
+    dict lappend pcs_pins $port [list [expr {double([$box xMin] + [$box xMax]) / 2 / $units}] $pin $register]
+}
+
+# Rows along the tile row. The rows that meet the tiles' halos from the
+# north and the south keep one rail that no TopMetal1 strap can reach: a
+# strap's via pad there would stand closer to the halo than TopMetal1's
+# spacing, so the grid ends one rail short. With that row in place, the top
+# row of the south band drew its current along 1.2 mm of Metal1 and dropped
+# 39.8 mV (3.3%) beside tile 3. Rows whose rail lies within the clearance of
+# a tile's halo are therefore cut along the tile row. Below the tiles one
+# row under each tile holds the PCS registers, their port buffers, the clock
+# leaves and the first buffers of the wires from the tile's south pins,
+# which timing-driven placement leaves beside those pins.
 set row_x0 1e12
 set row_x1 -1e12
 foreach inst $order {
@@ -200,18 +271,25 @@ foreach inst $order {
     set row_x0 [expr {min($row_x0, [$box xMin] - $halo)}]
     set row_x1 [expr {max($row_x1, [$box xMax] + $halo)}]
     set tile_bottom [$box yMin]
-    set tile_top [$box yMax]
+    set tile_top_dbu [$box yMax]
 }
 set south_limit [expr {$tile_bottom - $halo - int($rail_clearance * $units)}]
-set north_limit [expr {$tile_top + $halo + int($rail_clearance * $units)}]
+set north_limit [expr {$tile_top_dbu + $halo + int($rail_clearance * $units)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set segments [lmap inst $order {
+    set box [$inst getBBox]
+    set first [expr {int(ceil(double([$box xMin]) / $site_width)) * $site_width}]
+    list $first [expr {([$box xMax] - $first) / $site_width}]
+}]
 set cut_row_count 0
+set pcs_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set below [expr {[$box yMax] > $south_limit && [$box yMin] < $tile_bottom}]
-    set above [expr {[$box yMin] < $north_limit && [$box yMax] > $tile_top}]
-    if {!($below || $above) || [$box xMax] <= $row_x0 || [$box xMin] >= $row_x1} continue
+    set under [expr {[$box yMax] <= $south_limit}]
+    set above [expr {[$box yMin] < $north_limit && [$box yMax] > $tile_top_dbu}]
+    if {!($below || $under || $above) || [$box xMax] <= $row_x0 || [$box xMin] >= $row_x1} continue
     set site [$row getSite]
-    set site_width [$site getWidth]
     set name [$row getName]
     set orient [$row getOrient]
     set y [$box yMin]
@@ -227,9 +305,25 @@ foreach row [$block getRows] {
     if {$right > 0} {
         odb::dbRow_create $block ${name}_e $site $first $y $orient HORIZONTAL $right $site_width
     }
+    if {$under} {
+        set index 0
+        foreach segment $segments {
+            lassign $segment x sites
+            lappend pcs_rows [odb::dbRow_create $block ${name}_pcs$index $site $x $y $orient HORIZONTAL $sites $site_width]
+            incr index
+        }
+    }
     incr cut_row_count
 }
-puts "Rows cut along the tile row for the rail clearance: $cut_row_count"
+puts "Rows cut along the tile row: $cut_row_count, PCS row segments: [llength $pcs_rows]"
+
+# Global placement keeps out of the rows below the tiles, which hold the
+# fixed PCS registers, their port buffers and clock leaves. Open to it, they
+# drew about 30 capture registers and the buffers of the echo wires toward
+# the tile pins, and legalization found no site for 64 cells (DPL-0036).
+# The blockage is soft, so the legalizer still uses these rows.
+create_blockage -soft -region [list [expr {double($row_x0) / $units}] $margin_y \
+    [expr {double($row_x1) / $units}] [expr {double($tile_bottom - $halo) / $units}]]
 
 # The channels between the tiles carry the wires between the bands on
 # Metal2 and Metal4 and hold no cells. With rows there, the placer put about
@@ -242,7 +336,7 @@ foreach west_tile [lrange $order 0 end-1] east_tile [lrange $order 1 end] {
     set x1 [[$east_tile getBBox] xMin]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $tile_top + $halo && [$box yMax] > $tile_bottom - $halo} {
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] < $tile_top_dbu + $halo && [$box yMax] > $tile_bottom - $halo} {
             odb::dbRow_destroy $row
             incr channel_rows
         }
@@ -250,8 +344,9 @@ foreach west_tile [lrange $order 0 end-1] east_tile [lrange $order 1 end] {
 }
 puts "Rows taken out of the channels: $channel_rows"
 
-# West and east: the ADC bus at the offsets of the first and the last tile's
-# bus pins, so that it runs straight through the edge registers
+# West and east: the ADC bus and the tile scan chains at the offsets of the
+# first and the last tile's pins, so that they run straight through the
+# zones
 proc pin_offsets {inst pins} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     return [lmap pin $pins {
@@ -261,18 +356,20 @@ proc pin_offsets {inst pins} {
 }
 place_edge_pins [bus adc_in 128] [pin_offsets [lindex $order 0] [bus adc_in 128]] west $bus_layer
 place_edge_pins [bus adc_out 128] [pin_offsets [lindex $order end] [bus adc_out 128]] east $bus_layer
+set tile_chains [llength [lsearch -all [lmap iterm [[lindex $order 0] getITerms] { [$iterm getMTerm] getName }] {scan_in*}]]
+place_edge_pins [bus scan_in $tile_chains] [pin_offsets [lindex $order 0] [bus scan_in $tile_chains]] west $bus_layer
 
-# The rest of the west edge: the APB beside the north band, where the
-# registers' live copies sit, and the resets and scan beside the south band
+# The rest of the west edge lies beside the north band, where the APB
+# registers' per-port copies and the ends of the chains sit
 set apb_pins [concat apb_clk apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
     [bus apb_prdata 32] apb_pready apb_pslverr]
-set north_bottom [expr {$tile_y + $tile_height + 5}]
-place_edge_pins $apb_pins [spread [llength $apb_pins] $north_bottom [expr {$height - $margin_y - 5}] 0.42] west $bus_layer
-set test_pins [concat sym_rst_n apb_rst_n scan_en scan_mode [bus scan_in 9] [bus scan_out 9]]
-place_edge_pins $test_pins [spread [llength $test_pins] [expr {$margin_y + 5}] [expr {$tile_y - 5}] 0.42] west $bus_layer
+set test_pins [concat sym_rst_n apb_rst_n scan_en scan_mode [lrange [bus scan_in $scan_chains] $tile_chains end] \
+    [bus scan_out $scan_chains]]
+set west_pins [concat $test_pins $apb_pins]
+set north_bottom [expr {$tile_top + $macro_halo}]
+place_edge_pins $west_pins [spread [llength $west_pins] $north_bottom [expr {$height - $margin_y - 5}] 0.42] west $bus_layer
 
-# North: the clock at the middle, each port's samples above its tile.
-# South: each port's decisions below its tile, beside its SRAM.
+# North: the clock at the middle, each port's samples above its tile
 set middle [expr {round($width / 2 / 0.48) * 0.48}]
 place_edge_pins sym_clk [list $middle] north $edge_layer
 set port 0
@@ -280,15 +377,34 @@ foreach inst $order {
     set tile_x [expr {double([[$inst getBBox] xMin]) / $units}]
     set pins [concat eq${port}_valid [bus eq${port}_data 32]]
     place_edge_pins $pins [spread 33 [expr {$tile_x + 0.2 * $tile_width}] [expr {$tile_x + 0.8 * $tile_width}] 0.48] north $edge_layer
-    set pins [concat pcs${port}_valid [bus pcs${port}_data 12]]
-    set first [expr {$tile_x + ($tile_width + $sram_width) / 2 + $macro_halo + 5}]
-    place_edge_pins $pins [spread 13 $first [expr {$tile_x + $tile_width - 5}] 0.48] south $edge_layer
     incr port
+}
+
+# South: each PCS pin below its tile pin, and its register between them.
+# Repair sizes the fixed registers in place, so each keeps room for its
+# larger variant.
+set upsize_room 2.4
+set pcs_row_y [[[lindex $pcs_rows end] getBBox] yMin]
+set pcs_orient [[lindex $pcs_rows end] getOrient]
+dict for {port pins} $pcs_pins {
+    set pins [lsort -real -index 0 $pins]
+    place_edge_pins [lmap entry $pins { lindex $entry 1 }] [lmap entry $pins { lindex $entry 0 }] south $edge_layer
+    set next_free 0
+    foreach entry $pins {
+        lassign $entry x pin name
+        set inst [$block findInst $name]
+        set register_width [[$inst getMaster] getWidth]
+        set x [expr {max(int($x * $units - $register_width / 2) / $site_width * $site_width, $next_free)}]
+        $inst setOrient $pcs_orient
+        $inst setLocation $x $pcs_row_y
+        $inst setPlacementStatus FIRM
+        set next_free [expr {$x + $register_width + int($upsize_room * $units / $site_width) * $site_width}]
+    }
 }
 
 # The ADC edge registers sit in their zones, one row per bit, just outside
 # the tiles' halos
-puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - $macro_halo - 20}]]"
-puts "East ADC registers: [place_bus_column [bus adc_out 128] [expr {$width - $margin_x - $east + $macro_halo + 8}]]"
+puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - $macro_halo - $column}]]"
+puts "East ADC registers: [place_bus_column [bus adc_out 128] [expr {$width - $margin_x - $east + $macro_halo}]]"
 
 save_stage tcd_top floorplan

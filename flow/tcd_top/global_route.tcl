@@ -64,7 +64,7 @@ foreach tile [$block getInsts] {
 }
 puts "Placed $diodes antenna diodes at the tiles"
 
-# Diodes beside a full strip above an SRAM or in a channel need more reach
+# Diodes beside the short PCS rows or in a channel need more reach
 # than the legalizer's default to find a free site.
 set reach {1300 100}
 detailed_placement -max_displacement $reach

@@ -14,11 +14,32 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
+# The east zone is narrower than the strap pitch. Its TopMetal1 pair is
+# centred in its rows, beside the tiles' halo, and the rest of the pattern
+# follows from there: a strap that the grid's repair squeezed in beside the
+# halo was too narrow for its via to TopMetal2 (PDN-0110).
+set block [ord::get_db_block]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcd_tile"} {
+        set row_east [expr {max($row_east, [[$inst getBBox] xMax])}]
+    }
+}
+set zone_middle [expr {(double($row_east) / $units + $macro_halo + double([$core xMax]) / $units) / 2}]
+set pair_offset [expr {fmod($zone_middle - double([$core xMin]) / $units - ($strap_width + $pair_spacing) / 2, $strap_pitch)}]
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch -offset $pair_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+# The PCS rows below the tiles reach no strap of that pattern but one on
+# VDD inside the tiles' halo, so a pair of their own runs along the core's
+# south edge.
+add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $pair_spacing -pitch $strap_pitch \
+    -offset $strap_width -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

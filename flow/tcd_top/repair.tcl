@@ -55,7 +55,7 @@ if {[llength $chained]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 
-# Cells beside a full strip above an SRAM or in a channel need more reach
+# Cells beside the short PCS rows or in a channel need more reach
 # than the legalizer's default to find a free site.
 set reach {1300 100}
 detailed_placement -max_displacement $reach
