@@ -76,10 +76,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
     place_edge_pins $pins [spread 40 $first [expr {$first + $half}] 0.48] north $edge_layer
 }
 
-# South: echoed samples and decisions toward the west end, where the top
-# takes them up the channel to its capture logic above the tile
+# South: echoed samples and decisions, over the middle of the edge where the
+# top's capture logic sits
 set pins [concat [bus echo_data 32] echo_valid out_valid [bus out_data 12]]
-place_edge_pins $pins [spread 46 [expr {$margin_x + 10}] [expr {0.4 * $width}] 0.48] south $edge_layer
+place_edge_pins $pins [spread 46 [expr {0.2 * $width}] [expr {0.8 * $width}] 0.48] south $edge_layer
 
 # The ADC stage is the tile's one register on the bus: each bit sits at
 # mid-width in the row of its pins.
