@@ -383,7 +383,6 @@ foreach inst $order {
 # South: each PCS pin below its tile pin, and its register between them.
 # Repair sizes the fixed registers in place, so each keeps room for its
 # larger variant.
-set upsize_room 2.4
 set pcs_row_y [[[lindex $pcs_rows end] getBBox] yMin]
 set pcs_orient [[lindex $pcs_rows end] getOrient]
 dict for {port pins} $pcs_pins {
@@ -403,8 +402,9 @@ dict for {port pins} $pcs_pins {
 }
 
 # The ADC edge registers sit in their zones, one row per bit, just outside
-# the tiles' halos
-puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - $macro_halo - $column}]]"
+# the tiles' halos. A register that repair sizes up in place grows to the
+# east, so the west column keeps that room before the halo.
+puts "West ADC registers: [place_bus_column [bus adc_in 128] [expr {$margin_x + $west - $macro_halo - $column - $upsize_room}]]"
 puts "East ADC registers: [place_bus_column [bus adc_out 128] [expr {$width - $margin_x - $east + $macro_halo}]]"
 
 save_stage tcd_top floorplan

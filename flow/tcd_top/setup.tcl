@@ -18,6 +18,8 @@ set rail_clearance 3.0
 set south_rows 1
 # Beside each ADC edge register, in its row, room for its port buffer
 set column_room 7.68
+# Beside each fixed register, room for its larger variant
+set upsize_room 2.4
 set bus_layer Metal3
 set edge_layer Metal4
 set west_units {tcd_apb_regs tcd_reset_sync}
