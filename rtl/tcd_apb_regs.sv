@@ -94,9 +94,7 @@ module tcd_apb_regs (
   logic [3:0][3:0][29:0] mse_copy;
   logic [3:0]            mse_level;
   logic [3:0]            mse_rise;
-  logic [11:0]           port_delay;
-  logic [127:0]          port_taps;
-  logic [3:0][29:0]      port_mse;
+  logic [31:0]           port_view [4];
   logic [47:0]           port_word;
 
   // Address decode
@@ -128,40 +126,39 @@ module tcd_apb_regs (
                      | (pwrite & shadow & commit_pending[port])
                      | (pwrite & command & (commit_pending[port] | sym_down));
 
-  // Read data
-  assign port_delay = shadow_delay[port];
-  assign port_taps = shadow_taps[port];
-  assign port_mse = mse_copy[port];
-
+  // Read data. Each port's word is selected from its own registers first and
+  // only then by port, so that 32 wires per port, not its whole register
+  // set, reach the shared read register across the north band.
   assign global_data = paddr[2] ? {31'd0, sym_down} : ID_VALUE;
 
-  always_comb begin
-    port_data = '0;
-    if (port_space) begin
+  for (genvar p = 0; p < 4; p++) begin : g_view
+    always_comb begin
       case (index)
-        CTRL: port_data = {4'd0, shadow_mse_shift[port], 5'd0,
-                             port_delay[11:9], 1'b0,
-                             port_delay[8:6], 1'b0,
-                             port_delay[5:3], 1'b0,
-                             port_delay[2:0], 3'd0,
-                             shadow_enable[port]};
-        TAPS_A: port_data = port_taps[31:0];
-        TAPS_B: port_data = port_taps[63:32];
-        TAPS_C: port_data = port_taps[95:64];
-        TAPS_D: port_data = port_taps[127:96];
-        COMMIT: port_data = {30'd0, commit_failed[port], commit_pending[port]};
-        CAPTURE: port_data = {30'd0, capture_finished[port], capture_busy[port]};
-        CAP_ADDR: port_data = {24'd0, capture_address[port]};
-        CAP_DATA_HI: port_data = {16'd0, data_high[port]};
-        MSE_STATUS: port_data = {31'd0, mse_ready[port]};
-        MSE_A: port_data = {2'd0, port_mse[0]};
-        MSE_B: port_data = {2'd0, port_mse[1]};
-        MSE_C: port_data = {2'd0, port_mse[2]};
-        MSE_D: port_data = {2'd0, port_mse[3]};
-        default: port_data = '0;
+        CTRL: port_view[p] = {4'd0, shadow_mse_shift[p], 5'd0,
+                              shadow_delay[p][11:9], 1'b0,
+                              shadow_delay[p][8:6], 1'b0,
+                              shadow_delay[p][5:3], 1'b0,
+                              shadow_delay[p][2:0], 3'd0,
+                              shadow_enable[p]};
+        TAPS_A: port_view[p] = shadow_taps[p][31:0];
+        TAPS_B: port_view[p] = shadow_taps[p][63:32];
+        TAPS_C: port_view[p] = shadow_taps[p][95:64];
+        TAPS_D: port_view[p] = shadow_taps[p][127:96];
+        COMMIT: port_view[p] = {30'd0, commit_failed[p], commit_pending[p]};
+        CAPTURE: port_view[p] = {30'd0, capture_finished[p], capture_busy[p]};
+        CAP_ADDR: port_view[p] = {24'd0, capture_address[p]};
+        CAP_DATA_HI: port_view[p] = {16'd0, data_high[p]};
+        MSE_STATUS: port_view[p] = {31'd0, mse_ready[p]};
+        MSE_A: port_view[p] = {2'd0, mse_copy[p][0]};
+        MSE_B: port_view[p] = {2'd0, mse_copy[p][1]};
+        MSE_C: port_view[p] = {2'd0, mse_copy[p][2]};
+        MSE_D: port_view[p] = {2'd0, mse_copy[p][3]};
+        default: port_view[p] = '0;
       endcase
     end
   end
+
+  assign port_data = port_space ? port_view[port] : '0;
 
   // Port registers are read through a register loaded at every edge of the
   // setup phase and of a stalled access phase. The wide mux over the four
