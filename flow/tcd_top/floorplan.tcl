@@ -147,7 +147,9 @@ foreach inst [$block getInsts] {
 # the SRAMs among it, and its height is solved so that the cells at the
 # floorplan fill the planned share of the core less macros and halos.
 set row_width [expr {ceil((4 * $tile_width + 3 * $channel) / 0.48) * 0.48}]
-set row_height [expr {ceil($tile_height / 3.78) * 3.78}]
+# A tile of whole rows divides to a hair above its count (1,281.42 / 3.78),
+# which would add an empty row beside it, so the ratio is rounded first.
+set row_height [expr {ceil(round($tile_height / 3.78 * 1e6) / 1e6) * 3.78}]
 set south [expr {ceil(($macro_halo + $rail_clearance + $south_rows * 3.78) / 3.78) * 3.78}]
 set east [expr {ceil(($macro_halo + $column + $column_room) / 0.48) * 0.48}]
 set free_area [expr {[tcl::mathop::+ {*}[dict values $area]] / $utilization}]
