@@ -277,20 +277,148 @@ below are faults of the plan's text or of the sizing.
      - Not covered
 
 
+Review of the loop's restructure and the top's arrangement
+==========================================================
+
+After release 1.0 the plan changed the tile's loop and look-ahead, the survivor
+depth and the top's arrangement (doc/plan.rst, Tile pipeline, Internal paths
+and Floorplan). The changed plan was reviewed as before (R12 to R14), and the
+restructured loop and the new arrangement each got one more review by a
+reviewer with no part in them, against the requirements and the plan. Rows 1
+to 3 come from the review of the loop, and rows 4 to 8 from that of the
+arrangement, made on its first run (commit 7f8aba6).
+
+.. list-table:: Fourth review
+   :header-rows: 1
+   :widths: 6 30 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R12
+     - The north band lies between 40.32 um zones, so it is 4,906 um wide,
+       and a south strip of whole rows stays below the tiles. With the band
+       at 52% the zones and the strip hold far fewer cells than rows, so the
+       whole top starts at 47.0% on a die of 8.36 mm².
+     - High
+     - Rows only where the top's cells go, and the north band sized so that
+       the whole top starts at 52%, with every height in whole rows.
+     - The top's floorplan stage, ``check_top_floorplan`` and
+       ``check_hold_area``: the top starts at 52.24% on a die of 8.148 mm²
+       and routes globally without overflow (runs/top_floorplan.rst). Not
+       routed in detail.
+   * - R13
+     - The tile sits 2.8% under its goal, and the compare of all coset pairs
+       already grew it by 7.1% to 1.651 mm². A tile of 1.6 mm² still makes
+       the top 8.46 mm² in the north-band arrangement.
+     - High
+     - Depth 12 gives back about 20,000 um², which the restructure may
+       spend and no more. Every candidate reports its area beside its
+       zero-wire timing.
+     - The tile's synthesis by unit for each candidate
+       (runs/tile_loop_restructure.rst). The adopted RTL synthesizes to
+       749,831 um² against 757,273 um² at release 1.0 and gives a tile of
+       1.538 mm². The carry-save look-ahead, about 44,000 um², was left out.
+   * - R14
+     - Release 1.0's loop already took about 6 ns of cells at zero wire and
+       missed by about 1.0 ns once routed, so the plan's budget in cells
+       would pass a change that misses again.
+     - Medium
+     - A candidate is timed at zero wire against release 1.0's own netlist
+       and must gain 1.3 ns on the loop and 1.0 ns on the look-ahead before
+       it is placed.
+     - ``make tile-zero-wire`` and the table of runs/tile_loop_restructure.rst.
+       No candidate gained both: the best loop gain within the area was
+       1.047 ns, and the zero-wire gains did not survive placement, so the
+       candidates were judged at the repaired global route as well.
+   * - 1
+     - The loop's restructure gains 0.437 ns on the loop and 0.024 ns on the
+       look-ahead at zero wire, short of the plan's 1.3 ns and 1.0 ns.
+     - Medium
+     - Kept, because it gained the most of every candidate at the repaired
+       global route (-0.934 ns against -1.269 ns at depth 12). The shortfall
+       stands in the tile's pending row.
+     - runs/tile_loop_restructure.rst; the tile's slack stays open
+   * - 2
+     - The plan still said that the decision registers reset to a one-hot
+       value and that the noise run reaches the clamp of the compare
+       offsets, which the restructure removed.
+     - Low
+     - Both statements were brought to the new RTL.
+     - doc/plan.rst, Tile pipeline and Verification
+   * - 3
+     - The new 9-bit compare is exact only while a state's predecessors lie
+       within 195 of each other. No failing case: the plan bounds the spread
+       at 120, and a co-simulation of the old and the new loop agreed in
+       every cycle, also with spreads forced up to 120 with modulo wrap.
+     - Low
+     - None needed. A proof by induction did not finish in 900 s and is not
+       claimed.
+     - The bench's noise run, which drives two compared path metrics 62 or
+       more apart, and the bench at both levels on the RTL of release 1.1
+   * - 4
+     - The PCS registers under the tiles take a clock drop of about 1.3 mm
+       down a channel and 600 um along the row. Balancing them adds delay
+       buffers in front of about 4,300 top sinks and the tiles, and at the
+       fast corner they still arrive 0.44 to 0.50 ns after every other
+       group: ``clock-flat`` reads 0.667 ns of fast-corner skew against
+       0.6 ns.
+     - High
+     - @@F1@@
+     - ``clock-flat`` on the top's global-route database
+   * - 5
+     - Measured on rows, the north band starts at 57%, not 53 to 54%, since
+       83,400 um² of the core less macros and halos has no rows (channel
+       gaps, the strip under the tiles, the clearance above the tiles' halo
+       and the SRAM halos rounded to rows).
+     - Medium
+     - None: the specification's measure is the whole core less macros and
+       halos, and the top starts at 52.24% by it. The band routes without
+       overflow at that density.
+     - ``check_hold_area`` and the global route
+   * - 6
+     - Nothing keeps a port's echo and decision wires in its own corridor.
+       The tile's decision pins lie 780 to 952 um from its west edge, so the
+       channel east of the tile, the next port's corridor, is shorter for
+       them, and tile 3's wires use the east zone.
+     - Medium
+     - None yet. Moving the tile's south pins over its west 0.4 changes the
+       tile and was not run. The global route has no overflow in any
+       channel or zone, and the longest such wire (about 2.9 mm) keeps at
+       least 0.89 ns of setup slack.
+     - The top's global route; not covered by a routed run
+   * - 7
+     - An SRAM in the middle of the band blocks Metal2 to Metal4 over 596 of
+       every 1,233 um along the band, and about 17 of each port's 33 ``eq``
+       pins lie above it.
+     - Medium
+     - The read word by port (above) removed the band's overflow. The SRAM
+       stays where the plan puts it.
+     - The top's global route, no overflow
+   * - 8
+     - The apb_clk trunk copies the sym_clk drops and south taps, which
+       have no apb_clk sinks: four unloaded buffers and driven drops in two
+       channels. The outline's rounding also printed one row more than the
+       layout has.
+     - Low
+     - @@F5@@
+     - The top's clock stage
+
 Open coverage
 =============
 
 These cases are not yet covered by a passing run:
 
-* R1, the loop. The routed tile misses setup by 1.050 ns in the
-  add-compare-select loop at the slow corner after its final sizing round
-  (runs/tile_loop_closure.rst).
+* R1, the loop. The routed tile of release 1.0 misses setup by 1.050 ns
+  in the add-compare-select loop at the slow corner after its final sizing
+  round (runs/tile_loop_closure.rst). The RTL of release 1.1 reads
+  -0.934 ns at the repaired global route and has not been routed
+  (runs/tile_loop_restructure.rst).
 * R2, the area. The tile and the top are larger than planned.
-* R3, the timing of the ADC and scan hops as the tile's views give it. Flat
-  timing meets hold on every hop. With the views' check values timed again
-  on the layout (flow/model_checks.tcl), every ADC and scan hop reads within
-  0.01 ns of flat timing in both modes (runs/make_signoff.rst), where the
-  views as written read hop setup up to 0.228 ns and hold up to 0.136 ns
-  more optimistically. On that layout the last tile's scan outputs into the
-  top's ports read 0.28 ns apart in shift mode; the new chain order
-  replaces those paths and has not been compared yet.
+* R3 and the third review's second row, on release 1.1. On the release 1.0
+  databases every hop meets hold flat and every comparison with the
+  tile's views agrees within 0.05 ns in both modes at both corners
+  (runs/release_1_0.rst). Release 1.1 has not been routed.
+* R14. No candidate passed both zero-wire bars.

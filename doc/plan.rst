@@ -28,9 +28,10 @@ One port's data runs from north to south. The equalizer's samples enter at
 ``eq<p>_data`` on the north edge, pass the top's input register and the deskew
 feeders in the north band, and enter tile p through its north edge. The
 decisions leave the tile on its south edge and reach ``pcs<p>_data`` through
-one register in the south band. The tile also returns each accepted sample on
-its south edge one cycle later (``echo_data``). The capture logic thus finds
-samples and decisions side by side without a wire across the tile.
+one register below the tile. The tile also returns each accepted sample on
+its south edge one cycle later (``echo_data``). Samples and decisions both run
+up the channel west of the tile (the west zone for tile 0) to the capture
+logic and SRAM of their port in the north band, so they arrive side by side.
 
 .. list-table:: Units of the tile
    :header-rows: 1
@@ -859,13 +860,17 @@ channel, and the die's ``adc_in`` and ``adc_out`` pins sit at the same
 heights.
 
 Above each tile, the north band holds that port's eq input register, deskew
-feeders, MSE monitors and shadow, holding and live configuration. Below each
-tile, the south band holds the port's SRAM, capture control and PCS register.
-The SRAM lies along the die's south edge, mirrored about its horizontal axis
-so that its pin edge faces north toward the capture logic and the tile's south
-pins. The PCS registers sit beside the SRAM near the ``pcs<p>`` pins. The west
-zone holds the APB slave, the reset synchronisers and the ADC west register,
-and the east zone holds the ADC east register.
+feeders, MSE monitors, shadow, holding and live configuration, and its capture
+SRAM with the capture logic. The SRAM sits at R0 in the middle of the band's
+height, flush with its tile's west end, with its pin edge facing the tile
+below, and rows on both sides of it. The tile's echo and decision wires (46
+per port) run up the channel west of the tile, or the west zone for tile 0, so
+each port has a corridor of its own. A 25 um channel has about 50 tracks on
+each of Metal2 and Metal4, enough for one port but not for two. Below the
+tiles the top has one row under each tile, where the PCS registers are fixed
+under their ``pcs<p>`` pins. The west zone holds the APB slave, the reset
+synchronisers and the ADC west register, and the east zone only its halo and
+the column of ADC east registers.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -935,8 +940,8 @@ depth (16). The flow sizes it from the cells of the synthesized depth.
      - up to about 0.90 mm²
 
 Once the top is synthesized, every band and zone is sized by the cells that it
-holds at 52%, and the die follows. The south band never shrinks below the
-SRAM row, and the channels stay at 25 um or less, because they cost die width.
+holds, and the die follows. The channels stay at 25 um or less, because they
+cost die width.
 
 The first synthesis replaced the estimate. At the planned depth of 14 the tile
 synthesizes to 68,535 cells and 787,000 um² (look-ahead 32,261 cells, loop
@@ -972,51 +977,71 @@ logic. The 600,000 um² of the first estimate already implied far more than
      - about 5,220 × 1,660 um (3.1:1)
 
 The flow computes the sizes from the cells at the floorplan, scan flops
-included, at every run. Each part of the top takes its units' cells:
+included, at every run. The starting utilization is measured over the whole
+core less macros and halos, so every part with fewer cells than rows lowers
+it. The top therefore has rows only where its cells go, and the north band is
+solved so that the whole top starts at 52%:
 
-.. list-table:: Top outline from the frozen RTL
+::
+
+    free core needed  = A_top / 0.52
+    core height       = (free core + tiles with halos + SRAMs with halos)
+                        / core width
+    north band        = core height - row under the tiles - tile row,
+                        rounded to whole rows of 3.78 um
+
+The zones are set first. The west zone takes its cells at 52% over the core's
+height plus the tiles' 10 um halo, and the east zone takes the halo, the
+column of ADC registers and room for their port buffers. For release 1.1, on
+the tile of depth 12 (1,200.00 × 1,281.42 um):
+
+.. list-table:: Top outline of release 1.1
    :header-rows: 1
    :widths: 30 30 40
 
    * - Part
      - Cells at the floorplan
      - Size
-   * - North band (deskew, MSE, live configuration, the APB slave's per-port
-       copies)
-     - 586,839 um²
-     - 241.92 um, at 52% above the tiles' halo
-   * - South band (capture, SRAM wrappers, PCS registers)
-     - 79,659 um²
-     - 189.00 um: SRAM, three halos and a 40 um capture strip
+   * - North band (deskew, MSE, configuration, the APB slave's per-port
+       copies, capture logic and SRAMs)
+     - 668,661 um²
+     - 86 rows, 325.08 um above the tiles' halo
+   * - Row under the tiles (PCS registers)
+     - 3,302 um²
+     - 18.90 um: the halo, 3 um of rail clearance and one row
    * - West zone (APB slave, reset synchronisers, ADC west register)
-     - 23,261 um²
-     - 40.32 um, its floor
+     - 23,331 um²
+     - 37.92 um
    * - East zone (ADC east register)
      - 9,057 um²
-     - 40.32 um, its floor
+     - 34.56 um
    * - Tile row
-     - four tiles of 1,207.68 × 1,288.98 um
-     - 4,905.60 um with three channels of 24.96 um
+     - four tiles of 1,200.00 × 1,281.42 um
+     - 4,874.88 um with three channels of 24.96 um
    * - Die
      -
-     - 5,005.92 × 1,735.02 um, 8.69 mm² (2.9:1)
+     - 4,966.56 × 1,640.52 um, 8.148 mm² (3.0:1)
 
-The zones' floor is the tiles' 10 um halo and a register column with room for
-its repair buffers. The capture strip carries the SRAM's pins and the tile's
-south pins to the capture logic beside the SRAM. Without it (a south band of
-151.20 um, 22 um between the SRAM's pin edge and the tile, nearly all of it
-halo) the global route overflowed by 46,127 on Metal2 and Metal3. With it the
-route has no overflow.
+For example, the top's 704,351 um² of cells need 1,354,521 um² of free core.
+The tiles with their halos take 6,350,930 um² and the SRAMs with theirs
+342,220 um², so over the core width of 4,947.36 um the core is 1,626.66 um
+tall. Less the 18.90 um under the tiles and the 1,281.42 um tile row, that
+leaves 326.34 um for the band, which rounds to 86 rows (325.08 um). The top
+then starts at 52.24%. The band itself holds more than its share, because the
+zones, the row under the tiles and the clearances hold few cells.
 
-The top's cells then start at 38.7% of the core less macros and halos, not
-52%, and the die is 8.69 mm² against the goal of 8.3 mm². The cause is the
-SRAM row. Each SRAM with its halos takes 616 of the 1,233 um of row under its
-tile, so the south band has about 0.36 mm² of rows beside the SRAMs that only
-the port's capture logic can use. The north band's units cannot move there,
-because only Metal5 crosses a tile and it runs east-west, so every wire between
-the bands goes through a channel or a zone. One port's MSE monitor alone takes
-about 290 such wires (the deskewed sample, the taps and the results), and the
-three channels and two zones carry about 640 vertical tracks in all.
+Each port's APB read word is selected from its own registers before the
+selection by port, so that 32 wires per port, not its whole register set,
+reach the shared read register. With a 4:1 selection over all four ports the
+read register drew about 1,100 wires of every port to the middle of the band,
+and global routing overflowed there and over the tiles (15,965 on release
+1.0's tile). The router cannot cross a tile on Metal5, because the abstract's
+obstruction reaches Metal4, so no band traffic can leave the band.
+
+Release 1.0 put the SRAMs in a south band below the tiles. Its height was set
+by the SRAM, three halos and a 40 um capture strip, its rows beside the SRAMs
+could serve only the capture logic, and the top started at 38.7% on a die of
+8.69 mm² (runs/top_floorplan.rst).
 
 Layers and power grid
 =====================
@@ -1025,10 +1050,13 @@ Tile signals use Metal1 to Metal4. The tile's grid is Metal1 rails along the
 rows and vertical TopMetal1 straps, which are its supply pins, joined by via
 stacks. Metal5 stays free for the top, apart from those stacks.
 
-Top signals use Metal1 to Metal5 and may cross the tiles on Metal5, which runs
-east to west. The top's grid is Metal1 rails in the bands and zones, Metal5
-straps (also over the SRAMs, whose supply pins run on Metal4), TopMetal1
-outside the tiles and horizontal TopMetal2 across the whole die. The TopMetal2
+Top signals use Metal1 to Metal5. The plan let them cross the tiles on
+Metal5, but the global router drops Metal5 over any block whose obstruction
+reaches Metal4, so in practice no top wire crosses a tile. The top's grid is
+Metal1 rails in the band, the zones and the row under the tiles, Metal5 straps
+over the SRAMs, whose supply pins run on Metal4, TopMetal1 outside the tiles
+(centred on the east zone there) and horizontal TopMetal2 across the whole
+die, with a pair along the south edge for the row under the tiles. The TopMetal2
 straps cross all TopMetal1 straps of the tiles and connect to them, and the
 top's supply pins are on TopMetal2.
 
@@ -1240,7 +1268,7 @@ The first flop of the next tile then gets half a shift period of hold margin.
 
 At the top, sym_clk chains 0 to 7 enter at ``scan_in[7:0]``, run through the
 same chain of tiles 0, 1, 2 and 3, then through the top's own sym_clk flops
-in the south band, the zones and the north band in turn, and end in a lock-up
+below the tiles, in the zones and in the north band in turn, and end in a lock-up
 latch that drives ``scan_out[7:0]``.
 Tile 3's own lock-up latch covers the hop into the top's first flop. Chain 8
 holds the apb_clk flops. No chain mixes the two clocks, and each clock shifts

@@ -4,8 +4,9 @@ RTL freeze
 Release 1.1
 -----------
 
-The RTL of both levels is frozen again at commit 56a114c for release 1.1. ``git diff 56a114c -- rtl/`` is
-empty at each later commit that records a result. Two changes reopened the tile after release 1.0:
+The RTL of both levels is frozen again at commit 3e96bd2 for release 1.1. ``git diff 3e96bd2 -- rtl/`` is
+empty at each later commit that records a result. Two changes reopened the tile after release 1.0, and one
+the top:
 
 ============================= ========== ===============================================================
 change                        commit     reason
@@ -14,6 +15,9 @@ survivor depth 12             10b29c1    every accepted depth gives more than th
                                          estimate, so the depth nearest it is taken (doc/plan.rst)
 loop restructure (tcd_acs)    c5fe006    release 1.0's routed tile misses setup by 1.050 ns, every
                                          failing path starting at the decision registers
+APB read word by port first   3e96bd2    the top's global route overflowed by 15,965 in the north band
+(tcd_apb_regs)                           arrangement, most of it from the read selection's wires
+                                         (runs/top_floorplan.rst); equivalent to the old module
 ============================= ========== ===============================================================
 
 The tile's figures decide it as far as they go. Of the candidates judged at the repaired global route, this
@@ -23,7 +27,8 @@ look-ahead. The carry-save look-ahead, which passed its own bar, was left out be
 
 The bench, coverage and mutants were run on this RTL at both levels (``signoff run --only
 lock,design,bench,coverage,mutants``): the tile 14 of 14 bench items, 100% of lines and branches, mutants
-29 of 30 and control mutants 15 of 20; the top 15 of 15, 100% and 100%, mutants 28 of 30 and 20 of 20. The
+29 of 30 and control mutants 15 of 20 (RTL of 56a114c); the top 15 of 15, 100% and 100%, mutants 28 of 30
+and 20 of 20, both before and after the read path's change. The
 decoder latency is 17 cycles. The loop's restructure got one review against the requirements and the plan
 (doc/design_review.rst, fourth review), whose co-simulation of the old and the new loop agreed in every
 cycle. The new compare is exact while the path metrics of a state's predecessors lie within 195 of each

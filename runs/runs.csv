@@ -111,3 +111,5 @@ depth 12 synthesis with buffering loop restructure and carry-save look-ahead,tcd
 depth 12 and loop restructure (adopted),tcd_tile,global route repaired,-0.934,-1048.095,0.022,0,,83082,1011475,tile_loop_restructure.rst
 tree clusters of 30 um with balanced levels,tcd_tile,clock tree,-0.647,-437.612,,,,,1021531,tile_loop_restructure.rst
 tree with two clustering levels,tcd_tile,clock tree,-0.612,-433.578,,,,,1011013,tile_loop_restructure.rst
+north band arrangement on release 1.0's tile,tcd_top,global route (overflow),,,,15965,,,,top_floorplan.rst
+north band arrangement with the read word by port,tcd_top,global route repaired,0.022,0.000,-0.028,0,,45972,836756,top_floorplan.rst

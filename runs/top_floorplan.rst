@@ -239,3 +239,67 @@ two zones can carry them, about 640 tracks in all, of which the present layout a
 floorplan's figures before the run above. With the plan's arrangement (the SRAM row below the tiles, the capture
 logic beside it and every other unit above the tiles), the starting utilization stays near 39% and the die
 near 8.7 mm2. Only a change to that arrangement can move them, and none was made.
+
+The SRAMs in the north band (release 1.1)
+-----------------------------------------
+
+Runs of 2026-12-23 on the views of the repaired tile, top stages at six threads through the repaired global
+route. Each port's SRAM and capture logic moved into the north band above its tile, the SRAM at R0 in the
+middle of the band's height with its pin edge facing the tile, and the top got rows only where its cells go:
+one row under each tile for the PCS registers, which are fixed under their ``pcs<p>`` pins, an east zone of
+its halo and the ADC column, and a north band solved for a 52% start (doc/plan.rst, Floorplan).
+flow/check_floorplan.py now also holds each SRAM above its tile, centred in the band and facing it, and its
+tests show the rule failing on a mirrored and on an off-centre SRAM.
+
+========================================= ============ ============ ============= ============= ============
+run                                       die (mm2)    start        GR overflow   setup, GR     hold, GR
+                                                                                  repaired (ns) fast (ns)
+========================================= ============ ============ ============= ============= ============
+release 1.0 arrangement (release 1.0 run) 8.69         38.69%       0             +0.061 (2)
+north band, release 1.0's tile, commit    8.218        52.12%       15,965
+7f8aba6
+north band, tile of depth 12, read word   8.148        52.24%       0             +0.022        -0.028
+by port first, commit 69294a8
+========================================= ============ ============ ============= ============= ============
+
+(2) Release 1.0's figures are those of its routed top; the later rows stop at the global route.
+
+The first run overflowed by 15,965 (Metal2 2,600, Metal3 10,626, Metal4 1,373, Metal5 1,366), 10,813 of it in
+gcells over the tiles and 3,827 in the band, 2,672 of those over the SRAMs. The corridors were nearly clean
+(44 in the channels, 56 in the zones). About 121 band nets made almost all of the overflow over the tiles,
+each running about 155 gcells through a tile: shadow taps and delays, port 3's capture address and the
+buffered APB nets. The router reports no capacity over a tile on any layer. On a test design of one tile and
+one net across it, the net detoured on the real abstract (3,016 um against 1,497 um), and it did the same
+with the abstract's Metal5 via pads and TopMetal1 obstruction deleted, while an obstruction on Metal1 alone
+left Metal2 to Metal5 open. The router drops Metal5 over a block whose obstruction reaches Metal4, so the
+band's traffic cannot use the tiles.
+
+The cause in the band was the APB read path. ``tcd_apb_regs`` chose the port first and the register second,
+so its 4:1 selection pulled about 1,100 tap, delay and MSE wires of all four ports to the read register near
+x = 2,400 um, across the band and around the SRAMs of ports 1 and 2. The read word of each port is now
+selected from that port's own registers first (commit 3e96bd2), so 32 wires per port reach the read
+register. Yosys proved the old and the new module equivalent (``equiv_induct``, 1,469 of 1,469 cells, and a
+copy with two fields swapped failed with 30 cells unproven). The band's nets that cross the middle fell from
+790 to 378 at placement, global routing ended without overflow on every layer in 48 s instead of 15
+minutes, and the wire fell from 6.69 m to 4.52 m. The tile also changed between the two runs, and the old
+read path was not run on the new tile.
+
+Own scripts on that database: ``make check-top`` passes (start 0.522, every chain), ``check-hold-area`` passes
+(top 52.24%, hold buffers 1.41%; tile 53.84%, 0.32%), and ``clock-flat`` reads 4.065 ns of insertion and
+0.463 ns of skew at the slow corner, but 0.667 ns of skew at the fast corner against 0.6 ns. The latest
+registers at the fast corner are the PCS registers under the tiles. Their clock drops 1.3 mm down a channel
+and about 600 um along the row, and the tree's delay buffers that balance them at the slow corner do not
+scale with the corner as the wire does.
+
+Echo, decision and PCS paths at the repaired global route, timed on a second global route of the same
+database (ns):
+
+=============== ============ ============ ============ ============
+path            setup slow   setup fast   hold fast    hold slow
+=============== ============ ============ ============ ============
+echo            +2.191       +4.412       +0.616       +1.515
+decision        +3.467       +5.857       +0.470       +1.261
+PCS output      +2.620       +3.119       +0.074       -0.060
+=============== ============ ============ ============ ============
+
+Not run on this arrangement: detailed routing, the eco and final stages, and sign-off.

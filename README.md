@@ -6,7 +6,7 @@ pairs at one symbol per cycle, so every port carries 1 Gb/s. The top level (`tcd
 times in one row and adds the pair-deskew feeders, the MSE monitors, the APB3 registers, capture control and
 four 256x48 capture SRAMs. The front end's 128-bit ADC bus crosses the block west to east in 6 cycles.
 
-![The top level after placement: four tiles at R0 in one row, SRAMs mirrored below them (floorplan of commit dd08258)](runs/tcd_top.place.png)
+![The top level of release 1.1 after placement: four tiles at R0 in one row, each port's SRAM in the north band above its tile (place stage of commit 3e96bd2)](runs/tcd_top.place.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review table is [doc/design_review.rst](doc/design_review.rst).
@@ -15,8 +15,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 **Release 1.1 is not built and not signed off. The last whole sign-off run is release 1.0, which is not
 signed off either.** Release 1.1 changes the tile's RTL (survivor depth 12 and a restructured
-add-compare-select loop, frozen at commit 56a114c, runs/rtl_freeze.rst) and the top's arrangement
-(@@TOPSTATE@@). Its tile was run through the repaired global route, where setup reads -0.934 ns at the slow
+add-compare-select loop, frozen at commit 3e96bd2, runs/rtl_freeze.rst) and the top's arrangement
+(each port's SRAM and capture logic in the north band, rows only where the top's cells go, and the APB
+read word selected by port last). Its tile was run through the repaired global route, where setup reads -0.934 ns at the slow
 corner (runs/tile_loop_restructure.rst). Detailed routing waits for about -0.1 ns there, so neither level
 has been routed on this RTL and no sign-off run of release 1.1 exists. The bench, coverage and mutants pass
 on it at both levels, with a decoder latency of 17 cycles.
@@ -32,24 +33,31 @@ The misses that stay, each in signoff/pending with its best figure:
    slow corner) in the add-compare-select loop; release 1.1's RTL reads -0.934 ns at the repaired global
    route.
 2. `tcd_top:levels`: the tile's run does not pass.
-3. @@GOALS@@
-4. @@UTIL@@
-5. `flat_timing`: the same loop, seen flat. Every comparison with the tile's views agrees within 0.05 ns
+3. `tcd_top:goals`: the die of release 1.0 is 8.69 mm2 against 8.3 mm2; release 1.1's outline is
+   8.148 mm2, not yet routed.
+4. `check_hold_area` and `check_top_floorplan`: release 1.0's top starts at 38.7% against 52%; release
+   1.1's starts at 52.24% and passes both on its global-route database.
+5. `clock_flat`: on release 1.1's top at global route, the fast corner's skew is 0.667 ns against 0.6 ns,
+   set by the PCS registers under the tiles (runs/top_floorplan.rst).
+6. `flat_timing`: the same loop, seen flat. Every comparison with the tile's views agrees within 0.05 ns
    on release 1.0 (runs/flat_timing.rst).
 
 | Release 1.1, run so far | Specification | Measured | Run |
 |---|---|---|---|
 | Decoder latency, tile input to decision | at most 22 cycles | 17 cycles | tile and top `bench` on the RTL of commit 56a114c |
-| Bench runs, coverage, mutants | all pass; 90%; 26 of 30, 14 of 20 control | tile 14 of 14, 100% and 100%, 29/30 and 15/20; top 15 of 15, 100% and 100%, 28/30 and 20/20 | `signoff run --only lock,design,bench,coverage,mutants` at both levels, RTL of commit 56a114c |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30, 14 of 20 control | tile 14 of 14, 100% and 100%, 29/30 and 15/20; top 15 of 15, 100% and 100%, 28/30 and 20/20 | `signoff run --only lock,design,bench,coverage,mutants` at both levels, RTL of commit 3e96bd2 (the tile's RTL as at 56a114c) |
 | Tile size | 96,000 cells ceiling | 62,532 cells at synthesis | tile `size`, commit ce9d5c1 |
 | Loop and look-ahead at zero wire | 1.3 ns and 1.0 ns better than release 1.0 | 0.437 ns and 0.024 ns better (open) | `make tile-zero-wire` (runs/tile_loop_restructure.rst) |
 | Tile setup WNS, repaired global route, slow corner | at least 0 | -0.934 ns, TNS -1,048 ns, no overflow (open) | tile global route, commit ce9d5c1 |
 | Tile die | at most 1.6 mm2 | 1.538 mm2 (1,200.00 x 1,281.42 um) | tile floorplan, commit ce9d5c1 |
-@@TOPROWS@@
+| Top die | at most 8.3 mm2 | 8.148 mm2 (4,966.56 x 1,640.52 um) | top floorplan, commit 69294a8 |
+| Top starting utilization | 52%, within 1 point | 52.24% | `check-hold-area` and `check-top` on the top's global-route database, commit 69294a8 |
+| Top global route | no overflow | 0; setup +0.022 ns (slow), hold -0.028 ns (fast) at the repaired global route | top global route, commit 69294a8 |
+| Clock insertion and skew, flat | at most 4.6 ns and 0.6 ns | 4.065 ns and 0.463 ns (slow); fast skew 0.667 ns (open) | `clock-flat` on the global-route databases of both levels, commit 69294a8 |
 
-![The routed tile, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage, flow of commit e94cd71)](runs/tcd_tile.route.png)
+![The routed tile of release 1.0, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage, flow of commit e94cd71)](runs/tcd_tile.route.png)
 
-![The routed top of commit dd08258: four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
+![The routed top of release 1.0 (commit dd08258): four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
 
 Unless a row names another run, the figures of the next table come from the release 1.0 run
 (runs/release_1_0.rst): the tile's and the top's whole `signoff` runs on their final databases, and the own
@@ -129,15 +137,14 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    0.22 ns. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2,
    and placement adds about 2 ns of buffering and wire to each path. The top's `levels` check waits for
    the tile's sign-off, and flat timing shows the same loop.
-2. The top's die, 8.69 mm2 against the goal of 8.3 mm2, and its starting utilization, 38.7% against 52%.
-   Every band and zone is sized by its cells at 52%, but the south band's rows beside the SRAMs and in the
-   40 um capture strip serve only the capture logic, since every other unit of a port feeds the tile's north
-   edge. Four other outlines were tried (runs/top_floorplan.rst). Without the strip, and with the SRAMs on the
-   core's edge and a 20 um strip, global routing overflowed at the SRAMs' pin edges (46,127 and 1,600). A
-   north band sized for the die goal (8.29 mm2) overflowed 80,641 times in the channels and still started at
-   48.7%. With each port's MSE monitor in a region beside its SRAM (8.10 mm2 by the outline), the monitors'
-   cells could not be placed in their regions (DPL-0017), and each monitor also needs about 290 wires
-   through channels and zones that have about 640 tracks in all.
+2. The top's die and starting utilization: release 1.0's top is 8.69 mm2 and starts at 38.7%, because its
+   south band's rows beside the SRAMs served only the capture logic (four other outlines of that
+   arrangement are in runs/top_floorplan.rst). Release 1.1 puts each port's SRAM and capture logic in the
+   north band and gives the top rows only where its cells go. It starts at 52.24% on 8.148 mm2 and routes
+   globally without overflow, once each port's APB read word is selected before the port. The first run
+   of the arrangement overflowed by 15,965 in the band and over the tiles, where the router cannot use
+   Metal5. These figures stop at the global route. At that stage the fast corner's clock skew reads
+   0.667 ns against 0.6 ns, set by the PCS registers under the tiles, and one hold path reads -0.028 ns.
 3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
