@@ -6,13 +6,16 @@ Raccoon-TCD (``tcd_top``) is a hard block of the receive path. It sits
 between the front end on its west edge and the canceller on its east edge,
 takes each port's equalized samples on its north edge and gives the decisions
 to the PCS on its south edge. Inside it, four placements of the decoder tile
-(``tcd_tile``) stand in one row at R0, with each port's capture SRAM below its
+(``tcd_tile``) stand in one row at R0, with each port's capture SRAM above its
 tile. The front end's 128-bit ADC bus crosses the block in exactly 6 cycles.
 The block is configured over APB3 and runs on ``sym_clk`` (125 MHz) and
 ``apb_clk`` (25 MHz, asynchronous).
 
 The block is not signed off. Release 1.0 was built by one ``make signoff``
 from a clean checkout of commit dd30e68 (Release 1.0, runs/release_1_0.rst).
+Release 1.1 changes the tile's RTL and the top's arrangement and has been run
+through the global route of both levels only; its outline and pins are given
+below, and the other figures remain release 1.0's.
 The open items at the end list what is missing, with their figures. Every figure here names its run record and commit. A
 figure marked *estimate* rests on the tile's abstract or timing views, or on
 typical-corner models only.
@@ -79,11 +82,13 @@ Outline
 =======
 
 The block is about 3:1, long from west to east. Tiles 0 to 3 run from west to
-east in the order of the ADC bus, each with its port's SRAM mirrored (MX)
-below it, its pins facing the tile.
+east in the order of the ADC bus. Above each tile, the north band holds its
+port's logic and its SRAM at R0, centred in the band's height with its pins
+facing the tile.
 
-The outline below is that of the floorplan of commit dd08258
-(runs/top_floorplan.rst), which release 1.0 rebuilt unchanged.
+The outline below is that of release 1.1's floorplan, commit 69294a8 (the
+Top floorplan record, The SRAMs in the north band). It has been run through
+the global route, not routed in detail.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -93,30 +98,29 @@ The outline below is that of the floorplan of commit dd08258
      - Value
      - Run record, commit
    * - Die of ``tcd_top``
-     - 5,005.92 × 1,735.02 um (8.685 mm², 2.9:1)
-     - Top floorplan, bands and zones sized by their cells, dd08258
+     - 4,966.56 × 1,640.52 um (8.148 mm², 3.0:1)
+     - Top floorplan, the SRAMs in the north band, 69294a8
    * - Core margin
      - 9.60 um west and east, 7.56 um north and south
      - same
    * - Tile outline, four at R0
-     - 1,207.68 × 1,288.98 um (1.557 mm²)
-     - the tile's floorplan (e94cd71, unchanged since)
+     - 1,200.00 × 1,281.42 um (1.538 mm²)
+     - the tile's floorplan at depth 12, 56a114c
    * - Channels between tiles
      - 24.96 um
      - same as the die
-   * - West and east zones, north and south bands
-     - 40.32 and 40.32 um, 241.92 and 189.00 um
+   * - West and east zones, north band, row under the tiles
+     - 37.92 and 34.56 um, 325.08 um, 18.90 um
      - same as the die
-   * - SRAMs, four at MX
+   * - SRAMs, four at R0
      - 596 × 119 um each, 10 um halo
      - the kit's SRAM view, the top's floorplan
    * - Starting utilization, top and tile
-     - 38.7% and 53.84%
+     - 52.24% and 53.84%
      - same as the die, and the tile's floorplan
    * - Signal pins, west, east, north, south
      - 232, 128, 133, 52
-     - the pin order of the abstract, bc26e55, and the port list; the
-       floorplan of dd08258 keeps every pin's edge and order
+     - the pin-order files of that floorplan and the port list
 
 Pins and layers
 ===============
@@ -130,9 +134,10 @@ Pins and layers
      - Layer
      - Neighbour
    * - West
-     - ``adc_in[127:0]`` at the heights of tile 0's bus pins, APB and
-       ``apb_clk`` beside the north band, resets and ``scan_*`` beside the
-       south band
+     - ``adc_in[127:0]`` at the heights of tile 0's bus pins, with
+       ``scan_in[7:0]`` at the heights of tile 0's scan inputs among them;
+       the resets, the other scan pins, APB and ``apb_clk`` beside the north
+       band
      - Metal3
      - Front end, APB master, test
    * - East
@@ -145,7 +150,8 @@ Pins and layers
      - Metal4
      - Equalizer, clock
    * - South
-     - ``pcs<p>_valid`` and ``pcs<p>_data`` below tile p, beside its SRAM
+     - ``pcs<p>_valid`` and ``pcs<p>_data`` below tile p, each under the
+       tile's own decision pin
      - Metal4
      - PCS
    * - Supplies
@@ -155,7 +161,8 @@ Pins and layers
 
 Since every tile's bus pins have the same offsets on its west and east edges,
 ``adc_in[n]`` and ``adc_out[n]`` sit at the same height. Top signals use
-Metal1 to Metal5 and cross the tiles on Metal5. Inside a tile, signals use
+Metal1 to Metal5 and do not cross the tiles, since the router gives no
+capacity over them. Inside a tile, signals use
 Metal1 to Metal4, with its bus pins on Metal3, its north and south pins on
 Metal4 and its supply pins on TopMetal1.
 
@@ -462,11 +469,17 @@ Open items
      - -1.050 ns at the slow corner in the add-compare-select loop, TNS
        -389 ns, after the tile's final sizing round (Release 1.0; Closing the
        tile's add-compare-select loop). Flat timing shows the same loop.
+       Release 1.1's RTL reads -0.934 ns at the tile's repaired global
+       route (Restructuring the tile's loop and look-ahead).
    * - Top's ``levels`` check
      - open while the tile's own sign-off does not pass
    * - Top die and utilization
      - 8.69 mm² against the goal of 8.3 mm², starting at 38.7% against 52%
-       (Top floorplan, bands and zones sized by their cells; Release 1.0)
+       (Top floorplan, bands and zones sized by their cells; Release 1.0).
+       Release 1.1's arrangement gives 8.148 mm² and 52.24%, not yet routed.
+   * - Clock skew, flat
+     - 0.667 ns at the fast corner against 0.6 ns on release 1.1's
+       global-route databases, from the PCS registers under the tiles
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked
