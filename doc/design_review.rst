@@ -366,7 +366,10 @@ arrangement, made on its first run (commit 7f8aba6).
        group: ``clock-flat`` reads 0.667 ns of fast-corner skew against
        0.6 ns.
      - High
-     - @@F1@@
+     - Open. The plan allows the PCS registers to move into the capture
+       logic, which leaves no sym_clk sink below the tiles; that change
+       is the next run of the arrangement. The fault stands in the pending
+       list as ``clock_flat``.
      - ``clock-flat`` on the top's global-route database
    * - 5
      - Measured on rows, the north band starts at 57%, not 53 to 54%, since
@@ -403,7 +406,8 @@ arrangement, made on its first run (commit 7f8aba6).
        channels. The outline's rounding also printed one row more than the
        layout has.
      - Low
-     - @@F5@@
+     - The rounding was fixed (commit 69294a8). The unloaded apb_clk taps
+       are listed for the next run of the arrangement.
      - The top's clock stage
 
 Open coverage
