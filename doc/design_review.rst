@@ -366,10 +366,11 @@ arrangement, made on its first run (commit 7f8aba6).
        group: ``clock-flat`` reads 0.667 ns of fast-corner skew against
        0.6 ns.
      - High
-     - Open. The plan allows the PCS registers to move into the capture
-       logic, which leaves no sym_clk sink below the tiles; that change
-       is the next run of the arrangement. The fault stands in the pending
-       list as ``clock_flat``.
+     - Open. Two runs moved the PCS registers into the band, as the plan
+       allows. The fast corner's group spread fell to 0.085 ns, but the
+       band's rows overfilled and global routing overflowed (119 gcells),
+       so they were not kept (runs/top_floorplan.rst). The fault stands in
+       the pending list as ``clock_flat``.
      - ``clock-flat`` on the top's global-route database
    * - 5
      - Measured on rows, the north band starts at 57%, not 53 to 54%, since
@@ -406,8 +407,9 @@ arrangement, made on its first run (commit 7f8aba6).
        channels. The outline's rounding also printed one row more than the
        layout has.
      - Low
-     - The rounding was fixed (commit 69294a8). The unloaded apb_clk taps
-       are listed for the next run of the arrangement.
+     - The rounding was fixed (commit 69294a8). Taps only for regions with
+       registers were built in the two runs above, which were not kept, so
+       the unloaded apb_clk taps stay.
      - The top's clock stage
 
 Open coverage

@@ -113,3 +113,5 @@ tree clusters of 30 um with balanced levels,tcd_tile,clock tree,-0.647,-437.612,
 tree with two clustering levels,tcd_tile,clock tree,-0.612,-433.578,,,,,1011013,tile_loop_restructure.rst
 north band arrangement on release 1.0's tile,tcd_top,global route (overflow),,,,15965,,,,top_floorplan.rst
 north band arrangement with the read word by port,tcd_top,global route repaired,0.022,0.000,-0.028,0,,45972,836756,top_floorplan.rst
+PCS registers moved into the band,tcd_top,global route (overflow counted in congested gcells),-4.954,-73.930,-0.048,119,,,,top_floorplan.rst
+PCS registers in the band with only the halo under the tiles,tcd_top,global route (overflow counted in congested gcells),,,,433,,,,top_floorplan.rst

@@ -303,3 +303,28 @@ PCS output      +2.620       +3.119       +0.074       -0.060
 =============== ============ ============ ============ ============
 
 Not run on this arrangement: detailed routing, the eco and final stages, and sign-off.
+
+PCS registers in the band
+-------------------------
+
+The review of the arrangement traced the fast corner's skew to the PCS registers under the tiles (doc/design_review.rst,
+fourth review, row 4). Two runs of the same evening moved all 52 PCS registers into the band's lowest row at the
+mouth of each port's corridor, took out the rows and the TopMetal2 pair under the tiles, put the ``pcs<p>`` pins at
+the west end of tile p, and built clock taps only for regions with registers (which also dropped apb_clk's four
+unloaded south taps). Neither run was kept, and the flow stays as at commit 69294a8.
+
+======================================== ========= ============ =============================================
+run                                      start     GR overflow  result
+======================================== ========= ============ =============================================
+halo only under the tiles (11.34 um)     52.2%     433 gcells   wires of port 3 went round the east zone
+strip of 26.46 um without rows           52.24%    119 gcells   MSE cells of ports 0 and 3 spilled into the
+                                                                zones (GPL-0302, density 0.6 too low);
+                                                                setup -4.954 ns, PCS output -2.399 ns
+======================================== ========= ============ =============================================
+
+The strip under the tiles counts as free core in the 52% start but holds no rows, so the band's rows fill
+beyond the placer's density. A placement buffer between each PCS register and its port buffer was legalized
+far away (0.97 pF, 3.66 ns). At the clock stage the PCS groups no longer set the target: the group spread at
+the fast corner fell from 0.50 ns to 0.085 ns and the delay buffers from 66 to 48, but the latency spread over
+the top's registers at the slow corner stayed at 0.90 ns (0.84 ns before), from inside the region trees, and
+each tile adds 1.81 to 2.05 ns of its own insertion. Flat skew was not measured on these runs.

@@ -145,6 +145,8 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    of the arrangement overflowed by 15,965 in the band and over the tiles, where the router cannot use
    Metal5. These figures stop at the global route. At that stage the fast corner's clock skew reads
    0.667 ns against 0.6 ns, set by the PCS registers under the tiles, and one hold path reads -0.028 ns.
+   Two runs with the PCS registers moved into the band removed that group's spread but overflowed at the
+   global route, so they were not kept.
 3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
