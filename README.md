@@ -13,7 +13,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.1 is not built and not signed off. The last whole sign-off run is release 1.0, which is not
+**Release 1.1 has not been built to GDS and is not signed off. The last whole sign-off run is release 1.0, which is not
 signed off either.** Release 1.1 changes the tile's RTL (survivor depth 12 and a restructured
 add-compare-select loop, frozen at commit 3e96bd2, runs/rtl_freeze.rst) and the top's arrangement
 (each port's SRAM and capture logic in the north band, rows only where the top's cells go, and the APB
@@ -190,8 +190,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. On a fresh clone of
-commit 7a351d2 with an empty HOME it passed in 7 min 49 s (469 s), and in 9 min (539 s) on commit c36bcec
-with the machine busy with sign-off runs, where the earlier order of the same checks took 22 to 25 minutes.
+commit d8127c1 with an empty HOME it passed in 7 min 1 s (421 s), with another flow run on the machine,
+and in 7 min 41 s (461 s) on commit 5ab13f0 while two were running.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
