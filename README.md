@@ -190,8 +190,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. On a fresh clone of
-commit d8127c1 with an empty HOME it passed in 7 min 1 s (421 s), with another flow run on the machine,
-and in 7 min 41 s (461 s) on commit 5ab13f0 while two were running.
+commit d8127c1 with an empty HOME it passed in 7 min 1 s (421 s),
+and in 7 min 41 s (461 s) on commit 5ab13f0 while a run of the top's flow shared the machine.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
