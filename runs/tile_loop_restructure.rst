@@ -25,8 +25,8 @@ depth 12 and the loop's restructure         +1.647 (5.851) +0.500 (7.057) 749,83
 (adopted)
 depth 12, synthesis with buffering, flat    +2.041 (5.511) +2.019 (5.538) 736,796       c9db77a
 and the loop's restructure                  +2.257 (5.290) +2.293 (5.264) 743,433       56a114c
-and the carry-save look-ahead               +2.331 (5.228) +2.264 (5.299) 769,694       branch la
-carry-save look-ahead alone, depth 14       +1.210 (6.297) +1.865 (5.699) 805,000 (1)   53a21a5
+and the carry-save look-ahead               +2.331 (5.228) +2.264 (5.299) 769,694       not kept
+carry-save look-ahead alone, depth 14       +1.210 (6.297) +1.865 (5.699) 805,000 (1)   not kept
 =========================================== ============== ============== ============= ==========
 
 (1) Area of the report by unit, which counts each unit's port buffers and reads about 2% above the netlist.
