@@ -45,6 +45,12 @@ build/tcd_tile/synth/zero_wire.log: build/tcd_tile/synth/tcd_tile.v scripts/zero
 	@mv $@.new $@
 	@grep '^zero_wire' $@
 
+# The loop's cone on the global placement: its cells, area and spread
+build/tcd_tile/global/loop_cone.log: build/tcd_tile/global/tcd_tile.odb scripts/loop_cone.tcl
+	$(call openroad,2) scripts/loop_cone.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+	@grep '^loop_cone' $@
+
 build/tcd_top/synth/inputs.sha: FORCE
 	@$(call fingerprint,$(TOP_RTL) $(TILE_RTL) flow/synth.tcl)
 
@@ -152,13 +158,14 @@ TILE_HANDOFF := $(foreach view,tcd_tile.gds tcd_tile.lef tcd_tile_slow.lib tcd_t
 	tcd_tile.func.sdc tcd_tile.shift.sdc,build/tcd_tile/final/$(view))
 
 # Targets by level and stage
-.PHONY: tile-synth tile-zero-wire tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
+.PHONY: tile-synth tile-zero-wire tile-loop-cone tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
 .PHONY: tile-final tile-gds tile-final-views tile-views
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
 .PHONY: all synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
 
 tile-synth: build/tcd_tile/synth/tcd_tile.v
 tile-zero-wire: build/tcd_tile/synth/zero_wire.log
+tile-loop-cone: build/tcd_tile/global/loop_cone.log
 tile-floorplan: build/tcd_tile/floorplan/tcd_tile.odb
 tile-pdn: build/tcd_tile/pdn/tcd_tile.odb
 tile-global: build/tcd_tile/global/tcd_tile.odb

@@ -106,9 +106,28 @@ where the committed tree read 0.210 ns. Clusters of at most 30 um with balanced 
 area +10,500 um2, setup -0.647 ns against -0.623 ns), and two clustering levels with balanced levels
 0.220 ns. Neither balances the loop's registers among themselves, and the tree was left as it was.
 
+A square region around the loop
+-------------------------------
+
+``make tile-loop-cone`` (scripts/loop_cone.tcl) takes the adopted tile's global placement, from the build of
+commit a5cd22f, and collects the loop by query: the 1,326 registers of ``u_acs`` and every cell in the fan-in
+of their D pins back to the first register. It gives::
+
+    loop_cone registers 1326 cells 35969 area_um2 467134 of_cells 80529 area_um2 970283
+    loop_cone square_side_um 841.3 at_density 0.66 core_um 1190.4 x 1273.9
+    loop_cone quantile 0.05 x_um 189.2 y_um 245.5
+    loop_cone quantile 0.95 x_um 999.9 y_um 983.0
+
+The cone holds 45% of the tile's placed cells and 48% of their area, since the look-ahead's tables and the
+branch metrics feed the compare in the same cycle. A square that holds it at the placer's density of 0.66
+is 841 um on a side, and the free placement already keeps 90% of these cells within 811 by 738 um. Such a
+region would hold the loop no tighter than the free placement does, so it was not placed. A region around
+only the cells named after ``u_acs`` would leave out half of the loop, as the band of release 1.0 showed
+(runs/tile_loop_closure.rst).
+
 What stays open
 ---------------
 
 The repaired global route of the adopted tile reads -0.934 ns, far from the -0.1 ns at which detailed routing
-starts, so the tile was not routed. Not run: detailed routing, extraction and sign-off of any candidate, and
-the square region around the loop, which cannot hold a cycle that covers four fifths of the tile.
+starts, so the tile was not routed. Not run: detailed routing, extraction and sign-off of any candidate other than the adopted one, and the
+square region around the loop (above).
