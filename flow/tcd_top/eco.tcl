@@ -153,7 +153,7 @@ proc split_loads {net loads master name x y} {
 }
 
 # Delay buffers go back in front of a group's root and its clones
-proc add_delay {group count} {
+proc add_delay {group count {tag eco}} {
     set root [$::block findInst $group]
     set net [[$root findITerm A] getNet]
     set loads [lmap iterm [$net getITerms] {
@@ -163,8 +163,8 @@ proc add_delay {group count} {
     }]
     lassign [$root getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
-        split_loads $net $loads sg13g2_buf_4 ${group}_delay_eco_$index $x $y
-        set net [$::block findNet ${group}_delay_eco_${index}_out]
+        split_loads $net $loads sg13g2_buf_4 ${group}_delay_${tag}_$index $x $y
+        set net [$::block findNet ${group}_delay_${tag}_${index}_out]
     }
 }
 
@@ -236,10 +236,134 @@ foreach clock {sym_clk apb_clk} {
             }
         }
         puts [format "Round %d: %d delay buffers removed, %d added, target %.3f ns" $round $removed $added $target]
-        if {!$removed && !$added} break
+        # Only the second round adds buffers, so a first round that removes
+        # none still goes on to it: on the routes of commit a5cd22f the PCS
+        # rows' groups arrived 0.45 ns before the others at the slow corner
+        # and no group was late.
+        if {$round == 2 && !$removed && !$added} break
     }
     show_means "Mean $clock arrival by group, slow corner, after both rounds" [group_means $clock slow]
     show_means "Mean $clock arrival by group, fast corner, after both rounds" [group_means $clock fast]
+}
+
+# --- sym_clk at both corners -------------------------------------------------
+# The rounds above balance the slow corner alone. The PCS rows' groups reach
+# their registers over drops of about 1.3 mm, and a path with more wire loses
+# less of its delay at the fast corner than the delay buffers in front of the
+# other groups do, so those groups arrived last there (group spread 0.50 ns at
+# the clock stage of commit a5cd22f, against 0.09 ns at the slow corner, and
+# a flat skew of 0.667 ns at the fast corner on the global routes). Each
+# group's chain now moves by whole buffers so that the larger of the two
+# corners' spreads of the group means is least: a greedy descent, one buffer
+# at a time, at the delay that one buffer gives at each corner. The first
+# pass takes the slow step of the rounds above and 0.45 of it at the fast
+# corner; the second pass the steps that the first one measured.
+proc spread {values} {
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+proc corner_cost {slow fast moves step_slow step_fast} {
+    set moved_slow {}
+    set moved_fast {}
+    dict for {group value} $slow {
+        set count [dict get $moves $group]
+        lappend moved_slow [expr {$value + $count * $step_slow}]
+        lappend moved_fast [expr {[dict get $fast $group] + $count * $step_fast}]
+    }
+    list [spread $moved_slow] [spread $moved_fast]
+}
+
+proc balance_corners {clock step_slow step_fast pass} {
+    set slow [group_means $clock slow]
+    set fast [group_means $clock fast]
+    set moves [dict map {group value} $slow { expr 0 }]
+    set floors [dict map {group value} $slow { expr {-[llength [delay_chain $group]]} }]
+    set best [corner_cost $slow $fast $moves $step_slow $step_fast]
+    puts [format "%s both corners, pass %d: group spread %.3f ns slow and %.3f ns fast before, one buffer %.3f ns slow and %.3f ns fast" \
+        $clock $pass {*}$best $step_slow $step_fast]
+    # A move is one buffer more or less in front of one group, or in front of
+    # every group that stands at a corner's earliest or latest arrival, since
+    # several groups often share it. A move is taken when it lowers the larger
+    # of the two spreads, or keeps it and lowers their sum.
+    for {set iteration 0} {$iteration < 200} {incr iteration} {
+        set trials {}
+        dict for {group count} $moves {
+            lappend trials [list $group 1] [list $group -1]
+        }
+        foreach corner {slow fast} step [list $step_slow $step_fast] {
+            set moved [dict map {group value} [set $corner] { expr {$value + [dict get $moves $group] * $step} }]
+            set low [tcl::mathfunc::min {*}[dict values $moved]]
+            set high [tcl::mathfunc::max {*}[dict values $moved]]
+            set early {}
+            set late {}
+            dict for {group value} $moved {
+                if {$value < $low + 0.03} { lappend early $group 1 }
+                if {$value > $high - 0.03} { lappend late $group -1 }
+            }
+            lappend trials $early $late
+        }
+        set choice ""
+        set choice_cost $best
+        foreach trial $trials {
+            set candidate $moves
+            set allowed 1
+            foreach {group change} $trial {
+                set count [expr {[dict get $candidate $group] + $change}]
+                if {$count < [dict get $floors $group] || $count > 12} { set allowed 0 }
+                dict set candidate $group $count
+            }
+            if {!$allowed} continue
+            set cost [corner_cost $slow $fast $candidate $step_slow $step_fast]
+            set larger [tcl::mathfunc::max {*}$cost]
+            set known [tcl::mathfunc::max {*}$choice_cost]
+            if {$larger < $known - 0.002
+                || ($larger < $known + 0.001 && [tcl::mathop::+ {*}$cost] < [tcl::mathop::+ {*}$choice_cost] - 0.005)} {
+                set choice $candidate
+                set choice_cost $cost
+            }
+        }
+        if {$choice eq ""} break
+        set moves $choice
+        set best $choice_cost
+    }
+    set removed 0
+    set added 0
+    dict for {group count} $moves {
+        if {$count < 0} {
+            foreach inst [lrange [delay_chain $group] 0 [expr {-$count - 1}]] {
+                drop_buffer $inst
+            }
+            incr removed [expr {-$count}]
+        } elseif {$count > 0} {
+            add_delay $group $count both${pass}
+            incr added $count
+        }
+    }
+    puts [format "%s both corners, pass %d: %d delay buffers removed, %d added, predicted group spread %.3f ns slow and %.3f ns fast" \
+        $clock $pass $removed $added {*}$best]
+    return [list $slow $fast $moves]
+}
+
+set step_slow $step
+set step_fast [expr {0.45 * $step}]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [balance_corners sym_clk $step_slow $step_fast $pass] slow_before fast_before moves
+    set slow_after [group_means sym_clk slow]
+    set fast_after [group_means sym_clk fast]
+    show_means "Mean sym_clk arrival by group, slow corner, after pass $pass" $slow_after
+    show_means "Mean sym_clk arrival by group, fast corner, after pass $pass" $fast_after
+    puts [format "sym_clk group spread after pass %d: %.3f ns slow, %.3f ns fast" $pass \
+        [spread [dict values $slow_after]] [spread [dict values $fast_after]]]
+    set gains_slow {}
+    set gains_fast {}
+    dict for {group count} $moves {
+        if {!$count} continue
+        lappend gains_slow [expr {([dict get $slow_after $group] - [dict get $slow_before $group]) / $count}]
+        lappend gains_fast [expr {([dict get $fast_after $group] - [dict get $fast_before $group]) / $count}]
+    }
+    if {![llength $gains_slow]} break
+    set step_slow [expr {max(0.03, [tcl::mathop::+ {*}$gains_slow] / [llength $gains_slow])}]
+    set step_fast [expr {max(0.01, [tcl::mathop::+ {*}$gains_fast] / [llength $gains_fast])}]
 }
 
 # --- scan_mode ---------------------------------------------------------------

@@ -49,7 +49,19 @@ if {$markers} {
     # Setup is mended by sizing on the extracted routes as well. With the
     # north band sized by its cells, three MSE partial sums of port 2 missed
     # by 0.33 ns after the eco stage.
+    #
+    # The sizing aims 0.1 ns past the constraints' setup uncertainty, since
+    # routing the resized cells' nets again gives some of it back: on the
+    # north-band arrangement (commit a5cd22f with the eco stage's balance of
+    # both corners) the round ended at +0.009 ns on the old wires and the
+    # MSE partial sum of port 0 read -0.031 ns once routed and extracted.
+    if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} [exec cat flow/sdc/tcd_top.func.sdc] -> uncertainty]} {
+        error "flow/sdc/tcd_top.func.sdc sets no setup uncertainty"
+    }
+    set final_setup_margin 0.1
+    set_clock_uncertainty -setup [expr {$uncertainty + $final_setup_margin}] [get_clocks {sym_clk apb_clk}]
     repair_routed build/tcd_top/final $fillers $slew_margin $cap_margin $final_hold_margin 0 $final_setup_moves
+    set_clock_uncertainty -setup $uncertainty [get_clocks {sym_clk apb_clk}]
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }
