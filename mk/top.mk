@@ -89,14 +89,18 @@ top-views: $(TOP_HANDOFF)
 .PHONY: signoff signoff-levels signoff-scripts signoff-tile signoff-top
 signoff: signoff-levels signoff-scripts
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the whole runs of both
+# levels, after a change that moves their figures
+SIGNOFF_ARGS ?=
+
 signoff-tile: $(TILE_HANDOFF)
 	mkdir -p build/signoff; status=0; \
-	signoff run signoff/tcd_tile.toml -j 4 --out build/signoff/tcd_tile || status=$$?; \
+	signoff run signoff/tcd_tile.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/tcd_tile || status=$$?; \
 	echo $$status > build/signoff/tcd_tile.status
 
 signoff-top: top-views $(TILE_HANDOFF) | signoff-tile
 	status=0; \
-	signoff run signoff/tcd_top.toml -j 8 --out build/signoff/tcd_top || status=$$?; \
+	signoff run signoff/tcd_top.toml -j 8 $(SIGNOFF_ARGS) --out build/signoff/tcd_top || status=$$?; \
 	echo $$status > build/signoff/tcd_top.status
 
 signoff-levels: signoff-tile signoff-top

@@ -328,3 +328,44 @@ far away (0.97 pF, 3.66 ns). At the clock stage the PCS groups no longer set the
 the fast corner fell from 0.50 ns to 0.085 ns and the delay buffers from 66 to 48, but the latency spread over
 the top's registers at the slow corner stayed at 0.90 ns (0.84 ns before), from inside the region trees, and
 each tile adds 1.81 to 2.05 ns of its own insertion. Flat skew was not measured on these runs.
+
+The clock on the extracted routes (release 1.1)
+-----------------------------------------------
+
+The whole build of commit a5cd22f (runs/release_1_1.rst) routed the top of this arrangement. Its eco stage was
+run again by hand on a copy of that route database, with the eco script of commit 692ac56 and the tile's
+early views (its repair stage) standing in for the routed tile's, which did not exist yet. At the clock
+stage the PCS rows' groups had arrived last at the fast corner, 0.50 ns after the others, on placement
+estimates. On the extracted routes the drops are much faster, and the picture turns round: the four PCS
+groups arrive 0.45 ns before every other group at the slow corner (slow means 3.373 to 3.429 ns against
+3.660 to 3.879 ns; group spread 0.506 ns slow, 0.182 ns fast).
+
+The eco stage's first round only takes delay buffers out of late groups, and it found none, since the
+latest group, tile 3, has no chain. The second round, which gives early groups buffers, ran only after a
+first round that changed something, so the stage left the PCS groups 0.45 ns early. Commit 692ac56 lets
+the second round always run, and then balances sym_clk at both corners: a descent over whole delay
+buffers, in front of one group or of every group that stands at a corner's earliest or latest arrival,
+takes a move when it lowers the larger of the two corners' group spreads. The eco log of that run:
+
+=========================================== ================= ================= ===================
+step                                        group spread,     group spread,     delay buffers
+                                            slow (ns)         fast (ns)
+=========================================== ================= ================= ===================
+extracted routes, before the rounds         0.506             0.182
+after both rounds (slow balance)            0.152             0.083             14 added
+after the pass over both corners            0.119             0.116             2 removed
+extracted again after the eco's routes      0.179 (slow)                        30 cells more in all
+=========================================== ================= ================= ===================
+
+The final stage on that eco database repaired setup by sizing to +0.009 ns on the old wires, and once the
+resized cells' nets were routed again and extracted, ``g_port[0].u_mse.g_pair[0].partial_q[9]`` read
+-0.031 ns (hold +0.059 ns). The worst paths run from a port's delay setting through the deskew select into
+the MSE partial square in one cycle; on the route stage the worst of them read -0.809 ns, with weak
+drivers on wires of 0.10 to 0.14 pF. The final stage now sizes to 0.1 ns past the constraints' setup
+uncertainty, and then read setup +0.106 ns and hold +0.059 ns on the same inputs.
+
+``scripts/clock_flat.py`` on that final database (the run without the margin; the clocks are the same) and
+the tile's route stage of the same build passed: insertion 4.085 ns and a spread of 0.447 ns between the earliest and the latest register at the slow
+corner (its notes), skew 0.216 ns over 23,110 registers at the fast corner, and every ADC hop within 0.15 ns at both corners. The slow
+corner's top registers arrive from 3.638 to 4.085 ns and the tiles' from 3.647 to 3.922 ns. These are the
+figures of a stand-in run; the release's own figures are those of the whole build.
