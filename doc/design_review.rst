@@ -31,8 +31,9 @@ Where a row names a run that is not built or not passing, it says so.
        duplicated.
      - Slow-corner timing of the tile with scan, clock gates, OCV and
        uncertainty. The loop misses: -1.050 ns on release 1.0's routed
-       tile, and -1.060 ns at the repaired global route of release 1.1's
-       RTL (runs/tile_loop_restructure.rst).
+       tile after its final sizing round, and -1.063 ns on the routed tile
+       of release 1.1 before that round (route stage of the build of commit
+       a5cd22f, runs/release_1_1.rst), whose final stage had not ended.
    * - R2
      - At depth 14 the flops and survivor muxes alone exceed the tile area
        that was planned. A fuller count gives about 640,000 um², and the
@@ -307,8 +308,10 @@ arrangement, made on its first run (commit 7f8aba6).
        the whole top starts at 52%, with every height in whole rows.
      - The top's floorplan stage, ``check_top_floorplan`` and
        ``check_hold_area``: the top starts at 52.24% on a die of 8.148 mm²
-       and routes globally without overflow (runs/top_floorplan.rst). Not
-       routed in detail.
+       and routes globally without overflow (runs/top_floorplan.rst). The
+       build of commit a5cd22f routed it in detail with 0 markers; its
+       final stage and the two checks on a final database were not run
+       (runs/release_1_1.rst).
    * - R13
      - The tile sits 2.8% under its goal, and the compare of all coset pairs
        already grew it by 7.1% to 1.651 mm². A tile of 1.6 mm² still makes
@@ -366,12 +369,18 @@ arrangement, made on its first run (commit 7f8aba6).
        group: ``clock-flat`` reads 0.667 ns of fast-corner skew against
        0.6 ns.
      - High
-     - Open. Two runs moved the PCS registers into the band, as the plan
+     - Two runs moved the PCS registers into the band, as the plan
        allows. The fast corner's group spread fell to 0.085 ns, but the
        band's rows overfilled and global routing overflowed (119 gcells),
-       so they were not kept (runs/top_floorplan.rst). The fault stands in
-       the pending list as ``clock_flat``.
-     - ``clock-flat`` on the top's global-route database
+       so they were not kept. On the extracted routes the drop is much
+       faster and the PCS groups arrived 0.45 ns early at the slow corner;
+       the eco stage now balances the groups at both corners (commit
+       692ac56, runs/top_floorplan.rst). The fault stays in the pending
+       list as ``clock_flat`` until the release's own final database is
+       measured.
+     - ``clock-flat`` on the top's global-route database (0.667 ns, fails);
+       a stand-in eco and final stage on the routes of the build of commit
+       a5cd22f with the tile's early views passes (fast skew 0.216 ns)
    * - 5
      - Measured on rows, the north band starts at 57%, not 53 to 54%, since
        83,400 um² of the core less macros and halos has no rows (channel
@@ -420,11 +429,12 @@ These cases are not yet covered by a passing run:
 * R1, the loop. The routed tile of release 1.0 misses setup by 1.050 ns
   in the add-compare-select loop at the slow corner after its final sizing
   round (runs/tile_loop_closure.rst). The RTL of release 1.1 reads
-  -0.934 ns at the repaired global route and has not been routed
-  (runs/tile_loop_restructure.rst).
+  -0.934 ns at the repaired global route and -1.063 ns once routed, before
+  the final stage's sizing round (runs/release_1_1.rst).
 * R2, the area. The tile and the top are larger than planned.
 * R3 and the third review's second row, on release 1.1. On the release 1.0
   databases every hop meets hold flat and every comparison with the
   tile's views agrees within 0.05 ns in both modes at both corners
-  (runs/release_1_0.rst). Release 1.1 has not been routed.
+  (runs/release_1_0.rst). Release 1.1 was routed at both levels, but
+  has no final database at either, so flat timing was not run on it.
 * R14. No candidate passed both zero-wire bars.

@@ -115,3 +115,8 @@ north band arrangement on release 1.0's tile,tcd_top,global route (overflow),,,,
 north band arrangement with the read word by port,tcd_top,global route repaired,0.022,0.000,-0.028,0,,45972,836756,top_floorplan.rst
 PCS registers moved into the band,tcd_top,global route (overflow counted in congested gcells),-4.954,-73.930,-0.048,119,,,,top_floorplan.rst
 PCS registers in the band with only the halo under the tiles,tcd_top,global route (overflow counted in congested gcells),,,,433,,,,top_floorplan.rst
+release 1.1 build (commit a5cd22f),tcd_tile,global route repaired,-0.934,-1048.095,0.022,0,,83082,1011475,release_1_1.rst
+release 1.1 build (commit a5cd22f),tcd_top,global route repaired,0.022,0.000,-0.028,0,,45972,836756,release_1_1.rst
+release 1.1 build (commit a5cd22f),tcd_top,detailed route,-0.809,-3.669,-0.066,,0,45972,836756,release_1_1.rst
+release 1.1 build (commit a5cd22f),tcd_tile,detailed route,-1.063,-560.159,-0.015,,4,83082,1011475,release_1_1.rst
+stand-in eco and final on the release 1.1 routes (commits 692ac56 and 0faf2d9; tile early views),tcd_top,final,0.106,0.000,0.059,,,46065,838302,top_floorplan.rst

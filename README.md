@@ -13,14 +13,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.1 has not been built to GDS and is not signed off. The last whole sign-off run is release 1.0, which is not
-signed off either.** Release 1.1 changes the tile's RTL (survivor depth 12 and a restructured
+**Release 1.1 is not signed off, and its whole build has not finished. The last whole sign-off run is release
+1.0, which is not signed off either.** Release 1.1 changes the tile's RTL (survivor depth 12 and a restructured
 add-compare-select loop, frozen at commit 3e96bd2, runs/rtl_freeze.rst) and the top's arrangement
 (each port's SRAM and capture logic in the north band, rows only where the top's cells go, and the APB
-read word selected by port last). Its tile was run through the repaired global route, where setup reads -0.934 ns at the slow
-corner (runs/tile_loop_restructure.rst). Detailed routing waits for about -0.1 ns there, so neither level
-has been routed on this RTL and no sign-off run of release 1.1 exists. The bench, coverage and mutants pass
-on it at both levels, with a decoder latency of 17 cycles.
+read word selected by port last). A `make -k -j3 signoff handoff` from a clean clone of commit a5cd22f
+(runs/release_1_1.rst) routed both levels: the tile reads -1.063 ns at its route stage (release 1.0:
+-1.259 ns), and the top routes with 0 markers. The tile's final stage, which sizes on the extracted routes
+and routes those nets again, had not ended after about 2 hours, so neither level has a final database, and
+no `signoff` run, own script or `--release` run exists for release 1.1. The route showed two faults of the
+top's eco stage, mended in commits 692ac56 and 0faf2d9 and tried on a copy of that route database
+(runs/top_floorplan.rst). The bench, coverage and mutants pass on the RTL at both levels, with a decoder
+latency of 17 cycles.
 
 Release 1.0 was built by one `make -k -j3 signoff handoff` from a clean clone of commit dd30e68 (RTL of
 commit 4b5cf86) with an empty `build/`. That took 3 hours 22 minutes on one machine of 15 cores
@@ -31,14 +35,16 @@ The misses that stay, each in signoff/pending with its best figure:
 
 1. `tcd_tile:slack`: setup -1.050 ns on release 1.0's routed tile (TNS -389 ns, 1,565 of 9,545 endpoints,
    slow corner) in the add-compare-select loop; release 1.1's RTL reads -0.934 ns at the repaired global
-   route.
+   route and -1.063 ns at the route stage, before its final sizing round.
 2. `tcd_top:levels`: the tile's run does not pass.
 3. `tcd_top:goals`: the die of release 1.0 is 8.69 mm2 against 8.3 mm2; release 1.1's outline is
-   8.148 mm2, not yet routed.
+   8.148 mm2 and routes with 0 markers, with no final database yet.
 4. `check_hold_area` and `check_top_floorplan`: release 1.0's top starts at 38.7% against 52%; release
    1.1's starts at 52.24% and passes both on its global-route database.
 5. `clock_flat`: on release 1.1's top at global route, the fast corner's skew is 0.667 ns against 0.6 ns,
-   set by the PCS registers under the tiles (runs/top_floorplan.rst).
+   set by the PCS registers under the tiles. On the extracted routes those registers arrive early at
+   the slow corner instead; the eco stage now balances both corners, and a stand-in run of it passes
+   (fast skew 0.216 ns), but the release's own final database has not been measured.
 6. `flat_timing`: the same loop, seen flat. Every comparison with the tile's views agrees within 0.05 ns
    on release 1.0 (runs/flat_timing.rst).
 
@@ -52,12 +58,15 @@ The misses that stay, each in signoff/pending with its best figure:
 | Tile die | at most 1.6 mm2 | 1.538 mm2 (1,200.00 x 1,281.42 um) | tile floorplan, commit ce9d5c1 |
 | Top die | at most 8.3 mm2 | 8.148 mm2 (4,966.56 x 1,640.52 um) | top floorplan, commit 69294a8 |
 | Top starting utilization | 52%, within 1 point | 52.24% | `check-hold-area` and `check-top` on the top's global-route database, commit 69294a8 |
-| Top global route | no overflow | 0; setup +0.022 ns (slow), hold -0.028 ns (fast) at the repaired global route | top global route, commit 69294a8 |
-| Clock insertion and skew, flat | at most 4.6 ns and 0.6 ns | 4.065 ns and 0.463 ns (slow); fast skew 0.667 ns (open) | `clock-flat` on the global-route databases of both levels, commit 69294a8 |
+| Top global route | no overflow | 0; setup +0.022 ns (slow), hold -0.028 ns (fast) at the repaired global route | top global route, commit 69294a8, and the build of a5cd22f |
+| Tile detailed route, extracted | at least 0 at the final stage | -1.063 ns, TNS -560 ns, hold -0.015 ns, 4 markers, before the final stage (open) | tile route stage, build of commit a5cd22f (runs/release_1_1.rst) |
+| Top detailed route, extracted | 0 markers | 0 markers; setup -0.809 ns and hold -0.066 ns before the eco and final stages | top route stage, build of commit a5cd22f |
+| Top eco and final stages, stand-in | at least 0 | setup +0.106 ns, hold +0.059 ns, on the tile's early views | the eco and final scripts of commit 0faf2d9 on a copy of that build's route database (runs/top_floorplan.rst) |
+| Clock insertion and skew, flat | at most 4.6 ns and 0.6 ns | 4.065 ns and 0.463 ns (slow); fast skew 0.667 ns (open) at global route; the stand-in final: 4.085 ns, fast skew 0.216 ns | `clock-flat` on the global-route databases of both levels, commit 69294a8; `scripts/clock_flat.py` on the stand-in final and the build's routed tile |
 
-![The routed tile of release 1.0, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage, flow of commit e94cd71)](runs/tcd_tile.route.png)
+![The routed tile of release 1.1, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage of the build of commit a5cd22f)](runs/tcd_tile.route.png)
 
-![The routed top of release 1.0 (commit dd08258): four tiles in one row, the north band above them, the SRAMs below](runs/tcd_top.route.png)
+![The routed top of release 1.1 (route stage of the build of commit a5cd22f): four tiles in one row, each port's SRAM in the north band above its tile](runs/tcd_top.route.png)
 
 Unless a row names another run, the figures of the next table come from the release 1.0 run
 (runs/release_1_0.rst): the tile's and the top's whole `signoff` runs on their final databases, and the own
@@ -134,7 +143,10 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    gained 1.39 ns at zero wire but only 0.04 ns more at global route for about 44,000 um2, and synthesis
    that maps the loop's cone as one with buffering gained 0.8 ns at zero wire and lost 0.13 ns at global
    route, so neither is kept. Two clock-tree settings left the spread over the loop's registers at 0.19 to
-   0.22 ns. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2,
+   0.22 ns. A square region around the loop was sized by query and not placed: the loop's cone holds 48%
+   of the tile's placed area, and a square for it would be looser than the free placement
+   (`make tile-loop-cone`). Routed in the release 1.1 build, the tile reads -1.063 ns before its final
+   sizing round. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2,
    and placement adds about 2 ns of buffering and wire to each path. The top's `levels` check waits for
    the tile's sign-off, and flat timing shows the same loop.
 2. The top's die and starting utilization: release 1.0's top is 8.69 mm2 and starts at 38.7%, because its
@@ -143,10 +155,14 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    north band and gives the top rows only where its cells go. It starts at 52.24% on 8.148 mm2 and routes
    globally without overflow, once each port's APB read word is selected before the port. The first run
    of the arrangement overflowed by 15,965 in the band and over the tiles, where the router cannot use
-   Metal5. These figures stop at the global route. At that stage the fast corner's clock skew reads
-   0.667 ns against 0.6 ns, set by the PCS registers under the tiles, and one hold path reads -0.028 ns.
-   Two runs with the PCS registers moved into the band removed that group's spread but overflowed at the
-   global route, so they were not kept.
+   Metal5. At the global route the fast corner's clock skew reads 0.667 ns against 0.6 ns, set by the PCS
+   registers under the tiles, and one hold path reads -0.028 ns. Two runs with the PCS registers moved
+   into the band removed that group's spread but overflowed at the global route, so they were not kept.
+   The release 1.1 build routed the top with 0 markers. On the extracted routes the PCS groups arrived
+   0.45 ns early at the slow corner, which the eco stage did not mend, and the MSE partial sums missed
+   setup after the last sizing round; the eco and final stages now mend both (commits 692ac56 and
+   0faf2d9), tried on a copy of that route with the tile's early views. The release has no final
+   database of the top yet.
 3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py` with
    tb/tcd_tile_gate_tb.sv, in `make ci`) checks every edge of the gated clock against the drain rule of the
@@ -211,6 +227,8 @@ handoff` took 3 hours 22 minutes (runs/release_1_0.rst).
 with a manifest of each view's source and checksum and the pin-order files of the west and east edges
 (doc/integration.rst describes them). `flow/correlate.tcl` with `scripts/correlate.py` times a stage's
 worst paths with the placement's wire estimate and on the global routes, net by net.
+`make tile-loop-cone` reports the tile's loop cone (its cells, area and spread) on the global placement.
+`make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv from the whole runs of both levels.
 `python3 tests/make_cases.py` regenerates the bench vectors in `tests/cases/` from the model, and
 `python3 tests/make_antenna_cases.py` the layouts on which the strict antenna script is tried.
 
