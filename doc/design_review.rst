@@ -31,9 +31,9 @@ Where a row names a run that is not built or not passing, it says so.
        duplicated.
      - Slow-corner timing of the tile with scan, clock gates, OCV and
        uncertainty. The loop misses: -1.050 ns on release 1.0's routed
-       tile after its final sizing round, and -1.063 ns on the routed tile
-       of release 1.1 before that round (route stage of the build of commit
-       a5cd22f, runs/release_1_1.rst), whose final stage had not ended.
+       tile after its final sizing round, and -0.781 ns on the flow's
+       extraction of release 1.1's final tile (build of commit a5cd22f,
+       runs/release_1_1.rst), not yet timed by sign-off.
    * - R2
      - At depth 14 the flops and survivor muxes alone exceed the tile area
        that was planned. A fuller count gives about 640,000 um², and the
@@ -429,12 +429,13 @@ These cases are not yet covered by a passing run:
 * R1, the loop. The routed tile of release 1.0 misses setup by 1.050 ns
   in the add-compare-select loop at the slow corner after its final sizing
   round (runs/tile_loop_closure.rst). The RTL of release 1.1 reads
-  -0.934 ns at the repaired global route and -1.063 ns once routed, before
-  the final stage's sizing round (runs/release_1_1.rst).
+  -0.934 ns at the repaired global route, -1.063 ns once routed and
+  -0.781 ns on the flow's extraction of its final database
+  (runs/release_1_1.rst).
 * R2, the area. The tile and the top are larger than planned.
 * R3 and the third review's second row, on release 1.1. On the release 1.0
   databases every hop meets hold flat and every comparison with the
   tile's views agrees within 0.05 ns in both modes at both corners
   (runs/release_1_0.rst). Release 1.1 was routed at both levels, but
-  has no final database at either, so flat timing was not run on it.
+  the top has no final database, so flat timing was not run on it.
 * R14. No candidate passed both zero-wire bars.

@@ -4,9 +4,11 @@ Release 1.1: whole build from a clean checkout (not finished)
 ``make -k -j3 signoff handoff`` on a fresh clone of commit a5cd22f, with ``build/`` an empty folder and 15
 cores, started at 21:19:49 on 2026-12-23. The RTL is that of the freeze at commit 3e96bd2. The build did not
 reach sign-off in the session: the tile's detailed route took 1 hour 49 minutes (52 minutes at release 1.0),
-and its final stage was still routing the nets of its sizing round again at 01:55 on 2026-12-24, after
-1 hour 58 minutes (46 minutes at release 1.0). No whole ``signoff`` run, no own script on final databases,
-no run of the top's extra rule decks and no ``--release`` run was made on release 1.1.
+and its final stage 2 hours 36 minutes (46 minutes at release 1.0), most of it in routing the nets of its
+sizing round again, three times with antenna diodes. The tile's final database and its views were written;
+the top's eco and final stages, which wait for those views, were not run in the session. No whole
+``signoff`` run, no own script on final databases, no run of the top's extra rule decks and no
+``--release`` run was made on release 1.1.
 
 Stages
 ------
@@ -34,25 +36,32 @@ top detailed route                  22:42    0 markers; setup -0.809 ns (TNS -3.
 tile detailed route                 23:49    4 markers; setup -1.063 ns, TNS -560.2 ns, hold
                                              -0.015 ns, extracted
 tile fill                           23:52
-tile final stage                    not done sizing round on the extracted routes: 1,639 cells
-                                             resized, setup -0.738 ns estimated on the old wires,
-                                             5 hold buffers, 3,812 nets routed again; the route
-                                             left 6 markers, 11 nets over the antenna rule got
-                                             diodes, and the second route was at 28 markers after
-                                             five passes
+tile final stage and GDS            02:28    on 2026-12-24; sizing round on the extracted routes:
+                                             1,639 cells resized, setup -0.738 ns estimated on the old wires,
+                                             5 hold buffers, 3,812 nets routed again; antenna
+                                             diodes in two rounds (11 nets, then 1), 0 nets over
+                                             the rule after them. Extracted: setup -0.781 ns, TNS
+                                             -229.7 ns, 200 endpoints (slow), hold +0.034 ns
+                                             (fast), 83,087 cells, 1,019,168 um2, loop clock
+                                             spread 0.258 ns. The router left 10 Metal Spacing
+                                             markers (``droute_end_iter`` 12)
 =================================== ======== ===================================================
 
 Both levels repeat the figures of the earlier runs of these commits to the picosecond at the global route
 (tile -0.934 ns, top +0.022 ns and -0.028 ns; runs/tile_loop_restructure.rst, runs/top_floorplan.rst). The
 pictures runs/tcd_tile.route.png and runs/tcd_top.route.png are of this build's route stages.
 
-What the tile's route gives
----------------------------
+What the tile gives
+-------------------
 
-The routed tile of release 1.1 reads -1.063 ns against -1.259 ns for release 1.0 at the same stage, and its
-TNS -560 ns against -1,027 ns. The sizing round of the final stage estimated -0.738 ns on the old wires
-(release 1.0: -0.816 ns, which came out at -1.050 ns once routed and extracted). The tile's miss stays in
-the loop: the worst endpoint of the round is ``u_acs.kept_registers_0.decision[32]``.
+The routed tile of release 1.1 reads -1.063 ns against -1.259 ns for release 1.0 at the route stage, and its
+TNS -560 ns against -1,027 ns. After the final stage's sizing round and its routes it reads -0.781 ns with
+TNS -229.7 ns on the flow's extraction, against -1.050 ns and -389 ns at release 1.0: 0.269 ns better, and
+still 0.78 ns short. The miss stays in the loop: the worst endpoint is
+``u_acs.kept_registers_0.decision[76]``, and the 200 failing endpoints are the loop's decisions, history
+decisions and path metrics. The final route left 10 Metal Spacing markers, which sign-off's routing and DRC
+checks would report; release 1.0's final stage left none. Sign-off's own extraction of this database was not
+run.
 
 The top on the extracted routes
 -------------------------------
@@ -68,7 +77,7 @@ stages wait for the tile's final views.
 Not run
 -------
 
-On release 1.1: the tile's and the top's final stages and views as the build makes them, the whole
+On release 1.1: the top's eco and final stages and views as the build makes them, the whole
 ``signoff run`` of either level, ``--record``, the own scripts on final databases (flat timing, clock-flat,
 check-pins, check-hold-area, pin-order, strict antenna, gate-level simulations), the hand-off, the top's
 extra rule decks and ``signoff run --release``. Release 1.0's whole run (runs/release_1_0.rst) stays the

@@ -131,6 +131,6 @@ What stays open
 The repaired global route of the adopted tile reads -0.934 ns, far from the -0.1 ns at which detailed routing
 was to start. The whole build of release 1.1 (commit a5cd22f, runs/release_1_1.rst) routed it anyway, as
 the release asks: the route stage reads -1.063 ns with TNS -560 ns (release 1.0: -1.259 ns and -1,027 ns),
-and the final stage's sizing round estimated -0.738 ns on the old wires before it routed its nets again;
-that stage had not ended when the session closed. Not run: detailed routing, extraction and sign-off of any
+and after the final stage's sizing round and its routes the tile reads -0.781 ns with TNS -229.7 ns on the
+flow's extraction (release 1.0: -1.050 ns and -389 ns), with 10 Metal Spacing markers left by the router. Not run: detailed routing, extraction and sign-off of any
 other candidate, and the square region around the loop (above).

@@ -18,10 +18,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 add-compare-select loop, frozen at commit 3e96bd2, runs/rtl_freeze.rst) and the top's arrangement
 (each port's SRAM and capture logic in the north band, rows only where the top's cells go, and the APB
 read word selected by port last). A `make -k -j3 signoff handoff` from a clean clone of commit a5cd22f
-(runs/release_1_1.rst) routed both levels: the tile reads -1.063 ns at its route stage (release 1.0:
--1.259 ns), and the top routes with 0 markers. The tile's final stage, which sizes on the extracted routes
-and routes those nets again, had not ended after about 2 hours, so neither level has a final database, and
-no `signoff` run, own script or `--release` run exists for release 1.1. The route showed two faults of the
+(runs/release_1_1.rst) routed both levels and finished the tile: its final database reads setup -0.781 ns
+(TNS -229.7 ns) on the flow's extraction against -1.050 ns at release 1.0, with 10 Metal Spacing markers
+that its last route left. The tile's final stage took 2 hours 36 minutes, so the top's eco and final
+stages, which wait for the tile's views, did not run in the session. The top routes with 0 markers. No
+`signoff` run, own script or `--release` run exists for release 1.1. The route showed two faults of the
 top's eco stage, mended in commits 692ac56 and 0faf2d9 and tried on a copy of that route database
 (runs/top_floorplan.rst). The bench, coverage and mutants pass on the RTL at both levels, with a decoder
 latency of 17 cycles.
@@ -35,7 +36,8 @@ The misses that stay, each in signoff/pending with its best figure:
 
 1. `tcd_tile:slack`: setup -1.050 ns on release 1.0's routed tile (TNS -389 ns, 1,565 of 9,545 endpoints,
    slow corner) in the add-compare-select loop; release 1.1's RTL reads -0.934 ns at the repaired global
-   route and -1.063 ns at the route stage, before its final sizing round.
+   route and -0.781 ns (TNS -229.7 ns) on the flow's extraction of its final database, not yet timed by
+   sign-off; that database also has 10 Metal Spacing markers.
 2. `tcd_top:levels`: the tile's run does not pass.
 3. `tcd_top:goals`: the die of release 1.0 is 8.69 mm2 against 8.3 mm2; release 1.1's outline is
    8.148 mm2 and routes with 0 markers, with no final database yet.
@@ -59,7 +61,8 @@ The misses that stay, each in signoff/pending with its best figure:
 | Top die | at most 8.3 mm2 | 8.148 mm2 (4,966.56 x 1,640.52 um) | top floorplan, commit 69294a8 |
 | Top starting utilization | 52%, within 1 point | 52.24% | `check-hold-area` and `check-top` on the top's global-route database, commit 69294a8 |
 | Top global route | no overflow | 0; setup +0.022 ns (slow), hold -0.028 ns (fast) at the repaired global route | top global route, commit 69294a8, and the build of a5cd22f |
-| Tile detailed route, extracted | at least 0 at the final stage | -1.063 ns, TNS -560 ns, hold -0.015 ns, 4 markers, before the final stage (open) | tile route stage, build of commit a5cd22f (runs/release_1_1.rst) |
+| Tile detailed route, extracted | at least 0 at the final stage | -1.063 ns, TNS -560 ns, hold -0.015 ns, 4 markers, before the final stage | tile route stage, build of commit a5cd22f (runs/release_1_1.rst) |
+| Tile final database, flow's extraction | setup and hold at least 0, no marker | setup -0.781 ns, TNS -229.7 ns, 200 endpoints (slow); hold +0.034 ns (fast); 10 Metal Spacing markers (open) | tile final stage, build of commit a5cd22f; not yet timed by sign-off |
 | Top detailed route, extracted | 0 markers | 0 markers; setup -0.809 ns and hold -0.066 ns before the eco and final stages | top route stage, build of commit a5cd22f |
 | Top eco and final stages, stand-in | at least 0 | setup +0.106 ns, hold +0.059 ns, on the tile's early views | the eco and final scripts of commit 0faf2d9 on a copy of that build's route database (runs/top_floorplan.rst) |
 | Clock insertion and skew, flat | at most 4.6 ns and 0.6 ns | 4.065 ns and 0.463 ns (slow); fast skew 0.667 ns (open) at global route; the stand-in final: 4.085 ns, fast skew 0.216 ns | `clock-flat` on the global-route databases of both levels, commit 69294a8; `scripts/clock_flat.py` on the stand-in final and the build's routed tile |
@@ -146,7 +149,8 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    0.22 ns. A square region around the loop was sized by query and not placed: the loop's cone holds 48%
    of the tile's placed area, and a square for it would be looser than the free placement
    (`make tile-loop-cone`). Routed in the release 1.1 build, the tile reads -1.063 ns before its final
-   sizing round. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2,
+   sizing round and -0.781 ns after it, on the flow's extraction; that last route left 10 Metal Spacing
+   markers, which the next run of the stage has to clear. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2,
    and placement adds about 2 ns of buffering and wire to each path. The top's `levels` check waits for
    the tile's sign-off, and flat timing shows the same loop.
 2. The top's die and starting utilization: release 1.0's top is 8.69 mm2 and starts at 38.7%, because its
