@@ -211,7 +211,8 @@ lock,design,bench,coverage,mutants` at both levels, the tile's flow through glob
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. On a fresh clone of
 commit d8127c1 with an empty HOME it passed in 7 min 1 s (421 s),
-and in 7 min 41 s (461 s) on commit 5ab13f0 while a run of the top's flow shared the machine.
+and in 7 min 41 s (461 s) on commit 5ab13f0 while a run of the top's flow shared the machine. On commit 4d4687d it
+passed in 15 min 44 s (944 s) while the tile's final stage of the release 1.1 build ran beside it.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
