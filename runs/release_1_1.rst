@@ -60,8 +60,18 @@ TNS -229.7 ns on the flow's extraction, against -1.050 ns and -389 ns at release
 still 0.78 ns short. The miss stays in the loop: the worst endpoint is
 ``u_acs.kept_registers_0.decision[76]``, and the 200 failing endpoints are the loop's decisions, history
 decisions and path metrics. The final route left 10 Metal Spacing markers, which sign-off's routing and DRC
-checks would report; release 1.0's final stage left none. Sign-off's own extraction of this database was not
-run.
+checks would report; release 1.0's final stage left none.
+
+``signoff run signoff/tcd_tile.toml --only slack -j 4`` on this final database (02:46 to 02:54, 318 s)::
+
+    OPEN  slack        35 of 36 items passed, 318 s
+            fail setup/func/slow_1p08V_125C: -0.78102 ns (at least 0),
+            u_acs.branch_choice[109]$_DFFE_PN0P_/Q to u_acs.kept_registers_0.decision[76]$_DFF_PN0_/D;
+            1206 of 9173 endpoints miss, by 229.6 ns in all
+    figures: period_ns=8 setup_slack_ns=-0.78102 hold_slack_ns=0.033964
+
+Every other item of the check, hold and the shift mode among them, passed. The rest of the tile's
+sign-off was not run.
 
 The top on the extracted routes
 -------------------------------

@@ -19,8 +19,8 @@ add-compare-select loop, frozen at commit 3e96bd2, runs/rtl_freeze.rst) and the 
 (each port's SRAM and capture logic in the north band, rows only where the top's cells go, and the APB
 read word selected by port last). A `make -k -j3 signoff handoff` from a clean clone of commit a5cd22f
 (runs/release_1_1.rst) routed both levels and finished the tile: its final database reads setup -0.781 ns
-(TNS -229.7 ns) on the flow's extraction against -1.050 ns at release 1.0, with 10 Metal Spacing markers
-that its last route left. The tile's final stage took 2 hours 36 minutes, so the top's eco and final
+(TNS -229.7 ns) on the flow's extraction against -1.050 ns at release 1.0, and sign-off's `slack` check
+alone gives -0.78102 ns with hold +0.034 ns, with 10 Metal Spacing markers that its last route left. The tile's final stage took 2 hours 36 minutes, so the top's eco and final
 stages, which wait for the tile's views, did not run in the session. The top routes with 0 markers. No
 `signoff` run, own script or `--release` run exists for release 1.1. The route showed two faults of the
 top's eco stage, mended in commits 692ac56 and 0faf2d9 and tried on a copy of that route database
@@ -36,8 +36,8 @@ The misses that stay, each in signoff/pending with its best figure:
 
 1. `tcd_tile:slack`: setup -1.050 ns on release 1.0's routed tile (TNS -389 ns, 1,565 of 9,545 endpoints,
    slow corner) in the add-compare-select loop; release 1.1's RTL reads -0.934 ns at the repaired global
-   route and -0.781 ns (TNS -229.7 ns) on the flow's extraction of its final database, not yet timed by
-   sign-off; that database also has 10 Metal Spacing markers.
+   route and -0.781 ns (TNS -229.6 ns) on its final database, by sign-off's `slack` check alone; that
+   database also has 10 Metal Spacing markers.
 2. `tcd_top:levels`: the tile's run does not pass.
 3. `tcd_top:goals`: the die of release 1.0 is 8.69 mm2 against 8.3 mm2; release 1.1's outline is
    8.148 mm2 and routes with 0 markers, with no final database yet.
@@ -62,7 +62,7 @@ The misses that stay, each in signoff/pending with its best figure:
 | Top starting utilization | 52%, within 1 point | 52.24% | `check-hold-area` and `check-top` on the top's global-route database, commit 69294a8 |
 | Top global route | no overflow | 0; setup +0.022 ns (slow), hold -0.028 ns (fast) at the repaired global route | top global route, commit 69294a8, and the build of a5cd22f |
 | Tile detailed route, extracted | at least 0 at the final stage | -1.063 ns, TNS -560 ns, hold -0.015 ns, 4 markers, before the final stage | tile route stage, build of commit a5cd22f (runs/release_1_1.rst) |
-| Tile final database, flow's extraction | setup and hold at least 0, no marker | setup -0.781 ns, TNS -229.7 ns, 200 endpoints (slow); hold +0.034 ns (fast); 10 Metal Spacing markers (open) | tile final stage, build of commit a5cd22f; not yet timed by sign-off |
+| Tile final database | setup and hold at least 0, no marker | setup -0.781 ns, TNS -229.6 ns, 1,206 of 9,173 endpoints (slow); hold +0.034 ns (fast); 10 Metal Spacing markers (open) | tile final stage, build of commit a5cd22f, and `signoff run signoff/tcd_tile.toml --only slack` on it |
 | Top detailed route, extracted | 0 markers | 0 markers; setup -0.809 ns and hold -0.066 ns before the eco and final stages | top route stage, build of commit a5cd22f |
 | Top eco and final stages, stand-in | at least 0 | setup +0.106 ns, hold +0.059 ns, on the tile's early views | the eco and final scripts of commit 0faf2d9 on a copy of that build's route database (runs/top_floorplan.rst) |
 | Clock insertion and skew, flat | at most 4.6 ns and 0.6 ns | 4.065 ns and 0.463 ns (slow); fast skew 0.667 ns (open) at global route; the stand-in final: 4.085 ns, fast skew 0.216 ns | `clock-flat` on the global-route databases of both levels, commit 69294a8; `scripts/clock_flat.py` on the stand-in final and the build's routed tile |
