@@ -105,17 +105,13 @@ $(eval $(call tile_stage,groute,repair,groute))
 $(eval $(call tile_stage,antenna,groute,antenna))
 $(eval $(call tile_stage,route,antenna,route,flow/lib/parasitics.tcl))
 $(eval $(call tile_stage,fill,route,fill))
-$(eval $(call tile_stage,eco,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
-# The final stage routes again the nets of the markers that the eco stage's
-# bounded route leaves, and writes the hand-off database
-$(eval $(call tile_stage,final,eco,clean,flow/lib/parasitics.tcl))
+$(eval $(call tile_stage,final,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
 
 # Detailed routing is most of the tile's run and scales with threads, so its
 # stages get a larger share, pinned as well. Private keeps the earlier
 # stages at their own count when make builds them on the way.
 ROUTE_THREADS := 8
-build/tcd_tile/route/tcd_tile.odb build/tcd_tile/eco/tcd_tile.odb build/tcd_tile/final/tcd_tile.odb: \
-	private TILE_THREADS := $(ROUTE_THREADS)
+build/tcd_tile/route/tcd_tile.odb build/tcd_tile/final/tcd_tile.odb: private TILE_THREADS := $(ROUTE_THREADS)
 
 # Abstract and timing models of one tile stage, one corner per session
 define tile_views
@@ -163,7 +159,7 @@ TILE_HANDOFF := $(foreach view,tcd_tile.gds tcd_tile.lef tcd_tile_slow.lib tcd_t
 
 # Targets by level and stage
 .PHONY: tile-synth tile-zero-wire tile-loop-cone tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
-.PHONY: tile-eco tile-final tile-gds tile-final-views tile-views
+.PHONY: tile-final tile-gds tile-final-views tile-views
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
 .PHONY: all synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
 
@@ -179,7 +175,6 @@ tile-repair: build/tcd_tile/repair/tcd_tile.odb
 tile-groute: build/tcd_tile/groute/tcd_tile.odb
 tile-antenna: build/tcd_tile/antenna/tcd_tile.odb
 tile-route: build/tcd_tile/route/tcd_tile.odb
-tile-eco: build/tcd_tile/eco/tcd_tile.odb
 tile-final: build/tcd_tile/final/tcd_tile.odb
 tile-gds: build/tcd_tile/final/tcd_tile.gds
 tile-final-views: $(TILE_HANDOFF)
