@@ -7,9 +7,10 @@ The review worked concrete cases through the plan and recomputed its budgets,
 and it kept only faults that it could show with a failing case. The plan was
 fixed for each accepted finding. Each row names the testbench run (by its
 ``+test=`` name) or the timing run that covers the case. The testbench runs
-named here pass at both levels on the RTL of release 1.1 (survivor depth 12
-and the restructured loop, ``signoff run ... --only bench`` at both levels).
-Where a row names a run that is not built or not passing, it says so.
+named here pass at both levels in the whole sign-off runs of release 1.1
+(survivor depth 12 and the restructured loop; runs/release_1_1.rst), and
+the other runs named are that release's unless a row says otherwise. Where
+a row names a run that is not built or not passing, it says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -31,9 +32,9 @@ Where a row names a run that is not built or not passing, it says so.
        duplicated.
      - Slow-corner timing of the tile with scan, clock gates, OCV and
        uncertainty. The loop misses: -1.050 ns on release 1.0's routed
-       tile after its final sizing round, and -0.781 ns on the flow's
-       extraction of release 1.1's final tile (build of commit a5cd22f,
-       runs/release_1_1.rst), -0.78102 ns by sign-off's slack check.
+       tile after its final sizing round, and -0.78102 ns (TNS -229.6 ns)
+       in release 1.1's whole sign-off run of the tile
+       (runs/release_1_1.rst).
    * - R2
      - At depth 14 the flops and survivor muxes alone exceed the tile area
        that was planned. A fuller count gives about 640,000 um², and the
@@ -44,7 +45,9 @@ Where a row names a run that is not built or not passing, it says so.
        first estimate is a 1,040 × 1,110 um tile in a 4,550 × 1,510 um die.
      - First synthesis, recorded in ``runs/first_synthesis.rst``. The tile
        and the top are larger than planned, and the outline joined the
-       limits at RTL freeze as goals (tile 1.6 mm², top 8.3 mm²).
+       limits at RTL freeze as goals (tile 1.6 mm², top 8.3 mm²). Release
+       1.1 meets both in its whole runs' ``goals``: tile 1.5377 mm², top
+       8.148 mm².
    * - R3
      - At the fast corner an ADC hop between tiles gives about 0.45 ns of
        data delay against about 0.65 ns needed with the skew between tiles.
@@ -54,9 +57,11 @@ Where a row names a run that is not built or not passing, it says so.
        and a lock-up latch at the end of each tile chain and of the top's
        segment
      - Flat timing script (``make flat-timing``) at the fast corner in both
-       modes, every hop listed, and the hold-buffer area script. On the
-       release 1.0 databases every hop meets hold flat (+0.062 ns worst,
-       runs/release_1_0.rst).
+       modes, every hop listed, and the hold-buffer area script. On
+       release 1.1's final databases every ADC hop meets hold flat (+0.617
+       ns worst at the fast corner), every scan hop too, the worst flat
+       hold path is +0.056 ns, and hold buffers take 0.32% of the tile's
+       cell area and 1.53% of the top's.
    * - R4
      - A sample at the tile pins in cycle 100 is echoed in cycle 101, and
        its decision leaves in cycle 100 + L. In the capture SRAM they are
@@ -135,7 +140,8 @@ Where a row names a run that is not built or not passing, it says so.
        registers' skew from the mean counts. The insertion limit of 4.6 ns
        stands.
      - The top's sign-off check of port budgets and skew (``clocks``), 16
-       of 16 in the third and fourth whole runs of the top
+       of 16 in every whole run of the top since the third, release 1.1's
+       included
 
 
 Second review
@@ -189,8 +195,8 @@ found and fixed in the plan.
        the two ends do not share in both levels, data derate, 0.05 ns
        uncertainty and the flop's hold time.
      - Flat timing script (``make flat-timing``) at the fast corner, on the
-       final databases of both levels: every hop meets hold flat, the worst
-       path of the design at +0.049 ns
+       final databases of both levels: on release 1.1 every hop meets hold
+       flat, and the worst hold path of the design is +0.056 ns
    * - 4
      - The capture had no crossing for its start and its completion, and a
        read during a running capture had no defined outcome.
@@ -235,9 +241,10 @@ below are faults of the plan's text or of the sizing.
      - Low
      - The plan now says that the chain walks the three groups in turn.
        The link is a shift path at 25 MHz with 19 ns of setup to spare.
-     - Shift-mode timing of the routed top, one thread, fast corner:
-       hold +20.27 ns or more at tile 3's latch, +0.13 ns or more at
-       ``scan_out``
+     - Shift-mode timing of the routed top of commit dd08258, one thread,
+       fast corner: hold +20.27 ns or more at tile 3's latch, +0.13 ns or
+       more at ``scan_out``. On release 1.1's final databases, flat timing
+       in shift mode: every scan hop meets hold, +20.15 ns or more
    * - 2
      - Tile 0 now takes ``scan_in`` straight from the port, where the plan
        counted on a lock-up latch before it; its hold is +0.04 ns on
@@ -246,8 +253,8 @@ below are faults of the plan's text or of the sizing.
      - The hop meets hold on the routed top. The port's budget is the
        sign-off configuration's (20 ns each side in shift mode); the tile's
        first register is held by it like any other input register.
-     - The same run; the top's whole sign-off run, not yet made on this
-       layout
+     - The same run, and the top's whole sign-off run of release 1.1,
+       whose ``slack`` passes in both modes at every corner
    * - 3
      - The die cannot be recomputed from the plan's tables, which give the
        tile outline and channels of the first synthesis.
@@ -261,7 +268,8 @@ below are faults of the plan's text or of the sizing.
      - Low
      - None yet: one site is 0.48 um of width, under 0.001 mm2 of die.
        Listed for the next outline change.
-     - Not covered
+     - Not covered. Release 1.1's outline changed the bands and zones
+       (fourth review), and this case was not worked again on it
    * - 5
      - The north band is not at 52%: the row cut for the rail clearance
        along the tiles takes one of its rows (52.4%), placement reads
@@ -269,13 +277,15 @@ below are faults of the plan's text or of the sizing.
      - Low
      - None yet: the band's sizing will count the cut row at the next
        outline change.
-     - Not covered
+     - Not covered. Release 1.1's outline changed the bands and zones
+       (fourth review), and this case was not worked again on it
    * - 6
      - The zone sizing counts the tiles' 10 um halo as rows, which would
        show once a zone's cells outgrow its 40 um floor.
      - Low
      - None yet; the west zone holds 23,261 um2 at 41.6%, under its floor.
-     - Not covered
+     - Not covered. Release 1.1's outline changed the bands and zones
+       (fourth review), and this case was not worked again on it
 
 
 Review of the loop's restructure and the top's arrangement
@@ -308,10 +318,9 @@ arrangement, made on its first run (commit 7f8aba6).
        the whole top starts at 52%, with every height in whole rows.
      - The top's floorplan stage, ``check_top_floorplan`` and
        ``check_hold_area``: the top starts at 52.24% on a die of 8.148 mm²
-       and routes globally without overflow (runs/top_floorplan.rst). The
-       build of commit a5cd22f routed it in detail with 0 markers; its
-       final stage and the two checks on a final database were not run
-       (runs/release_1_1.rst).
+       and routes globally without overflow (runs/top_floorplan.rst).
+       Release 1.1's build routed it with 0 markers, and both checks pass
+       on its final database (runs/release_1_1.rst).
    * - R13
      - The tile sits 2.8% under its goal, and the compare of all coset pairs
        already grew it by 7.1% to 1.651 mm². A tile of 1.6 mm² still makes
@@ -375,12 +384,10 @@ arrangement, made on its first run (commit 7f8aba6).
        so they were not kept. On the extracted routes the drop is much
        faster and the PCS groups arrived 0.45 ns early at the slow corner;
        the eco stage now balances the groups at both corners (commit
-       692ac56, runs/top_floorplan.rst). The fault stays in the pending
-       list as ``clock_flat`` until the release's own final database is
-       measured.
-     - ``clock-flat`` on the top's global-route database (0.667 ns, fails);
-       a stand-in eco and final stage on the routes of the build of commit
-       a5cd22f with the tile's early views passes (fast skew 0.216 ns)
+       692ac56, runs/top_floorplan.rst).
+     - ``clock-flat`` on release 1.1's final databases passes: fast skew
+       0.216 ns, slow skew 0.447 ns, insertion 4.085 ns. On the top's
+       global-route database it read 0.667 ns and failed
    * - 5
      - Measured on rows, the north band starts at 57%, not 53 to 54%, since
        83,400 um² of the core less macros and halos has no rows (channel
@@ -401,7 +408,9 @@ arrangement, made on its first run (commit 7f8aba6).
        tile and was not run. The global route has no overflow in any
        channel or zone, and the longest such wire (about 2.9 mm) keeps at
        least 0.89 ns of setup slack.
-     - The top's global route; not covered by a routed run
+     - The top's global route. Release 1.1's top routes with 0 markers and
+       its slack passes at every corner; the corridors' wires were not
+       measured one by one on the routes
    * - 7
      - An SRAM in the middle of the band blocks Metal2 to Metal4 over 596 of
        every 1,233 um along the band, and about 17 of each port's 33 ``eq``
@@ -426,16 +435,11 @@ Open coverage
 
 These cases are not yet covered by a passing run:
 
-* R1, the loop. The routed tile of release 1.0 misses setup by 1.050 ns
-  in the add-compare-select loop at the slow corner after its final sizing
-  round (runs/tile_loop_closure.rst). The RTL of release 1.1 reads
-  -0.934 ns at the repaired global route, -1.063 ns once routed and
-  -0.781 ns on the flow's extraction of its final database
-  (runs/release_1_1.rst).
-* R2, the area. The tile and the top are larger than planned.
-* R3 and the third review's second row, on release 1.1. On the release 1.0
-  databases every hop meets hold flat and every comparison with the
-  tile's views agrees within 0.05 ns in both modes at both corners
-  (runs/release_1_0.rst). Release 1.1 was routed at both levels, but
-  the top has no final database, so flat timing was not run on it.
+* R1, the loop. Release 1.1's whole run of the tile misses setup by
+  0.78102 ns in the add-compare-select loop at the slow corner (release
+  1.0: 1.050 ns), and flat timing shows the same paths (runs/release_1_1.rst).
+* R2, the area. The tile and the top are larger than planned; both meet
+  the die goals.
 * R14. No candidate passed both zero-wire bars.
+* The third review's rows 4 to 6, which were not worked again on release
+  1.1's outline.

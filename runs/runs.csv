@@ -120,3 +120,6 @@ release 1.1 build (commit a5cd22f),tcd_top,global route repaired,0.022,0.000,-0.
 release 1.1 build (commit a5cd22f),tcd_top,detailed route,-0.809,-3.669,-0.066,,0,45972,836756,release_1_1.rst
 release 1.1 build (commit a5cd22f),tcd_tile,detailed route,-1.063,-560.159,-0.015,,4,83082,1011475,release_1_1.rst
 stand-in eco and final on the release 1.1 routes (commits 692ac56 and 0faf2d9; tile early views),tcd_top,final,0.106,0.000,0.059,,,46065,838302,top_floorplan.rst
+release 1.1 build (commit a5cd22f),tcd_tile,final,-0.781,-229.681,0.034,,10,83087,1019168,release_1_1.rst
+release 1.1 build (commit a53976b),tcd_top,eco,-0.819,-3.453,-0.016,,0,46002,837248,release_1_1.rst
+release 1.1 build (commit a53976b),tcd_top,final,0.109,0.000,0.059,,0,46065,838302,release_1_1.rst
