@@ -11,11 +11,11 @@ tile. The front end's 128-bit ADC bus crosses the block in exactly 6 cycles.
 The block is configured over APB3 and runs on ``sym_clk`` (125 MHz) and
 ``apb_clk`` (25 MHz, asynchronous).
 
-The block is not signed off. Release 1.0 was built by one ``make signoff``
-from a clean checkout of commit dd30e68 (Release 1.0, runs/release_1_0.rst).
-Release 1.1 changes the tile's RTL and the top's arrangement and has been run
-through the global route of both levels only; its outline and pins are given
-below, and the other figures remain release 1.0's.
+The block is not signed off. Release 1.1 was built from a clean clone and run
+through the whole sign-off at both levels (Release 1.1, runs/release_1_1.rst;
+flow and RTL of commit a53976b). It changes the tile's RTL and the top's
+arrangement against release 1.0 (commit dd30e68, runs/release_1_0.rst), and
+the figures below are release 1.1's unless they name release 1.0.
 The open items at the end list what is missing, with their figures. Every figure here names its run record and commit. A
 figure marked *estimate* rests on the tile's abstract or timing views, or on
 typical-corner models only.
@@ -194,18 +194,18 @@ chip's own drop up to those pins comes on top and is the chip's budget.
      - Metal1 rails (0.44 um), Metal5 over the SRAMs (2.0 um every
        10.08 um), TopMetal1 and TopMetal2 straps of 2.2 um every 75.6 um
      - 1.5% per rail
-     - 0.447% VDD, 0.215% VSS (estimate)
+     - 0.201% VDD, 0.307% VSS (estimate)
    * - ``tcd_tile``
      - Metal1 rails (0.44 um), vertical TopMetal1 straps of 2.2 um every
        75.6 um, which are its pins
      - 1.5% per rail
-     - 0.090% VDD, 0.089% VSS
+     - 0.091% VDD, 0.093% VSS
 
-Both drops come from the release 1.0 sign-off runs (Release 1.0, dd30e68).
+Both drops come from the release 1.1 sign-off runs (Release 1.1, a53976b).
 The top's figure is an estimate because each tile counts there as the current
-at its pins. The block draws about 386 mW on the testbench's workload
-(typical corner, tiles counted with 78.1 mW each from the tile's own run), or
-about 322 mA at 1.2 V, which is an estimate (same run).
+at its pins. The block draws about 378 mW on the testbench's workload
+(typical corner, tiles counted with 76.2 mW each from the tile's own run), or
+about 315 mA at 1.2 V, which is an estimate (same run).
 
 
 Halos and keep-outs
@@ -241,16 +241,16 @@ at 40 ns and each shifts its own chains.
    * - ``sym_clk``
      - 8 ns (shift 40 ns)
      - at most 4.6 ns, skew at most 0.6 ns over both levels
-     - latest 4.368 ns and skew 0.361 ns at the slow corner, 1.795 ns and
-       0.140 ns at the fast corner, over 23,854 registers of both levels
+     - latest 4.085 ns and skew 0.447 ns at the slow corner, 1.721 ns and
+       0.216 ns at the fast corner, over 23,110 registers of both levels
    * - ``apb_clk``
      - 40 ns, asynchronous
      - not set
-     - port registers within 0.159 ns of their mean (functional mode)
+     - port registers within 0.232 ns of their mean (functional mode)
 
 The ``sym_clk`` figures are measured flat on both levels' final databases,
-and the port skews by the top's sign-off run (both Release 1.0, dd30e68). The
-``sym_clk`` port registers lie within 0.089 ns of the mean arrival in
+and the port skews by the top's sign-off run (both Release 1.1, a53976b). The
+``sym_clk`` port registers lie within 0.206 ns of the mean arrival in
 functional mode.
 
 The block's port budgets count from the mean clock arrival at its registers.
@@ -260,7 +260,7 @@ with it are clocked together. The block's pin is a sink whose own insertion
 is the one that the top's Liberty views give for the ``sym_clk`` pin at each
 corner, and the chip delivers the clock to it that much earlier than to its
 neighbours' registers. With the slow-corner figures above, the block's
-registers are clocked 4.01 to 4.37 ns after its pin.
+registers are clocked 3.64 to 4.09 ns after its pin.
 
 
 Resets
@@ -349,12 +349,12 @@ and loads an output with at most 15 fF.
      - 20 ns in and out
      - ``scan_out`` strobed against the falling edge
 
-The top's sign-off passes every budget, with setup +0.147 ns at the slow
-corner and hold +0.061 ns at the fast corner (Release 1.0, dd30e68). These
+The top's sign-off passes every budget, with setup +0.109 ns at the slow
+corner and hold +0.057 ns at the fast corner (Release 1.1, a53976b). These
 slacks are estimates, since the top is timed on the tile's Liberty views.
 Flat timing of both final databases meets every top path, and every path
 across a tile pin reads within 0.05 ns of the views in both modes at both
-corners (Release 1.0; Flat timing against the tile's views).
+corners (Release 1.1; the flat setup miss is the tile's own loop).
 
 
 Latency
@@ -413,15 +413,15 @@ low, so each chain's last bit changes after the falling edge.
      - Registers
      - Of which
    * - 0 to 7, ``sym_clk``
-     - 2,976 to 2,977
-     - 4 × 596 in the tiles, 592 to 593 in the top
+     - 2,880 to 2,885
+     - 4 × 572 or 4 × 573 in the tiles, 592 to 593 in the top
    * - 8, ``apb_clk``
      - 1,934
      - all in the top
 
 The lengths come from the scan shift simulation of the final netlists
-(Release 1.0, dd30e68). The new order moves no register
-between chains. A full load takes 2,977 shifts, or 119 us at 25 MHz.
+(Release 1.1, a53976b). A full load takes 2,885 shifts, or 115 us at
+25 MHz.
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both resets are held at 1
 and both clocks run at 40 ns. ``scan_mode`` also forces the tiles' clock gates
@@ -466,23 +466,22 @@ Open items
    * - Item
      - Figure
    * - Tile setup slack
-     - -1.050 ns at the slow corner in the add-compare-select loop, TNS
-       -389 ns, after the tile's final sizing round (Release 1.0; Closing the
-       tile's add-compare-select loop). Flat timing shows the same loop.
-       Release 1.1's RTL reads -0.934 ns at the tile's repaired global
-       route (Restructuring the tile's loop and look-ahead).
-   * - Top's ``levels`` check
-     - open while the tile's own sign-off does not pass
-   * - Top die and utilization
-     - 8.69 mm² against the goal of 8.3 mm², starting at 38.7% against 52%
-       (Top floorplan, bands and zones sized by their cells; Release 1.0).
-       Release 1.1's arrangement gives 8.148 mm² and 52.24%, not yet routed.
-   * - Clock skew, flat
-     - 0.667 ns at the fast corner against 0.6 ns on release 1.1's
-       global-route databases, from the PCS registers under the tiles
+     - -0.78102 ns at the slow corner in the add-compare-select loop, TNS
+       -229.6 ns, in the tile's whole sign-off run (Release 1.1; release
+       1.0 read -1.050 ns). Flat timing shows the same loop.
+   * - Tile routing and DRC
+     - two Metal2 spacings (M2.b) where a clock tree delay net passes two
+       loop cells' pins, inside each tile (Release 1.1)
+   * - Top's ``levels``, DRC and one LVS item
+     - open while the tile's own sign-off fails: the top's DRC then reads
+       the tile's two markers in each of the four tiles, and its LVS does
+       not take the tile as a clean black box (Release 1.1)
+   * - Extra rule decks on the top
+     - not run to their end on release 1.1 (Release 1.1); release 1.0's
+       top passed them
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked
 
 Each row names its run record. The other figures in these notes come from the
-release 1.0 run (dd30e68), unless they name another.
+release 1.1 run (a53976b), unless they name another.
