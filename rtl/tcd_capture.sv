@@ -185,12 +185,7 @@ module tcd_capture (
       sampling <= 1'b0;
       finished <= 1'b0;
       busy <= 1'b0;
-      ram_write <= 1'b0;
-      ram_read <= 1'b0;
-      ram_address <= '0;
     end else begin
-      ram_write <= sampling;
-      ram_read <= accept_read;
       if (accept_start) begin
         sampling <= 1'b1;
       end else if (ram_write && ram_address == 8'd254) begin
@@ -209,21 +204,28 @@ module tcd_capture (
       end else if (ram_write && !sampling) begin
         busy <= 1'b0;
       end
-
-      if (accept_start) begin
-        ram_address <= '0;
-      end else if (accept_read) begin
-        ram_address <= hold_address;
-      end else if (ram_write) begin
-        ram_address <= ram_address + 8'd1;
-      end
     end
   end
 
+  // The SRAM's pins. The macro samples them only at rising edges of
+  // sym_clk, so their registers have no asynchronous reset: a sym_rst_n
+  // assertion stops a capture or a read through sampling and accept_read,
+  // which are 0 throughout a reset, and so reaches the pins only at the next
+  // edge, with the word, address and enables of that edge consistent. The
+  // address is loaded at every start and every read, and the sample register
+  // loads in every cycle, so a write that goes ahead at that edge stores the
+  // right sample at the right address.
   always_ff @(posedge sym_clk) begin
-    if (sampling) begin
-      ram_wdata <= {2'b00, out_valid, echo_valid, out_data, echo_data};
+    ram_write <= sampling;
+    ram_read <= accept_read;
+    if (accept_start) begin
+      ram_address <= '0;
+    end else if (accept_read) begin
+      ram_address <= hold_address;
+    end else if (ram_write) begin
+      ram_address <= ram_address + 8'd1;
     end
+    ram_wdata <= {2'b00, out_valid, echo_valid, out_data, echo_data};
   end
 
 endmodule

@@ -1,7 +1,6 @@
 // Capture SRAM of one port, with its read data registered beside the macro
 module tcd_capture_ram (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
@@ -33,12 +32,10 @@ module tcd_capture_ram (
     .A_BIST_BM   (48'd0)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_q <= 1'b0;
-    end else begin
-      read_q <= read;
-    end
+  // Like the macro's pins, the output register's enable changes only at
+  // rising edges of clk: the read enable is 0 throughout a sym_clk reset.
+  always_ff @(posedge clk) begin
+    read_q <= read;
   end
 
   // The read data leaves the macro about 5.3 ns after the clock at the slow

@@ -352,7 +352,6 @@ module tcd_top (
   // Capture SRAMs
   tcd_capture_ram u_ram0 (
     .clk     (sym_clk),
-    .rst_n   (sym_reset_n),
     .write   (ram_write[0]),
     .read    (ram_read[0]),
     .address (ram_address[0]),
@@ -362,7 +361,6 @@ module tcd_top (
 
   tcd_capture_ram u_ram1 (
     .clk     (sym_clk),
-    .rst_n   (sym_reset_n),
     .write   (ram_write[1]),
     .read    (ram_read[1]),
     .address (ram_address[1]),
@@ -372,7 +370,6 @@ module tcd_top (
 
   tcd_capture_ram u_ram2 (
     .clk     (sym_clk),
-    .rst_n   (sym_reset_n),
     .write   (ram_write[2]),
     .read    (ram_read[2]),
     .address (ram_address[2]),
@@ -382,7 +379,6 @@ module tcd_top (
 
   tcd_capture_ram u_ram3 (
     .clk     (sym_clk),
-    .rst_n   (sym_reset_n),
     .write   (ram_write[3]),
     .read    (ram_read[3]),
     .address (ram_address[3]),
