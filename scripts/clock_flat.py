@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Insertion and skew of sym_clk over the registers of tcd_top and its tiles, measured flat."""
+"""Insertion and skew of sym_clk and apb_clk over the registers of tcd_top and its tiles, measured flat."""
 
 import argparse
 import concurrent.futures
@@ -64,7 +64,8 @@ def main():
     parser.add_argument("--tile-spef", required=True, help="path, {corner} stands for slow or fast")
     parser.add_argument("--sdc", default="flow/sdc/tcd_top.func.sdc")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CELL_LIBRARIES))
-    parser.add_argument("--clock", default="sym_clk")
+    parser.add_argument("--clocks", nargs="+", default=["sym_clk", "apb_clk"],
+                        help="clocks to measure; the first is the tiles' clock, whose ADC hops are checked")
     parser.add_argument("--out", default="build/checks/clock_flat")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -121,19 +122,29 @@ def main():
         return 1
 
     for corner, (tiles, registers, hops, unclocked), _ in results:
-        # Insertion and skew over both levels
-        clocked = {name: entry for name, entry in registers.items() if entry[1] == arguments.clock}
-        if not clocked:
-            item(False, f"{corner}: no register on {arguments.clock}")
+        # Insertion and skew over both levels, for each clock
+        by_clock = {}
+        for clock in arguments.clocks:
+            clocked = {name: entry for name, entry in registers.items() if entry[1] == clock}
+            if not clocked:
+                item(False, f"{corner}: no register on {clock}")
+                continue
+            arrivals = {name: entry[2] for name, entry in clocked.items()}
+            by_clock[clock] = arrivals
+            latest = max(arrivals, key=arrivals.get)
+            earliest = min(arrivals, key=arrivals.get)
+            item(arrivals[latest] <= INSERTION_LIMIT,
+                 f"{corner} {clock} insertion: {arrivals[latest]:.3f} ns at {latest}, limit {INSERTION_LIMIT} ns")
+            skew = arrivals[latest] - arrivals[earliest]
+            item(skew <= SKEW_LIMIT, f"{corner} {clock} skew: {skew:.3f} ns over {len(arrivals)} registers, "
+                 f"{arrivals[earliest]:.3f} ns at {earliest}, limit {SKEW_LIMIT} ns")
+        others = sorted({entry[1] for entry in registers.values()} - set(arguments.clocks))
+        if others:
+            print(f"note {corner}: registers on other clocks, not measured: {', '.join(others)}")
+        arrivals = by_clock.get(arguments.clocks[0])
+        if arrivals is None:
             continue
-        arrivals = {name: entry[2] for name, entry in clocked.items()}
-        latest = max(arrivals, key=arrivals.get)
-        earliest = min(arrivals, key=arrivals.get)
-        item(arrivals[latest] <= INSERTION_LIMIT,
-             f"{corner} insertion: {arrivals[latest]:.3f} ns at {latest}, limit {INSERTION_LIMIT} ns")
-        skew = arrivals[latest] - arrivals[earliest]
-        item(skew <= SKEW_LIMIT, f"{corner} skew: {skew:.3f} ns over {len(arrivals)} registers, "
-             f"{arrivals[earliest]:.3f} ns at {earliest}, limit {SKEW_LIMIT} ns")
+
         for part in ["top"] + tiles:
             values = [value for name, value in arrivals.items() if level(name, tiles) == part]
             if values:

@@ -73,9 +73,19 @@ def test_missing_parasitics_fail(tmp_path):
 def test_late_tile_clock_fails_skew(tmp_path):
     code, output = run("clock_flat.py", "--sdc", str(CASES / "tiny_top.sdc"), "--corners", "fast", "--out", str(tmp_path))
     assert code == 1, output
-    assert "PASS fast insertion: 0.7" in output
-    assert "FAIL fast skew: 0.7" in output
+    assert "PASS fast sym_clk insertion: 0.7" in output
+    assert "FAIL fast sym_clk skew: 0.7" in output
+    assert "FAIL fast: no register on apb_clk" in output
     assert "FAIL fast ADC hop u_tile0 to u_tile1: 2 register pairs, capture minus launch +0.7" in output
+
+
+def test_late_apb_register_fails_skew(tmp_path):
+    code, output = run("clock_flat.py", "--top-netlist", str(CASES / "late_apb_top.v"),
+                       "--sdc", str(CASES / "tiny_top_apb.sdc"), "--corners", "fast", "--out", str(tmp_path))
+    assert code == 1, output
+    assert re.search(r"PASS fast apb_clk insertion: 0\.7\d\d ns at apb_1, limit 4\.6 ns", output), output
+    assert re.search(r"FAIL fast apb_clk skew: 0\.7\d\d ns over 2 registers, 0\.000 ns at apb_0", output), output
+    assert "no register on" not in output
 
 
 def test_clock_session_that_stops_fails(tmp_path):
