@@ -179,10 +179,11 @@ found and fixed in the plan.
      - High
      - The sym_clk edge detectors reset to 1 and need to see the request low
        first. The sym_clk reset state is captured asynchronously in apb_clk,
-       so even a short pulse is seen, and it cancels a pending commit with
-       FAILED set. Because a short pulse can end before the request reaches
-       the sym_clk side, FAILED means that the outcome is unknown and the
-       port must be committed again.
+       so even a short pulse is seen. It cancels a pending commit with
+       FAILED set when it is seen before the acknowledge falls. Because a
+       short pulse can end before the request reaches the sym_clk side,
+       FAILED means that the outcome is unknown and the port must be
+       committed again.
      - sym_reset_waiting, with a short pulse while a commit request is
        high, sym_reset, and the reset sweep of ``tcd_config_cdc`` with
        ``sym_rst_n`` pulses from 1 ns to 150 ns

@@ -284,14 +284,21 @@ follows ``adc_in`` 6 cycles later.
      - Decoders, deskew, MSE windows, capture state, the live configuration
        (every port disabled), the eq and PCS registers. ``pcs<p>`` outputs
        read 0 and eq beats are dropped until each port is committed again.
-     - APB, with STATUS.SYM_RESET at 1. A pending commit ends as FAILED,
-       and accesses to sym_clk resources get PSLVERR. The ADC bus and the
+     - APB, with STATUS.SYM_RESET at 1. Accesses to sym_clk resources get
+       PSLVERR, and a pending commit ends as given in the interface
+       specification (section Where requests meet). The ADC bus and the
        SRAM contents are untouched.
    * - ``apb_rst_n``
      - APB registers and shadows to their reset values. ``apb_pready`` is 0
        until the second ``apb_clk`` edge after release.
      - Decoders on the live configuration, ``pcs<p>``, MSE, a running
        capture and the ADC bus
+
+STATUS.SYM_RESET reads 1 only during a sym_clk reset and for about two
+``apb_clk`` cycles after it. Apart from COMMIT.FAILED, which marks only some of
+the resets that meet a pending commit, the block keeps no record of a sym_clk
+reset once SYM_RESET has returned to 0. The chip must therefore tell software
+of each sym_clk reset, after which every port is committed again.
 
 In shift mode both resets are held released and ``scan_mode`` bypasses the
 synchronisers.
@@ -442,11 +449,10 @@ map). Port p has its registers at P = 0x100·(p + 1).
    P + 0x10). For example, CTRL = 0x0A00_0001 enables the port with every
    pair delay at 0 and a window of 1,024 words.
 #. Write 1 to COMMIT (P + 0x14) and read COMMIT until PENDING is 0. If FAILED
-   is 1, a sym_clk reset met the commit and the port is committed again once
-   SYM_RESET reads 0.
+   is 1, the port is committed again once SYM_RESET reads 0.
 #. Start the equalizer streams. The first beat accepted is the one in the
    first cycle in which the live ENABLE is 1, and its decision leaves
-   ``pcs<p>`` 21 cycles later.
+   ``pcs<p>`` L + 2 = 19 cycles later.
 #. To check a link, read MSE_STATUS (P + 0x28) until READY is 1, read MSE_A to
    MSE_D (P + 0x30 to P + 0x3C) and write 1 to MSE_STATUS.
 

@@ -299,10 +299,11 @@ New tap set at the top
    switches sets on the same word.
 
 Live configuration
-   A commit loads all live fields of one port in the same sym_clk cycle. That
-   cycle follows the COMMIT write by a few sym_clk cycles and is not fixed,
-   because the request passes a synchroniser. The reference model takes the
-   cycle in which the live configuration changes as its input.
+   A commit loads all live fields of one port in the same sym_clk cycle,
+   within two apb_clk cycles after the COMMIT write completes. The exact
+   cycle is not fixed, because the request passes a synchroniser. The
+   reference model takes the cycle in which the live configuration changes
+   as its input.
 
 
 APB transfers
@@ -314,8 +315,8 @@ in which ``apb_pready`` is 1. ``apb_pslverr`` and ``apb_prdata`` count only in
 that cycle. ``apb_pready`` is 1 except in two cases.
 
 * A waiting access. A write of 1 to CAPTURE and a read of CAP_DATA_LO are
-  decided on the sym_clk side and wait for its answer. The wait takes a few
-  apb_clk cycles and its length is not fixed.
+  decided on the sym_clk side and wait for its answer. The wait lasts at
+  most eight apb_clk cycles.
 * The APB logic is in reset, from ``apb_rst_n`` falling until the second
   rising edge of ``apb_clk`` after it rises. A transfer whose access phase
   falls in that time waits and completes afterwards against the reset
@@ -463,12 +464,15 @@ Fields
      - Postcursor taps of a pair, 8-bit signed, in sample LSBs per symbol
        unit
    * - PENDING
-     - A commit of this port is under way. Set by an accepted COMMIT write,
-       cleared once the sym_clk side has loaded the live configuration and
-       the handshake has returned to idle, or when the commit fails.
+     - A commit of this port is under way. Set by an accepted COMMIT write.
+       Cleared once the sym_clk side has loaded the live configuration and
+       the handshake has returned to idle, at most ten apb_clk cycles after
+       the COMMIT write completes, or earlier when the commit fails.
    * - FAILED
-     - A sym_clk reset met this port's pending commit, and the outcome of
-       the commit is unknown. Cleared by the next accepted COMMIT write.
+     - SYM_RESET was seen while this port's commit was pending and before
+       its acknowledge fell, and the outcome of the commit is unknown. A
+       sym_clk reset after that clears the loaded configuration and leaves
+       FAILED at 0. Cleared by the next accepted COMMIT write.
    * - BUSY
      - A capture of this port is running. Synchronised from sym_clk.
    * - DONE
@@ -521,9 +525,8 @@ A configuration change of port p takes three steps.
 
 #. Write CTRL and TAPS_A to TAPS_D of port p.
 #. Write 1 to COMMIT.
-#. Read COMMIT until PENDING is 0. FAILED at 1 means that a sym_clk reset
-   met the commit and its outcome is unknown. Commit again once SYM_RESET
-   reads 0.
+#. Read COMMIT until PENDING is 0. If FAILED is 1, commit again once
+   SYM_RESET reads 0.
 
 Taps may be committed while the port decodes. Delays may not. To change a
 delay, commit with ENABLE at 0, then commit the new delays with ENABLE at 1.
@@ -532,7 +535,9 @@ A capture and its read-out take these steps.
 
 #. Write 1 to CAPTURE. The write waits until the sym_clk side has started
    the capture or refused it.
-#. Read CAPTURE until DONE is 1.
+#. Read CAPTURE until DONE is 1. One read at the end of a capture can show
+   BUSY and DONE both at 0 or both at 1. Both at 0 in two reads in a row
+   mean that a sym_clk reset stopped the capture or cleared DONE.
 #. For each address, write CAP_ADDR, read CAP_DATA_LO (which waits for the
    SRAM) and then read CAP_DATA_HI.
 
@@ -540,7 +545,9 @@ For the MSE, read MSE_STATUS until READY is 1, read MSE_A to MSE_D and write 1
 to MSE_STATUS. A new window result overwrites MSE_A to MSE_D as soon as it
 crosses. The four reads belong to one window only if they finish within one
 window length of READY rising (2^MSE_SHIFT symbol periods, 8.2 us at the reset
-value).
+value). A window's result is dropped only while an earlier result is still
+crossing. A crossing ends less than 64 sym_clk cycles after the last word of
+its window, so no result is dropped while MSE_SHIFT is 6 or more.
 
 
 Where requests meet
@@ -651,7 +658,12 @@ Resets at the ports
      - All ports are disabled and drop ``eq<p>`` beats until a commit
        enables it again. ``pcs<p>_valid`` and ``pcs<p>_data`` are 0. The
        decisions of symbols in flight are lost. ``adc_out`` keeps following
-       ``adc_in``. APB answers as in the table above.
+       ``adc_in``. APB answers as in the table above. SYM_RESET reads 1
+       only during the reset and for about two apb_clk cycles after it.
+       Apart from FAILED, which marks only some of the resets that meet a
+       pending commit, the block keeps no record of a sym_clk reset once
+       SYM_RESET has returned to 0. The chip must therefore tell software of
+       each sym_clk reset, after which every port is committed again.
    * - ``apb_rst_n``
      - ``apb_pready`` is 0 until the APB logic leaves reset. The registers
        take their reset values. The decoders keep running on the live

@@ -108,8 +108,8 @@ numbering below is the one that the reference model and the RTL use.
 A 1D symbol a is one of -2, -1, 0, +1 and +2 and is sent at the level 32·a.
 The 1D subsets are A = {-2, 0, +2} and B = {-1, +1}.
 
-The encoder state is s = 4·s2 + 2·s1 + s0. Two input bits, z1 and z2 (Sd6 and
-Sd7 in the standard), move it on, and the parity bit is z0 = s0. The next
+The encoder state is s = 4·s2 + 2·s1 + s0. Two input bits, z1 and z2 (Sd7 and
+Sd6 in the standard), move it on, and the parity bit is z0 = s0. The next
 state and the 4D subset of the symbol are
 
 ::
@@ -680,9 +680,9 @@ after ``sym_rst_n`` falls and fall at the fourth edge after it rises.
        restart flags, capture state (BUSY, DONE), live configuration (all
        ports disabled, MSE_SHIFT 10), eq input and PCS registers, the
        sym_clk ends of the handshakes
-     - APB. STATUS.SYM_RESET reads 1, a pending commit is cancelled and
-       marked FAILED, a waiting access ends with PSLVERR and new commits,
-       capture starts and capture reads get PSLVERR. The ADC bus, the SRAM
+     - APB. STATUS.SYM_RESET reads 1, a pending commit ends as described
+       below, a waiting access ends with PSLVERR and new commits, capture
+       starts and capture reads get PSLVERR. The ADC bus, the SRAM
        contents, the synchronisers and the holding registers are untouched.
    * - ``apb_rst_n``
      - APB registers to their reset values (shadows, CAP_ADDR, MSE copies,
@@ -706,15 +706,24 @@ running sym_clk side, and the first COMMIT after STATUS reads 0 is accepted.
 The outcome of a COMMIT in the first apb_clk cycle after ``sym_rst_n`` rises
 is not fixed, because it depends on where the synchronisers sample.
 
-FAILED tells software that a sym_clk reset met the commit, not that the
-commit was lost. SYM_RESET reaches the APB logic only at the second apb_clk
-edge, and a ``sym_rst_n`` pulse shorter than about two apb_clk cycles can end
-before a new commit request has reached sym_clk. The sym_clk side is then
-already out of reset, sees the request rise and loads the held words, while
-the APB side sees SYM_RESET, drops the request and sets FAILED. FAILED
-therefore means that the outcome is unknown and the port must be committed
-again. In the same way a capture start that ends with PSLVERR because of a
-sym_clk reset may still have started a capture, which BUSY and DONE show.
+A pending commit is cancelled and marked FAILED only if sym_down rises no
+later than the synchronised acknowledge falls. A sym_clk reset that comes
+after that clears the loaded configuration like any sym_clk reset, and the
+commit then ends normally with FAILED at 0. For example, port 3 is disabled,
+CTRL is written with ENABLE at 1 and COMMIT follows. The sym_clk side loads
+the words and drops its acknowledge, and about 200 ns after the COMMIT write
+``sym_rst_n`` is low for 7.5 ns. PENDING returns to 0 with FAILED at 0, and
+the port stays disabled.
+
+Nor does FAILED mean that the commit was lost. SYM_RESET reaches the APB
+logic only at the second apb_clk edge, and a ``sym_rst_n`` pulse shorter than
+about two apb_clk cycles can end before a new commit request has reached
+sym_clk. The sym_clk side is then already out of reset, sees the request rise
+and loads the held words, while the APB side sees SYM_RESET, drops the
+request and sets FAILED. FAILED therefore means that the outcome is unknown
+and the port must be committed again. In the same way a capture start that
+ends with PSLVERR because of a sym_clk reset may still have started a
+capture, which BUSY and DONE show.
 
 
 Clocks and crossings
@@ -1299,7 +1308,7 @@ and a point of each pair's subset at random. This is not the standard's
 
 The model takes the cycle in which a port's live configuration changes as its
 input. The testbench cannot read the live registers inside the design, and
-that cycle moves by a few cycles with the phase of the commit's crossing.
+that cycle moves with the phase of the commit's crossing.
 Where a commit must land at a known beat, the testbench therefore pauses the
 port's stream until the commit has completed. In taps_midstream and reenable
 the commit lands in running traffic. There the model writes 48 candidate
