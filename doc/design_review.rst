@@ -431,6 +431,40 @@ arrangement, made on its first run (commit 7f8aba6).
        the unloaded apb_clk taps stay.
      - The top's clock stage
 
+Faults in the built design
+==========================
+
+This fault was found in release 1.1's RTL after its layout and mended in the
+top's RTL. The top is laid out again for it.
+
+.. list-table:: Faults in the built design
+   :header-rows: 1
+   :widths: 6 30 9 32 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``sym_rst_n`` falls 0.5 ns after the edge that writes capture word
+       200. The capture unit's address, enable and write registers had an
+       asynchronous reset and drove the SRAM's A_ADDR, A_MEN and A_WEN
+       directly, so the clear reached pins that the macro samples only at
+       A_CLK. The address's hold is about 0.3 ns longer than the enables',
+       so the write went ahead at address 0 or at a partly cleared address
+       and spoiled a word written earlier.
+     - High
+     - The registers on the SRAM's pins and the read register's enable have
+       no asynchronous reset. A reset stops the capture through the
+       sequencing state and reaches the pins at the next edge only. Every
+       port's unit is the same module.
+     - tests/test_capture_reset.py (six reset phases from 0.1 to 7.9 ns on
+       the kit's SRAM model with its slow-corner windows) and
+       tests/test_macro_pins.py (no SRAM pin has a cleared register in its
+       fan-in), both in ``make ci``; the bench's capture, sym_reset and
+       sym_reset_waiting runs
+
 Open coverage
 =============
 

@@ -614,6 +614,16 @@ loads only in the cycle after a read, and it keeps the word while the
 acknowledge crosses to apb_clk. The SRAM is not reset, and its contents
 survive both resets.
 
+The SRAM samples its enables, address and data only at rising edges of
+sym_clk, and their hold times differ (the address needs about 0.3 ns more
+than the enables at the slow corner). The registers that drive these pins,
+and the read register's enable, therefore have no asynchronous reset. A
+``sym_rst_n`` assertion stops a capture or a read through the sequencing
+state, which is cleared at once, and reaches the pins only at the next edge.
+The write that goes ahead at that edge, if any, stores the right sample at
+the right address, since the sample register loads in every cycle and the
+address is loaded at every start and every read.
+
 
 ADC pass-through
 ----------------
