@@ -245,13 +245,19 @@ at 40 ns and each shifts its own chains.
        0.216 ns at the fast corner, over 23,110 registers of both levels
    * - ``apb_clk``
      - 40 ns, asynchronous
-     - not set
-     - port registers within 0.232 ns of their mean (functional mode)
+     - at most 4.6 ns, skew at most 0.6 ns over its registers
+     - latest 3.633 ns and skew 0.435 ns at the slow corner, 1.576 ns and
+       0.227 ns at the fast corner, over its 1,935 registers on the routed
+       top of release 1.2 before its eco stage; port registers within
+       0.232 ns of their mean in release 1.1 (functional mode)
 
 The ``sym_clk`` figures are measured flat on both levels' final databases,
-and the port skews by the top's sign-off run (both Release 1.1, a53976b). The
-``sym_clk`` port registers lie within 0.206 ns of the mean arrival in
-functional mode.
+and the port skews by the top's sign-off run (both Release 1.1, a53976b).
+The ``apb_clk`` figures are measured by ``make clock-flat TOP_STAGE=route
+TILE_STAGE=antenna`` on the routed top of the release 1.2 build of commit
+7125a6b, before its eco and final stages; release 1.2's final top has not
+been measured yet. The ``sym_clk`` port registers lie within 0.206 ns of the
+mean arrival in functional mode.
 
 The block's port budgets count from the mean clock arrival at its registers.
 The chip therefore balances ``sym_clk`` so that the block's registers and the

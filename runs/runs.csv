@@ -123,3 +123,10 @@ stand-in eco and final on the release 1.1 routes (commits 692ac56 and 0faf2d9; t
 release 1.1 build (commit a5cd22f),tcd_tile,final,-0.781,-229.681,0.034,,10,83087,1019168,release_1_1.rst
 release 1.1 build (commit a53976b),tcd_top,eco,-0.819,-3.453,-0.016,,0,46002,837248,release_1_1.rst
 release 1.1 build (commit a53976b),tcd_top,final,0.109,0.000,0.059,,0,46065,838302,release_1_1.rst
+release 1.2 builds (commit 7125a6b),tcd_top,synthesis,,,,,,33366,,top_capture_reset.rst
+release 1.2 builds (commit 7125a6b),tcd_top,placement,0.609,0.000,,,,43416,752938,top_capture_reset.rst
+release 1.2 builds (commit 7125a6b),tcd_top,clock tree,0.241,0.000,-0.393,,,44982,820473,top_capture_reset.rst
+release 1.2 builds (commit 7125a6b),tcd_top,repair,0.249,0.000,0.018,,,45673,832026,top_capture_reset.rst
+release 1.2 builds (commit 7125a6b),tcd_top,global route repaired,0.042,0.000,0.023,0,,45855,835518,top_capture_reset.rst
+release 1.2 builds (commit 7125a6b),tcd_top,detailed route,-0.331,-0.634,-0.042,,0,45855,835518,top_capture_reset.rst
+release 1.2 builds (commit 7125a6b),tcd_tile,detailed route,-1.063,-560.159,-0.015,,4,83082,1011475,top_capture_reset.rst

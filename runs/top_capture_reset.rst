@@ -95,6 +95,14 @@ top detailed route 18:45 0 markers; setup -0.331 ns (TNS -0.634 ns, MSE partial 
                          extracted (release 1.1: -0.809 ns and -0.066 ns)
 ================== ===== ========================================================================
 
+A second build of the same RTL and flow, ``make -k -j3 signoff handoff SIGNOFF_ARGS=--record`` in an
+empty ``build/`` on another machine, started at 19:47 on 2026-12-24 (commit a30f8ad, whose changes from
+7125a6b are documents only). It gave the same figures at every top stage above: placement +0.609 ns and
+43,416 cells, clock tree +0.241 and -0.393 ns, repair +0.249 and +0.018 ns, global route +0.042 and +0.023
+ns with 45,855 cells, detailed route -0.331 ns (TNS -0.634 ns) and -0.042 ns. Its tile, on release 1.1's
+RTL and flow, repeated release 1.1's route stage: setup -1.063 ns (TNS -560.159 ns), hold -0.015 ns,
+83,082 cells, ended at 22:35. The tile's final stage started at 22:35.
+
 apb_clk
 -------
 
@@ -106,8 +114,13 @@ final stages; the tile at its antenna stage on estimated wires)::
     PASS fast apb_clk insertion: 1.576 ns at u_regs.shadow_taps[386]$_DFFE_PN0P_, limit 4.6 ns
     PASS fast apb_clk skew: 0.227 ns over 1935 registers, 1.349 ns at u_regs.shadow_mse_shift[15]$_DFFE_PN1P_, limit 0.6 ns
 
-The same run failed ``sym_clk`` skew at the slow corner (0.941 ns), as release 1.1's route stage did
-before its eco stage balanced the groups.
+The same run failed ``sym_clk`` skew at the slow corner (0.941 ns). The eco stage balances the clock
+groups again on the extracted wires (flow/tcd_top/eco.tcl); release 1.1's final top read 0.447 ns.
+
+In the second build, ``make clock-flat TOP_STAGE=route TILE_STAGE=route`` (the tile's routed and
+extracted database) gave the same four apb_clk lines, and again ``FAIL slow sym_clk skew: 0.941 ns over
+23110 registers, 3.139 ns at pcs2_data[1]$_DFF_PN0_`` with sym_clk insertion 4.081 ns (slow) and 1.717 ns
+(fast) and skew 0.335 ns (fast). The apb_clk figures depend on the top alone.
 
 Not run yet
 -----------
