@@ -13,7 +13,30 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**Release 1.1 is not signed off.** It was built from a clean clone and run through the whole `signoff run`
+**No release is signed off.** Release 1.1 ends SIGNOFF FAIL at both levels (below). Release 1.2 is being
+built. It changes only the top's RTL: the capture SRAMs' address and enable pins change only at sym_clk
+edges, also when sym_rst_n falls (commit 518d6fb; fault F1 in doc/design_review.rst). `clock-flat` now
+measures apb_clk as well as sym_clk (commit 7f25c71). The tile's RTL and flow are release 1.1's. What
+release 1.2 has so far (runs/top_capture_reset.rst):
+
+- Top RTL: bench 15 of 15, coverage 4 of 4 and mutants 28 of 30 (`signoff run signoff/tcd_top.toml --only
+  lock,design,bench,coverage,mutants` on commit 518d6fb). The capture reset bench
+  (`tests/test_capture_reset.py`) and the SRAM pin test (`tests/test_macro_pins.py`) pass, and each is seen
+  to fail on the RTL before the fix.
+- Top layout through detailed route, built twice from an empty `build/` with the RTL and flow of commit
+  7125a6b, the same figures both times: 45,855 cells, 0 router markers, setup -0.331 ns (TNS -0.634 ns)
+  and hold -0.042 ns on extracted wires, before the eco stage.
+- apb_clk on that routed top (`make clock-flat TOP_STAGE=route TILE_STAGE=route`): insertion 3.633 ns and
+  skew 0.435 ns at the slow corner, 1.576 ns and 0.227 ns at the fast corner, over 1,935 registers, within
+  4.6 ns and 0.6 ns. The same run reads sym_clk's skew at 0.941 ns at the slow corner, before the eco
+  stage balances the clock groups on extracted wires (release 1.1's final top: 0.447 ns).
+- Tile: its route stage in the second build repeated release 1.1's (setup -1.063 ns, TNS -560.159 ns,
+  hold -0.015 ns, 83,082 cells). Its final stage, views and whole run were not yet run for release 1.2.
+- Not yet run on release 1.2: the top's eco and final stages, its GDS and views, the whole sign-off of
+  both levels, the own scripts and the hand-off. The figures below and in the next section are release
+  1.1's; the top's belong to the capture RTL that has fault F1.
+
+Release 1.1 was built from a clean clone and run through the whole `signoff run`
 at both levels (runs/release_1_1.rst): the tile's run ends SIGNOFF FAIL and the top's SIGNOFF FAIL, every failure of the top coming from the tile.
 Release 1.1 changes the tile's RTL (survivor depth 12 and a restructured add-compare-select loop, frozen at
 commit 3e96bd2, runs/rtl_freeze.rst) and the top's arrangement (each port's SRAM and capture logic in the
@@ -23,10 +46,10 @@ final views and the top's route, then, in the same clone, `make -k -j3 signoff h
 SIGNOFF_ARGS=--record` of commit a53976b, whose only changed stage inputs are the top's eco and final
 scripts. The top's whole run, the hand-off and the own scripts were then run once more on the same
 databases, one command each, after the machine's memory ran out beside the top's extra rule decks. The
-flow and RTL of this commit are those of commit a53976b. Every figure below comes from this build unless
+flow and the tile's RTL at this commit are those of commit a53976b; the top's RTL changed in commit 518d6fb. Every figure below comes from this build unless
 its row names another run.
 
-The misses, each in signoff/pending with its best figure:
+Release 1.1's misses, each in signoff/pending with its best figure:
 
 1. `tcd_tile:slack`: setup -0.78102 ns at the slow corner (TNS -229.6 ns, 1,206 of 9,173 endpoints), all
    in the add-compare-select loop; release 1.0 read -1.050 ns. Hold passes (+0.034 ns).
@@ -97,7 +120,7 @@ slow and 0.216 ns fast) and the top's setup and hold on the tile's views (setup 
 
 ![The routed tile of release 1.1, Metal2 to Metal4 under the grid's TopMetal1 straps (route stage of the build of commit a5cd22f)](runs/tcd_tile.route.png)
 
-![The routed top of release 1.1 (route stage of the build of commit a5cd22f): four tiles in one row, each port's SRAM in the north band above its tile](runs/tcd_top.route.png)
+![The routed top of release 1.2 before its eco stage (route stage of the build of commit 7125a6b): four tiles in one row, each port's SRAM in the north band above its tile](runs/tcd_top.route.png)
 
 Release 1.0 (commit dd30e68, RTL of 4b5cf86) was built by one `make -k -j3 signoff handoff` from a clean
 clone in 3 hours 22 minutes on one machine of 15 cores; another build of the same commit took about 7
@@ -109,7 +132,7 @@ minutes (52 and 46 minutes at release 1.0).
 ## What is closed and what is open
 
 Closed on the release 1.1 layouts: the specification, the bit-exact Python model and its tests, the RTL of
-both levels (frozen), the bench, coverage and mutants bars at both levels, the reset sweep of the
+both levels (frozen for release 1.1; the top's changed since for fault F1), the bench, coverage and mutants bars at both levels, the reset sweep of the
 configuration crossing, the constraints of both modes at both levels, the power grids, the channels within
 25 um, the top's die and starting utilization, scan stitching with its flush simulation, the clock trees
 of both levels and the flat clock, the tile's size and die, every check of the tile's sign-off but slack,
