@@ -161,6 +161,7 @@ proc split_loads {net loads master name x y} {
 # buffers landed 349 to 403 um west and east of the root, and the chain's
 # wires made the group 0.86 ns later than the eco stage predicted (sign-off
 # port skew 0.853 ns at the slow corner).
+set claimed {}
 proc free_spot {width x y} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {40 * $units}]
@@ -181,6 +182,12 @@ proc free_spot {width x y} {
                 dict lappend taken $y0 [list [$box xMin] [$box xMax]]
             }
         }
+    }
+    # the places given out by earlier calls, whose cells the block's boxes
+    # did not show as taken in the first run of this code
+    foreach spot $::claimed {
+        lassign $spot sy left right
+        dict lappend taken $sy [list $left $right]
     }
     foreach blockage [$::block getBlockages] {
         set box [$blockage getBBox]
@@ -235,6 +242,7 @@ proc add_delay {group count {tag eco}} {
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
         lassign [free_spot $width $x $y] fx fy orient distance
+        lappend ::claimed [list $fy $fx [expr {$fx + $width}]]
         set name ${group}_delay_${tag}_$index
         split_loads $net $loads sg13g2_buf_4 $name $fx $fy
         [$::block findInst $name] setOrient $orient
