@@ -152,83 +152,7 @@ proc split_loads {net loads master name x y} {
     $inst setPlacementStatus PLACED
 }
 
-# The free place in a row nearest to (x, y) for a cell of the given width,
-# among the rows within 40 um of y, with every placed cell, macro, tile and
-# placement blockage counted: {x y orientation distance}, or an error if
-# there is none. A new delay buffer that was put on its root and left to the
-# legaliser went wherever its row had room: on the routes of commit 7125a6b
-# the south band's row beside clock_south0 was full, that group's five new
-# buffers landed 349 to 403 um west and east of the root, and the chain's
-# wires made the group 0.86 ns later than the eco stage predicted (sign-off
-# port skew 0.853 ns at the slow corner).
-set claimed {}
-proc free_spot {width x y} {
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set reach [expr {40 * $units}]
-    set rows {}
-    foreach row [$::block getRows] {
-        set box [$row getBBox]
-        if {abs([$box yMin] - $y) <= $reach} {
-            lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set taken [dict create]
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} continue
-        set box [$inst getBBox]
-        foreach entry $rows {
-            lassign $entry row x0 y0 x1 y1
-            if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
-                dict lappend taken $y0 [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    # the places given out by earlier calls, whose cells the block's boxes
-    # did not show as taken in the first run of this code
-    foreach spot $::claimed {
-        lassign $spot sy left right
-        dict lappend taken $sy [list $left $right]
-    }
-    foreach blockage [$::block getBlockages] {
-        set box [$blockage getBBox]
-        foreach entry $rows {
-            lassign $entry row x0 y0 x1 y1
-            if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
-                dict lappend taken $y0 [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    set best ""
-    foreach entry $rows {
-        lassign $entry row x0 y0 x1 y1
-        set site [[$row getSite] getWidth]
-        set used [lsort -integer -index 0 [expr {[dict exists $taken $y0] ? [dict get $taken $y0] : {}}]]
-        set start $x0
-        foreach span [concat $used [list [list $x1 $x1]]] {
-            lassign $span left right
-            if {$left - $start >= $width} {
-                # the site in this gap nearest to x
-                set cx [expr {min(max($x, $start), $left - $width)}]
-                set cx [expr {$x0 + (($cx - $x0 + $site - 1) / $site) * $site}]
-                if {$cx + $width > $left} { set cx [expr {$x0 + (($left - $width - $x0) / $site) * $site}] }
-                if {$cx >= $start} {
-                    set distance [expr {abs($cx - $x) + abs($y0 - $y)}]
-                    if {$best eq "" || $distance < [lindex $best 3]} {
-                        set best [list $cx $y0 [$row getOrient] $distance]
-                    }
-                }
-            }
-            set start [expr {max($start, $right)}]
-        }
-    }
-    if {$best eq ""} {
-        error "no free place within 40 um of [expr {$x / double($units)}], [expr {$y / double($units)}] um"
-    }
-    return $best
-}
-
-# Delay buffers go back in front of a group's root and its clones, each at
-# the free place nearest to the root
+# Delay buffers go back in front of a group's root and its clones
 proc add_delay {group count {tag eco}} {
     set root [$::block findInst $group]
     set net [[$root findITerm A] getNet]
@@ -238,17 +162,9 @@ proc add_delay {group count {tag eco}} {
         set iterm
     }]
     lassign [$root getLocation] x y
-    set width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
-        lassign [free_spot $width $x $y] fx fy orient distance
-        lappend ::claimed [list $fy $fx [expr {$fx + $width}]]
-        set name ${group}_delay_${tag}_$index
-        split_loads $net $loads sg13g2_buf_4 $name $fx $fy
-        [$::block findInst $name] setOrient $orient
-        puts [format "Delay buffer %s at %.2f, %.2f um, %.2f um from its root" $name \
-            [expr {$fx / double($units)}] [expr {$fy / double($units)}] [expr {$distance / double($units)}]]
-        set net [$::block findNet ${name}_out]
+        split_loads $net $loads sg13g2_buf_4 ${group}_delay_${tag}_$index $x $y
+        set net [$::block findNet ${group}_delay_${tag}_${index}_out]
     }
 }
 
