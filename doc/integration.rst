@@ -15,7 +15,11 @@ The block is not signed off. Release 1.1 was built from a clean clone and run
 through the whole sign-off at both levels (Release 1.1, runs/release_1_1.rst;
 flow and RTL of commit a53976b). It changes the tile's RTL and the top's
 arrangement against release 1.0 (commit dd30e68, runs/release_1_0.rst), and
-the figures below are release 1.1's unless they name release 1.0.
+the figures below are release 1.1's unless they name release 1.0 or 1.2.
+Release 1.2 changes only the top's RTL (the capture SRAMs' pins) and lays the
+top out again; its build of commit 492a49c was run through the whole sign-off
+at both levels (Release 1.2, runs/top_capture_reset.rst) and is not signed off
+either: its top misses the sym_clk skew (open items).
 The open items at the end list what is missing, with their figures. Every figure here names its run record and commit. A
 figure marked *estimate* rests on the tile's abstract or timing views, or on
 typical-corner models only.
@@ -241,23 +245,27 @@ at 40 ns and each shifts its own chains.
    * - ``sym_clk``
      - 8 ns (shift 40 ns)
      - at most 4.6 ns, skew at most 0.6 ns over both levels
-     - latest 4.085 ns and skew 0.447 ns at the slow corner, 1.721 ns and
-       0.216 ns at the fast corner, over 23,110 registers of both levels
+     - release 1.2: latest 4.662 ns and skew 1.016 ns at the slow corner
+       (both over the limit, open), 1.924 ns and 0.409 ns at the fast
+       corner, over 23,110 registers of both levels; release 1.1: 4.085 ns
+       and 0.447 ns slow, 1.721 ns and 0.216 ns fast
    * - ``apb_clk``
      - 40 ns, asynchronous
      - at most 4.6 ns, skew at most 0.6 ns over its registers
-     - latest 3.633 ns and skew 0.435 ns at the slow corner, 1.576 ns and
-       0.227 ns at the fast corner, over its 1,935 registers on the routed
-       top of release 1.2 before its eco stage; port registers within
-       0.232 ns of their mean in release 1.1 (functional mode)
+     - latest 3.621 ns and skew 0.424 ns at the slow corner, 1.570 ns and
+       0.220 ns at the fast corner, over its 1,935 registers (release 1.2);
+       port registers within 0.232 ns of their mean in release 1.1
+       (functional mode)
 
-The ``sym_clk`` figures are measured flat on both levels' final databases,
-and the port skews by the top's sign-off run (both Release 1.1, a53976b).
-The ``apb_clk`` figures are measured by ``make clock-flat TOP_STAGE=route
-TILE_STAGE=antenna`` on the routed top of the release 1.2 build of commit
-7125a6b, before its eco and final stages; release 1.2's final top has not
-been measured yet. The ``sym_clk`` port registers lie within 0.206 ns of the
-mean arrival in functional mode.
+The flat figures are measured by ``make clock-flat`` on both levels' final
+databases, and the port skews by the top's sign-off run (Release 1.2, build
+of commit 492a49c; Release 1.1, a53976b). In release 1.1 the ``sym_clk`` port
+registers lie within 0.206 ns of the mean arrival in functional mode. In
+release 1.2 they spread 0.853 ns at the slow corner against 0.5 ns: 13 of the
+440 port registers arrive late, the latest ``pcs0_data[5]`` at 4.662 ns
+against a mean of 3.809 ns, behind delay buffers that the top's eco stage
+put in front of the south-band clock group under tile 0 and that the
+legaliser moved up to 403 um along that band's one row (open items).
 
 The block's port budgets count from the mean clock arrival at its registers.
 The chip therefore balances ``sym_clk`` so that the block's registers and the
@@ -485,12 +493,17 @@ Open items
      - two Metal2 spacings (M2.b) where a clock tree delay net passes two
        loop cells' pins, inside each tile (Release 1.1)
    * - Top's ``levels``, DRC and one LVS item
-     - open while the tile's own sign-off fails: the top's DRC then reads
+     - open while the tile's own sign-off has not passed: the top's DRC reads
        the tile's two markers in each of the four tiles, and its LVS does
        not take the tile as a clean black box (Release 1.1)
+   * - ``sym_clk`` on the release 1.2 top
+     - port skew 0.853 ns against 0.5 ns, flat insertion 4.662 ns against
+       4.6 ns and flat skew 1.016 ns against 0.6 ns at the slow corner, from
+       one south-band clock group's delay buffers (Release 1.2); release
+       1.1's top met all three
    * - Extra rule decks on the top
-     - not run to their end on release 1.1 (Release 1.1); release 1.0's
-       top passed them
+     - not run to their end on release 1.1 or 1.2 (Release 1.1, Release
+       1.2); release 1.0's top passed them
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked

@@ -130,3 +130,6 @@ release 1.2 builds (commit 7125a6b),tcd_top,repair,0.249,0.000,0.018,,,45673,832
 release 1.2 builds (commit 7125a6b),tcd_top,global route repaired,0.042,0.000,0.023,0,,45855,835518,top_capture_reset.rst
 release 1.2 builds (commit 7125a6b),tcd_top,detailed route,-0.331,-0.634,-0.042,,0,45855,835518,top_capture_reset.rst
 release 1.2 builds (commit 7125a6b),tcd_tile,detailed route,-1.063,-560.159,-0.015,,4,83082,1011475,top_capture_reset.rst
+release 1.2 build (commit 492a49c),tcd_tile,final,-0.781,-229.681,0.034,,10,83087,1019168,top_capture_reset.rst
+release 1.2 build (commit 492a49c),tcd_top,eco,-0.331,-0.634,-0.028,,0,45897,836175,top_capture_reset.rst
+release 1.2 build (commit 492a49c),tcd_top,final,0.222,0.000,0.060,,0,45926,836654,top_capture_reset.rst

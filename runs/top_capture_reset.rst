@@ -122,8 +122,76 @@ extracted database) gave the same four apb_clk lines, and again ``FAIL slow sym_
 23110 registers, 3.139 ns at pcs2_data[1]$_DFF_PN0_`` with sym_clk insertion 4.081 ns (slow) and 1.717 ns
 (fast) and skew 0.335 ns (fast). The apb_clk figures depend on the top alone.
 
-Not run yet
------------
+Third build, eco and final stages and sign-off
+----------------------------------------------
 
-The top's eco and final stages, its views and GDS, the whole sign-off of both levels and the own scripts
-on the final databases.
+A third build, ``make -k -j3 signoff handoff SIGNOFF_ARGS=--record`` in an empty ``build/`` on another
+machine, started at 00:22 on 2026-12-25 on commit 492a49c, whose changes from 7125a6b are documents only.
+Every stage through detailed route gave the figures above again, at both levels, and the tile's final
+stage gave release 1.1's: setup -0.781 ns (TNS -229.681 ns), hold +0.034 ns, 83,087 cells, 10 router
+markers at the end of its bounded route. The top's later stages (each stage's summary):
+
+================== ===== ========================================================================
+stage              ended result
+================== ===== ========================================================================
+tile final         02:46 setup -0.781 ns, hold +0.034 ns, 83,087 cells
+top eco            03:06 setup -0.331 ns (TNS -0.634 ns), hold -0.028 ns, 45,897 cells, 0 markers
+top final          03:16 setup +0.222 ns, hold +0.060 ns, 45,926 cells, 0 markers
+================== ===== ========================================================================
+
+Whole runs (``signoff run ... --record``, from the make's log and each run's report):
+
+- ``tcd_tile``: SIGNOFF OPEN, 25 checks passed; open: slack (-0.78102 ns), routing and DRC (the same two
+  Metal2 spacings as release 1.1). Every figure equals release 1.1's, and runs/signoff.csv is unchanged
+  for the tile.
+- ``tcd_top``: SIGNOFF FAIL, 26 checks passed; failed: ``clocks`` and ``lvs``; open: ``drc`` and
+  ``levels``. Setup +0.221533 ns at the slow corner and hold +0.063211 ns, 0 router markers, IR drop
+  0.484% (5.81 mV), 379.96 mW, die 8.148 mm2, bench 15 of 15, coverage 100% of lines and branches,
+  mutants 28 of 30 and 20 of 20 control. ``lvs`` passes 11 of 12 items and reports an error on the tile as a
+  black box, because the tile's run has not passed; ``drc`` reads the tile's two Metal2 spacings in each
+  of the four tiles (8 of M2.b), the top's own layout having none; ``levels`` reads the tile's OPEN.
+- ``clocks`` fails on sym_clk's port skew: 0.85334 ns at the slow corner and 0.5895 ns at the typical
+  corner against 0.5 ns, ``pcs0_data[5]$_DFF_PN0_/CLK at 4.662, mean 3.809; 13 of 440 port registers
+  over``.
+
+Own scripts on the final databases: ``strict-antenna`` passes (no marker in 31 rules; release 1.1's one
+cell at 200.1 is gone with the new layout), ``check-hold-area`` passes at both levels, ``check-pins``,
+``pin-order``, ``gatesim`` (scan flush: tile 4,582 registers on 8 chains, top 25,000 on 9 chains) and
+``handoff`` (26 views) pass. ``flat-timing`` misses only the tile's loop (-0.781 ns, TNS -918.427 ns at
+the slow corner; every top path met, flat hold +0.256 ns slow and +0.060 ns fast). ``clock-flat``::
+
+    FAIL slow sym_clk insertion: 4.662 ns at pcs0_data[5]$_DFF_PN0_, limit 4.6 ns
+    FAIL slow sym_clk skew: 1.016 ns over 23110 registers, 3.647 ns at u_ram1.rdata[33]$_DFFE_PP_, limit 0.6 ns
+    PASS slow apb_clk insertion: 3.621 ns at u_regs.shadow_taps[386]$_DFFE_PN0P_, limit 4.6 ns
+    PASS slow apb_clk skew: 0.424 ns over 1935 registers, 3.197 ns at u_regs.shadow_mse_shift[15]$_DFFE_PN1P_, limit 0.6 ns
+    PASS fast sym_clk insertion: 1.924 ns at pcs0_data[5]$_DFF_PN0_, limit 4.6 ns
+    PASS fast sym_clk skew: 0.409 ns over 23110 registers, 1.515 ns at u_ram1.rdata[33]$_DFFE_PP_, limit 0.6 ns
+    PASS fast apb_clk insertion: 1.570 ns at u_regs.shadow_taps[386]$_DFFE_PN0P_, limit 4.6 ns
+    PASS fast apb_clk skew: 0.220 ns over 1935 registers, 1.349 ns at u_regs.shadow_mse_shift[15]$_DFFE_PN1P_, limit 0.6 ns
+
+apb_clk meets 4.6 ns and 0.6 ns on the final top at both corners.
+
+The sym_clk miss
+----------------
+
+The eco stage balances the clock groups on the extracted wires (flow/tcd_top/eco.tcl). At the routed top
+the four south-band groups arrived at 3.17 to 3.26 ns and the latest groups without delay buffers, the
+tiles', at 3.86 ns, so its second round put five delay buffers (``sg13g2_buf_4``) in front of each south
+group's root and predicted 3.77 to 3.86 ns for them. Extracted after the stage, ``clock_south0`` arrived
+at 4.653 ns and the other south groups at 3.80 to 3.99 ns. Under tile 0 the south band is one row
+(``ROW_0_pcs0`` at 7.56 um), full near the root at 779.04 um, and the stage places a new buffer on its
+root and leaves it to the legaliser, which moved clock_south0's five to 375.84, 400.80, 404.64, 430.08 and
+1,178.88 um along that row. The chain runs back and forth over about 2.2 mm of wire, and two of its buffers drive
+0.18 and 0.19 pF at about 0.3 ns of slew. ``pcs0_data[5]``, the latest of the 13 port registers over the
+limit, is below that group; the other 12 were not traced.
+
+A search for the free place nearest to each root before legalisation (commit fbe2562) was run on a copy
+of this build's route stage. It gave places 3.78 to 11.34 um above the root, where no row lies under
+the tile (why the search took them was not found), the legaliser moved the buffers to the same places as
+before, and clock_south0 arrived at 4.448 ns. The stage was put back as it built this top (commit 547469a). The next step is to put the south
+groups' delay where the floorplan has room, for example at the drop in the channel that feeds each south
+root, and then to run the top's eco and later stages and its whole sign-off again.
+
+The kit's extra rule decks were started on this top beside its whole run and stopped after 7 minutes,
+when their three largest decks held 26 GB and the machine had no memory left, and again at two decks in
+parallel when the eco stage above was tried; they were not run to their end.

@@ -13,28 +13,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-**No release is signed off.** Release 1.1 ends SIGNOFF FAIL at both levels (below). Release 1.2 is being
-built. It changes only the top's RTL: the capture SRAMs' address and enable pins change only at sym_clk
+**No release is signed off.** Release 1.1 ends SIGNOFF FAIL at both levels (below). Release 1.2 is built
+and not signed off. It changes only the top's RTL: the capture SRAMs' address and enable pins change only at sym_clk
 edges, also when sym_rst_n falls (commit 518d6fb; fault F1 in doc/design_review.rst). `clock-flat` now
-measures apb_clk as well as sym_clk (commit 7f25c71). The tile's RTL and flow are release 1.1's. What
-release 1.2 has so far (runs/top_capture_reset.rst):
+measures apb_clk as well as sym_clk (commit 7f25c71). The tile's RTL and flow are release 1.1's. Its
+results (runs/top_capture_reset.rst):
 
 - Top RTL: bench 15 of 15, coverage 4 of 4 and mutants 28 of 30 (`signoff run signoff/tcd_top.toml --only
   lock,design,bench,coverage,mutants` on commit 518d6fb). The capture reset bench
   (`tests/test_capture_reset.py`) and the SRAM pin test (`tests/test_macro_pins.py`) pass, and each is seen
   to fail on the RTL before the fix.
-- Top layout through detailed route, built twice from an empty `build/` with the RTL and flow of commit
-  7125a6b, the same figures both times: 45,855 cells, 0 router markers, setup -0.331 ns (TNS -0.634 ns)
-  and hold -0.042 ns on extracted wires, before the eco stage.
-- apb_clk on that routed top (`make clock-flat TOP_STAGE=route TILE_STAGE=route`): insertion 3.633 ns and
-  skew 0.435 ns at the slow corner, 1.576 ns and 0.227 ns at the fast corner, over 1,935 registers, within
-  4.6 ns and 0.6 ns. The same run reads sym_clk's skew at 0.941 ns at the slow corner, before the eco
-  stage balances the clock groups on extracted wires (release 1.1's final top: 0.447 ns).
-- Tile: its route stage in the second build repeated release 1.1's (setup -1.063 ns, TNS -560.159 ns,
-  hold -0.015 ns, 83,082 cells). Its final stage, views and whole run were not yet run for release 1.2.
-- Not yet run on release 1.2: the top's eco and final stages, its GDS and views, the whole sign-off of
-  both levels, the own scripts and the hand-off. The figures below and in the next section are release
-  1.1's; the top's belong to the capture RTL that has fault F1.
+- Both levels laid out and run through the whole sign-off, in a build from an empty `build/` of commit
+  492a49c (`make -k -j3 signoff handoff SIGNOFF_ARGS=--record`, started 00:22 on 2026-12-25, top
+  sign-off ended at 04:13; runs/top_capture_reset.rst). Every stage through detailed route repeats the
+  two earlier builds of the same RTL and flow, and the tile repeats release 1.1's figures at every stage.
+- Tile: SIGNOFF OPEN, 25 checks passed; open: slack (-0.78102 ns), routing and DRC (the two Metal2
+  spacings of release 1.1), each in signoff/pending.
+- Top: SIGNOFF FAIL, 26 checks passed. Setup +0.222 ns at the slow corner, hold +0.063 ns, 0 router
+  markers, 45,926 cells at the final stage. Failed: `clocks`, on sym_clk's port skew (0.853 ns at the slow
+  corner and 0.590 ns at the typical corner against 0.5 ns; `tcd_top:clocks`), and `lvs`, whose one
+  error is the tile as a black box while the tile's run has not passed. Open: `drc` (the tile's two Metal2
+  spacings inside each of the four tiles) and `levels`.
+- The sym_clk miss: the top's eco stage put five delay buffers in front of the south-band clock group
+  under tile 0, whose one row was full near the group's root; the legaliser moved them up to 403 um along
+  the row, and that group arrived 0.86 ns later than the stage predicted. `clock-flat` on the final
+  databases fails sym_clk at the slow corner for the same reason (insertion 4.662 ns against 4.6 ns, skew
+  1.016 ns against 0.6 ns; `clock_flat` in signoff/pending) and passes it at the fast corner. A search for
+  free places before legalisation did not help and is not in the flow (commit fbe2562). Release 1.1's top
+  met all three figures.
+- apb_clk on the final top (`clock-flat`): insertion 3.621 ns and skew 0.424 ns at the slow corner, 1.570
+  ns and 0.220 ns at the fast corner, over 1,935 registers, within 4.6 ns and 0.6 ns.
+- Own scripts on the final databases: `strict-antenna`, `check-hold-area`, `check-pins`, `pin-order`,
+  `gatesim` and `handoff` pass; `flat-timing` misses only the tile's loop (-0.781 ns).
+- Not run to their end on release 1.2: the kit's extra rule decks on the top. They were started beside the
+  whole runs and stopped when the machine's memory ran out, and started again at two decks in parallel and
+  stopped for the eco trial above. The tables below are release 1.1's; the top's figures there belong to the
+  capture RTL that has fault F1.
 
 Release 1.1 was built from a clean clone and run through the whole `signoff run`
 at both levels (runs/release_1_1.rst): the tile's run ends SIGNOFF FAIL and the top's SIGNOFF FAIL, every failure of the top coming from the tile.
