@@ -152,7 +152,85 @@ proc split_loads {net loads master name x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Delay buffers go back in front of a group's root and its clones
+# The free place in a row nearest to (x, y) for a cell of the given width,
+# among the rows within 40 um of y, with every placed cell, macro, tile and
+# hard placement blockage counted: {x y orientation distance}, or an error
+# if there is none. A new delay buffer that was put on its root and left to
+# the legaliser went wherever its row had room: on the routes of commit
+# 7125a6b the south band under tile 0 is one row (ROW_0_pcs0), full near
+# clock_south0, that group's five new buffers landed 349 to 403 um west and
+# east of the root in turn, and the chain's wires, about 2.2 mm back and
+# forth, made the group 0.86 ns later than this stage predicted (sign-off
+# port skew 0.853 ns at the slow corner). The gaps are taken row by row and
+# end at the row's end; the south band's soft blockage, which the legaliser
+# places through, does not count.
+set claimed {}
+proc free_spot {width x y} {
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {40 * $units}]
+    set rows {}
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) <= $reach} {
+            lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach blockage [$::block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    # the places given out by earlier calls
+    foreach spot $::claimed {
+        lappend boxes $spot
+    }
+    set best ""
+    foreach entry $rows {
+        lassign $entry row x0 y0 x1 y1
+        set used {}
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$by1 > $y0 && $by0 < $y1 && $bx1 > $x0 && $bx0 < $x1} {
+                lappend used [list $bx0 $bx1]
+            }
+        }
+        set site [[$row getSite] getWidth]
+        set start $x0
+        foreach span [concat [lsort -integer -index 0 $used] [list [list $x1 $x1]]] {
+            lassign $span left right
+            set left [expr {min($left, $x1)}]
+            # the first site at or after the gap's start, and the last one
+            # where the cell ends within the gap
+            set first [expr {$x0 + (($start - $x0 + $site - 1) / $site) * $site}]
+            set last [expr {$x0 + (($left - $width - $x0) / $site) * $site}]
+            if {$last >= $first} {
+                set cx [expr {min(max($x, $first), $last)}]
+                set cx [expr {$x0 + (($cx - $x0) / $site) * $site}]
+                if {$cx < $first} { set cx $first }
+                set distance [expr {abs($cx - $x) + abs($y0 - $y)}]
+                if {$best eq "" || $distance < [lindex $best 3]} {
+                    set best [list $cx $y0 [$row getOrient] $distance [$row getName]]
+                }
+            }
+            set start [expr {max($start, $right)}]
+        }
+    }
+    if {$best eq ""} {
+        error "no free place within 40 um of [expr {$x / double($units)}], [expr {$y / double($units)}] um"
+    }
+    return $best
+}
+
+# Delay buffers go back in front of a group's root and its clones. The
+# first goes to the free place nearest to the driver of the root's net and
+# each next one to the free place nearest to the one before, so that the
+# chain stays in one place and only its ends reach out.
 proc add_delay {group count {tag eco}} {
     set root [$::block findInst $group]
     set net [[$root findITerm A] getNet]
@@ -162,9 +240,25 @@ proc add_delay {group count {tag eco}} {
         set iterm
     }]
     lassign [$root getLocation] x y
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] x y }
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
-        split_loads $net $loads sg13g2_buf_4 ${group}_delay_${tag}_$index $x $y
-        set net [$::block findNet ${group}_delay_${tag}_${index}_out]
+        lassign [free_spot $width $x $y] fx fy orient distance row
+        lappend ::claimed [list $fx $fy [expr {$fx + $width}] [expr {$fy + $height}]]
+        set name ${group}_delay_${tag}_$index
+        split_loads $net $loads sg13g2_buf_4 $name $fx $fy
+        [$::block findInst $name] setOrient $orient
+        [$::block findInst $name] setLocation $fx $fy
+        puts [format "Delay buffer %s at %.2f, %.2f um in %s, %.2f um from the one before" $name \
+            [expr {$fx / double($units)}] [expr {$fy / double($units)}] $row [expr {$distance / double($units)}]]
+        set net [$::block findNet ${name}_out]
+        set x $fx
+        set y $fy
     }
 }
 
