@@ -17,9 +17,10 @@ flow and RTL of commit a53976b). It changes the tile's RTL and the top's
 arrangement against release 1.0 (commit dd30e68, runs/release_1_0.rst), and
 the figures below are release 1.1's unless they name release 1.0 or 1.2.
 Release 1.2 changes only the top's RTL (the capture SRAMs' pins) and lays the
-top out again; its build of commit 492a49c was run through the whole sign-off
-at both levels (Release 1.2, runs/top_capture_reset.rst) and is not signed off
-either: its top misses the sym_clk skew (open items).
+top out again. Its tile (build of commit 492a49c) and its top (eco stage of
+commit 270511b on that build) were run through the whole sign-off (Release 1.2,
+runs/top_capture_reset.rst). It is not signed off either, on the tile's items
+below.
 The open items at the end list what is missing, with their figures. Every figure here names its run record and commit. A
 figure marked *estimate* rests on the tile's abstract or timing views, or on
 typical-corner models only.
@@ -245,10 +246,10 @@ at 40 ns and each shifts its own chains.
    * - ``sym_clk``
      - 8 ns (shift 40 ns)
      - at most 4.6 ns, skew at most 0.6 ns over both levels
-     - release 1.2: latest 4.662 ns and skew 1.016 ns at the slow corner
-       (both over the limit, open), 1.924 ns and 0.409 ns at the fast
-       corner, over 23,110 registers of both levels; release 1.1: 4.085 ns
-       and 0.447 ns slow, 1.721 ns and 0.216 ns fast
+     - release 1.2: latest 4.114 ns and skew 0.468 ns at the slow corner,
+       1.793 ns and 0.277 ns at the fast corner, over 23,110 registers of
+       both levels; release 1.1: 4.085 ns and 0.447 ns slow, 1.721 ns and
+       0.216 ns fast
    * - ``apb_clk``
      - 40 ns, asynchronous
      - at most 4.6 ns, skew at most 0.6 ns over its registers
@@ -258,14 +259,10 @@ at 40 ns and each shifts its own chains.
        (functional mode)
 
 The flat figures are measured by ``make clock-flat`` on both levels' final
-databases, and the port skews by the top's sign-off run (Release 1.2, build
-of commit 492a49c; Release 1.1, a53976b). In release 1.1 the ``sym_clk`` port
-registers lie within 0.206 ns of the mean arrival in functional mode. In
-release 1.2 they spread 0.853 ns at the slow corner against 0.5 ns: 13 of the
-440 port registers arrive late, the latest ``pcs0_data[5]`` at 4.662 ns
-against a mean of 3.809 ns, behind delay buffers that the top's eco stage
-put in front of the south-band clock group under tile 0 and that the
-legaliser moved up to 403 um along that band's one row (open items).
+databases, and the port skews by the top's sign-off run (Release 1.2, top of
+commit 270511b; Release 1.1, a53976b). The ``sym_clk`` port registers lie
+within 0.283 ns of the mean arrival in functional mode in release 1.2
+(0.206 ns in release 1.1).
 
 The block's port budgets count from the mean clock arrival at its registers.
 The chip therefore balances ``sym_clk`` so that the block's registers and the
@@ -487,20 +484,15 @@ Open items
      - Figure
    * - Tile setup slack
      - -0.78102 ns at the slow corner in the add-compare-select loop, TNS
-       -229.6 ns, in the tile's whole sign-off run (Release 1.1; release
-       1.0 read -1.050 ns). Flat timing shows the same loop.
+       -229.6 ns, in the tile's whole sign-off runs (Release 1.1 and
+       Release 1.2 alike; release 1.0 read -1.050 ns). Flat timing shows the same loop.
    * - Tile routing and DRC
      - two Metal2 spacings (M2.b) where a clock tree delay net passes two
-       loop cells' pins, inside each tile (Release 1.1)
+       loop cells' pins, inside each tile (Release 1.1 and Release 1.2)
    * - Top's ``levels``, DRC and one LVS item
      - open while the tile's own sign-off has not passed: the top's DRC reads
        the tile's two markers in each of the four tiles, and its LVS does
-       not take the tile as a clean black box (Release 1.1)
-   * - ``sym_clk`` on the release 1.2 top
-     - port skew 0.853 ns against 0.5 ns, flat insertion 4.662 ns against
-       4.6 ns and flat skew 1.016 ns against 0.6 ns at the slow corner, from
-       one south-band clock group's delay buffers (Release 1.2); release
-       1.1's top met all three
+       not take the tile as a clean black box (Release 1.1 and Release 1.2)
    * - Extra rule decks on the top
      - not run to their end on release 1.1 or 1.2 (Release 1.1, Release
        1.2); release 1.0's top passed them

@@ -133,3 +133,5 @@ release 1.2 builds (commit 7125a6b),tcd_tile,detailed route,-1.063,-560.159,-0.0
 release 1.2 build (commit 492a49c),tcd_tile,final,-0.781,-229.681,0.034,,10,83087,1019168,top_capture_reset.rst
 release 1.2 build (commit 492a49c),tcd_top,eco,-0.331,-0.634,-0.028,,0,45897,836175,top_capture_reset.rst
 release 1.2 build (commit 492a49c),tcd_top,final,0.222,0.000,0.060,,0,45926,836654,top_capture_reset.rst
+release 1.2 top eco of commit 270511b (build of commit 492a49c),tcd_top,eco,-0.331,-0.634,-0.028,,0,45897,836175,top_capture_reset.rst
+release 1.2 top eco of commit 270511b (build of commit 492a49c),tcd_top,final,0.222,0.000,0.063,,0,45925,836638,top_capture_reset.rst

@@ -18,7 +18,7 @@ tcd_tile,wire_length_um,3.43314e+06
 tcd_top,bench_adc_latency_cycles,6
 tcd_top,bench_decoder_latency_cycles,17
 tcd_top,bench_gbps_per_port,1
-tcd_top,cell_area_um2,843883
+tcd_top,cell_area_um2,843867
 tcd_top,core_area_um2,8.04144e+06
 tcd_top,die_area_um2,8.14774e+06
 tcd_top,excepted_endpoints,4963
@@ -26,8 +26,8 @@ tcd_top,exceptions,18
 tcd_top,hold_slack_ns,0.063211
 tcd_top,max_delays_ns,8
 tcd_top,period_ns,8
-tcd_top,power_mw,379.961
+tcd_top,power_mw,379.901
 tcd_top,setup_slack_ns,0.221533
 tcd_top,synth_cells,33358
 tcd_top,timed_endpoints,33057
-tcd_top,wire_length_um,3.72582e+06
+tcd_top,wire_length_um,3.72422e+06

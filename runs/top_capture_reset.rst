@@ -185,12 +185,53 @@ root and leaves it to the legaliser, which moved clock_south0's five to 375.84, 
 0.18 and 0.19 pF at about 0.3 ns of slew. ``pcs0_data[5]``, the latest of the 13 port registers over the
 limit, is below that group; the other 12 were not traced.
 
-A search for the free place nearest to each root before legalisation (commit fbe2562) was run on a copy
-of this build's route stage. It gave places 3.78 to 11.34 um above the root, where no row lies under
-the tile (why the search took them was not found), the legaliser moved the buffers to the same places as
-before, and clock_south0 arrived at 4.448 ns. The stage was put back as it built this top (commit 547469a). The next step is to put the south
-groups' delay where the floorplan has room, for example at the drop in the channel that feeds each south
-root, and then to run the top's eco and later stages and its whole sign-off again.
+A first search for the free place nearest to each root before legalisation (commit fbe2562) was run on
+a copy of this build's route stage. It took its gaps by row height rather than row by row, so it gave
+places 3.78 to 11.34 um above the root, where no row lies under the tile; the legaliser moved the buffers
+to the same places as before, and clock_south0 arrived at 4.448 ns.
+
+The eco stage mended
+--------------------
+
+Commit 270511b takes the gaps row by row, each ending at its row's end, with every placed cell, macro,
+tile and hard blockage counted and the south band's soft blockage, which the legaliser places through, not
+counted. The first new buffer of a group goes to the free place nearest to the driver of the root's net
+and each next one to the free place nearest to the one before, so the chain stays in one place. On a copy
+of the route stage the legaliser then moved none of them, and clock_south0's five buffers sit at 366.72
+to 430.08 um in ROW_0_pcs0, with about 0.64 mm of chain wire against 2.2 mm.
+
+The top's eco and later stages, its whole sign-off and the own scripts were run again on commit 270511b,
+in a clone whose ``build/`` is a copy of the build above (the tile's final stage and views, and the top
+through detailed route, unchanged). The eco stage ended at 04:29 on 2026-12-25 (setup -0.331 ns, hold
+-0.028 ns, 45,897 cells, 42 cells more and 60 nets routed again, 0 markers) and the final stage at 04:39
+(setup +0.222 ns, hold +0.063 ns, 45,925 cells, 0 markers). The groups' mean sym_clk arrivals, extracted
+after the eco stage, lie between 3.770 and 3.975 ns at the slow corner (clock_south0 3.975 ns, against
+4.653 ns before). ``clock-flat`` on the final databases::
+
+    PASS slow sym_clk insertion: 4.114 ns at g_port[1].u_capture.ram_wdata[43]$_DFF_P_, limit 4.6 ns
+    PASS slow sym_clk skew: 0.468 ns over 23110 registers, 3.647 ns at u_ram1.rdata[33]$_DFFE_PP_, limit 0.6 ns
+    PASS slow apb_clk insertion: 3.621 ns at u_regs.shadow_taps[386]$_DFFE_PN0P_, limit 4.6 ns
+    PASS slow apb_clk skew: 0.424 ns over 1935 registers, 3.197 ns at u_regs.shadow_mse_shift[15]$_DFFE_PN1P_, limit 0.6 ns
+    PASS fast sym_clk insertion: 1.793 ns at g_port[1].u_capture.ram_wdata[43]$_DFF_P_, limit 4.6 ns
+    PASS fast sym_clk skew: 0.277 ns over 23110 registers, 1.515 ns at u_ram1.rdata[33]$_DFFE_PP_, limit 0.6 ns
+    PASS fast apb_clk insertion: 1.570 ns at u_regs.shadow_taps[386]$_DFFE_PN0P_, limit 4.6 ns
+    PASS fast apb_clk skew: 0.220 ns over 1935 registers, 1.349 ns at u_regs.shadow_mse_shift[15]$_DFFE_PN1P_, limit 0.6 ns
+
+Both clocks meet 4.6 ns and 0.6 ns at both corners.
+
+The top's whole run on this database (``signoff run signoff/tcd_top.toml -j 8 --record``, started
+05:07, after the pending rows for the top's clocks and clock-flat were removed, since a run with them
+failed ``clocks`` only on the stale row): SIGNOFF FAIL, 26 checks passed; failed: ``lvs`` (11 of 12 items,
+the error on the tile as a black box); open: ``drc`` (the tile's 8 of M2.b inside the four tiles) and
+``levels`` (the tile's OPEN). ``clocks`` passes 16 of 16 (sym_clk port skew 0.283 ns), ``slack`` 36 of
+36 (setup +0.221533 ns, hold +0.063211 ns), ``routing`` 6 of 6 (0 markers), ``ir`` 0.484% (5.81 mV),
+power 379.90 mW, bench 15 of 15, coverage 4 of 4 and mutants 2 of 2. ``lock`` was not applicable in that
+clone, whose place lies outside where the check finds its reference; the same limits files passed
+``lock`` in this build's own runs of both levels. The own scripts (``make -k -j2 signoff-scripts
+handoff``): ``clock-flat`` above, ``strict-antenna`` (no marker in 31 rules), ``check-hold-area``,
+``check-pins``, ``pin-order``, ``gatesim`` (scan flush, 25,000 registers on the top's chains) and
+``handoff`` (26 views of commit 270511b) pass; ``flat-timing`` misses only the tile's loop (-0.781 ns,
+TNS -918.427 ns; flat hold +0.256 ns slow and +0.060 ns fast).
 
 The kit's extra rule decks were started on this top beside its whole run and stopped after 7 minutes,
 when their three largest decks held 26 GB and the machine had no memory left, and again at two decks in

@@ -23,32 +23,33 @@ results (runs/top_capture_reset.rst):
   lock,design,bench,coverage,mutants` on commit 518d6fb). The capture reset bench
   (`tests/test_capture_reset.py`) and the SRAM pin test (`tests/test_macro_pins.py`) pass, and each is seen
   to fail on the RTL before the fix.
-- Both levels laid out and run through the whole sign-off, in a build from an empty `build/` of commit
-  492a49c (`make -k -j3 signoff handoff SIGNOFF_ARGS=--record`, started 00:22 on 2026-12-25, top
-  sign-off ended at 04:13; runs/top_capture_reset.rst). Every stage through detailed route repeats the
-  two earlier builds of the same RTL and flow, and the tile repeats release 1.1's figures at every stage.
+- Build: `make -k -j3 signoff handoff SIGNOFF_ARGS=--record` of commit 492a49c from an empty `build/`,
+  started 00:22 on 2026-12-25. Every stage through detailed route repeats the two earlier builds of the
+  same RTL and flow, and the tile repeats release 1.1's figures at every stage. Its top missed sym_clk's
+  port skew (0.853 ns against 0.5 ns): the eco stage's new clock delay buffers for the south-band group
+  under tile 0 had been left to the legaliser, which spread them up to 403 um along that band's one row.
+  Commit 270511b places each new delay buffer in a free place of its own before legalisation, and the top's
+  eco and later stages, its whole run and the own scripts were run again on that commit, on a copy of the
+  same build. The figures below are those of this top and of the build's tile.
 - Tile: SIGNOFF OPEN, 25 checks passed; open: slack (-0.78102 ns), routing and DRC (the two Metal2
   spacings of release 1.1), each in signoff/pending.
-- Top: SIGNOFF FAIL, 26 checks passed. Setup +0.222 ns at the slow corner, hold +0.063 ns, 0 router
-  markers, 45,926 cells at the final stage. Failed: `clocks`, on sym_clk's port skew (0.853 ns at the slow
-  corner and 0.590 ns at the typical corner against 0.5 ns; `tcd_top:clocks`), and `lvs`, whose one
-  error is the tile as a black box while the tile's run has not passed. Open: `drc` (the tile's two Metal2
-  spacings inside each of the four tiles) and `levels`.
-- The sym_clk miss: the top's eco stage put five delay buffers in front of the south-band clock group
-  under tile 0, whose one row was full near the group's root; the legaliser moved them up to 403 um along
-  the row, and that group arrived 0.86 ns later than the stage predicted. `clock-flat` on the final
-  databases fails sym_clk at the slow corner for the same reason (insertion 4.662 ns against 4.6 ns, skew
-  1.016 ns against 0.6 ns; `clock_flat` in signoff/pending) and passes it at the fast corner. A search for
-  free places before legalisation did not help and is not in the flow (commit fbe2562). Release 1.1's top
-  met all three figures.
-- apb_clk on the final top (`clock-flat`): insertion 3.621 ns and skew 0.424 ns at the slow corner, 1.570
-  ns and 0.220 ns at the fast corner, over 1,935 registers, within 4.6 ns and 0.6 ns.
-- Own scripts on the final databases: `strict-antenna`, `check-hold-area`, `check-pins`, `pin-order`,
-  `gatesim` and `handoff` pass; `flat-timing` misses only the tile's loop (-0.781 ns).
+- Top: SIGNOFF FAIL, 26 checks passed, among them `clocks` (sym_clk port skew 0.283 ns against 0.5 ns),
+  `slack` (setup +0.222 ns at the slow corner, hold +0.063 ns), `routing` (0 markers), `ir` (0.484%) and
+  `goals`. Failed: `lvs`, whose one error is the tile as a black box while the tile's run has not passed.
+  Open: `drc` (the tile's two Metal2 spacings inside each of the four tiles; the top's own layout has none)
+  and `levels` (the tile's OPEN). Its `lock` check was not applicable in that clone, whose place lies
+  outside where the check finds its reference; the same limits files passed `lock` in the build's own
+  runs of both levels.
+- Clocks, flat on the final databases (`clock-flat`): sym_clk insertion 4.114 ns and skew 0.468 ns at the
+  slow corner, 1.793 ns and 0.277 ns at the fast corner, over 23,110 registers; apb_clk 3.621 ns and 0.424
+  ns at the slow corner, 1.570 ns and 0.220 ns at the fast corner, over 1,935 registers; all within 4.6 ns
+  and 0.6 ns.
+- Own scripts on the final databases: `clock-flat`, `strict-antenna`, `check-hold-area`, `check-pins`,
+  `pin-order`, `gatesim` and `handoff` pass; `flat-timing` misses only the tile's loop (-0.781 ns).
 - Not run to their end on release 1.2: the kit's extra rule decks on the top. They were started beside the
-  whole runs and stopped when the machine's memory ran out, and started again at two decks in parallel and
-  stopped for the eco trial above. The tables below are release 1.1's; the top's figures there belong to the
-  capture RTL that has fault F1.
+  whole runs of the first top and stopped when the machine's memory ran out, and again for the eco
+  stage's rerun. The tables below are release 1.1's; the top's figures there belong to the capture RTL
+  that has fault F1.
 
 Release 1.1 was built from a clean clone and run through the whole `signoff run`
 at both levels (runs/release_1_1.rst): the tile's run ends SIGNOFF FAIL and the top's SIGNOFF FAIL, every failure of the top coming from the tile.
@@ -60,7 +61,8 @@ final views and the top's route, then, in the same clone, `make -k -j3 signoff h
 SIGNOFF_ARGS=--record` of commit a53976b, whose only changed stage inputs are the top's eco and final
 scripts. The top's whole run, the hand-off and the own scripts were then run once more on the same
 databases, one command each, after the machine's memory ran out beside the top's extra rule decks. The
-flow and the tile's RTL at this commit are those of commit a53976b; the top's RTL changed in commit 518d6fb. Every figure below comes from this build unless
+tile's RTL and flow at this commit are those of commit a53976b; the top's RTL changed in commit 518d6fb
+and its eco stage in commit 270511b. Every figure below comes from this build unless
 its row names another run.
 
 Release 1.1's misses, each in signoff/pending with its best figure:
@@ -229,7 +231,8 @@ side by side under one `make -k`. `.ci/run` installs what it needs and calls it.
 commit d8127c1 with an empty HOME it passed in 7 min 1 s (421 s),
 and in 7 min 41 s (461 s) on commit 5ab13f0 while a run of the top's flow shared the machine. On commit 4d4687d it
 passed in 15 min 44 s (944 s) while the tile's final stage of the release 1.1 build ran beside it. On commit 278a026 it passed in 16 min 45 s (1,005 s) beside
-the release 1.1 sign-off runs.
+the release 1.1 sign-off runs. On commit f24d193 it passed in 10 min 57 s (657 s) beside the release 1.2 top's
+whole run.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
