@@ -434,8 +434,9 @@ arrangement, made on its first run (commit 7f8aba6).
 Faults in the built design
 ==========================
 
-This fault was found in release 1.1's RTL after its layout and mended in the
-top's RTL. The top is laid out again for it.
+F1 was found in release 1.1's RTL after its layout and mended in the top's
+RTL, and the top is laid out again for it. F2 is a fault of the interface
+specification's text, which changes and leaves the design as it is.
 
 .. list-table:: Faults in the built design
    :header-rows: 1
@@ -464,6 +465,23 @@ top's RTL. The top is laid out again for it.
        tests/test_macro_pins.py (no SRAM pin has a cleared register in its
        fan-in), both in ``make ci``; the bench's capture, sym_reset and
        sym_reset_waiting runs
+   * - F2
+     - A read of CAP_DATA_LO waits, and ``apb_rst_n`` is low for 0.5 to
+       60 ns during the wait while the master holds the access phase. The
+       read completes nine or ten apb_clk edges after ``apb_rst_n`` rises,
+       so PREADY stays 0 for more than the eight cycles that the interface
+       specification allowed. The APB
+       side launches the request again only once the acknowledge of the
+       abandoned one has fallen and crossed back, and a held access phase
+       has no setup cycle to cover that.
+     - Low
+     - None in the design, because the wait keeps the old acknowledge from
+       answering the new access and APB3 allows any number of wait states.
+       The interface specification gives the bound for such an access, nine
+       cycles after the APB logic leaves reset, derived step by step in the
+       plan (Clocks and crossings).
+     - The derivation only. No bench run holds an access phase through an
+       APB reset
 
 Open coverage
 =============
@@ -478,3 +496,5 @@ These cases are not yet covered by a passing run:
 * R14. No candidate passed both zero-wire bars.
 * The third review's rows 4 to 6, which were not worked again on release
   1.1's outline.
+* F2. The bound for an access phase held through an APB reset is derived,
+  not measured by a run of the project's bench.

@@ -305,11 +305,9 @@ follows ``adc_in`` 6 cycles later.
      - Decoders on the live configuration, ``pcs<p>``, MSE, a running
        capture and the ADC bus
 
-STATUS.SYM_RESET reads 1 only during a sym_clk reset and for about two
-``apb_clk`` cycles after it. Apart from COMMIT.FAILED, which marks only some of
-the resets that meet a pending commit, the block keeps no record of a sym_clk
-reset once SYM_RESET has returned to 0. The chip must therefore tell software
-of each sym_clk reset, after which every port is committed again.
+The interface specification (section Resets at the ports) says how long
+software can see a sym_clk reset in STATUS.SYM_RESET, and why the chip must
+tell software of each one.
 
 In shift mode both resets are held released and ``scan_mode`` bypasses the
 synchronisers.

@@ -316,7 +316,13 @@ that cycle. ``apb_pready`` is 1 except in two cases.
 
 * A waiting access. A write of 1 to CAPTURE and a read of CAP_DATA_LO are
   decided on the sym_clk side and wait for its answer. The wait lasts at
-  most eight apb_clk cycles.
+  most eight apb_clk cycles. After an APB reset that abandoned a waiting
+  access, an access phase that is under way when the APB logic leaves reset
+  (one held through the reset, for example) or that begins in the next cycle
+  waits at most nine apb_clk cycles after that edge. It completes by the
+  twelfth rising edge of ``apb_clk`` after ``apb_rst_n`` rises, because it
+  first waits for the sym_clk side to drop the acknowledge of the abandoned
+  request.
 * The APB logic is in reset, from ``apb_rst_n`` falling until the second
   rising edge of ``apb_clk`` after it rises. A transfer whose access phase
   falls in that time waits and completes afterwards against the reset
@@ -617,7 +623,9 @@ below.
        (ENABLE 0). Software rewrites the shadows before it commits again.
    * - ``apb_rst_n`` asserted during a waiting access
      - The access is abandoned. A capture that the sym_clk side had started
-       runs to its end, and a read result is dropped.
+       runs to its end, and a read result is dropped. An access phase that
+       the master holds through the reset is then served again against the
+       reset values, with the longer wait given under APB transfers.
    * - ``apb_rst_n`` asserted while an MSE result is crossing
      - If its request is still high, the result is taken after the reset and
        READY then reads 1. If it had already been taken, it is lost with the

@@ -859,13 +859,59 @@ differ by one apb_clk edge, and the next access phase comes at least two
 apb_clk cycles after the acknowledge is seen. A read of CAPTURE after a start
 therefore shows the new capture.
 
-An APB reset lowers the request of an abandoned access, and the request stays
-low for at least two apb_clk cycles (ten sym_clk cycles), because the APB
-logic stays in reset until the second apb_clk edge after ``apb_rst_n`` rises
-and the next transfer needs a setup cycle first. The sym_clk side therefore
-always sees the request fall and finishes its handshake. An acknowledge left
-over from before the reset is not taken for a new access, because the APB side
-acts only on a rising edge.
+An APB reset lowers the request of an abandoned access at once. The APB side
+launches a port's next capture start or read only when that port's capture
+handshakes are idle, and idle includes the synchronised acknowledge of the
+abandoned request. The request therefore stays low until the sym_clk side has
+seen it fall and dropped its acknowledge, and an acknowledge left over from
+before the reset never answers a new access. The commit request is held back
+the same way. A new transfer rarely notices, because the APB logic stays in
+reset until the second apb_clk edge after ``apb_rst_n`` rises and the transfer
+needs a setup cycle after that.
+
+An access phase that the master holds through the reset has no setup cycle, so
+it can wait for the old acknowledge. We bound that wait from the handshake.
+Each two-flop synchroniser passes a change at the second receiving edge after
+it, or at the third when the first edge comes too close to the change. Call
+E0 the apb_clk edge at which the APB logic leaves reset. It lies more than
+40 ns after ``apb_rst_n`` fell, since the reset synchroniser needs two edges
+after the release.
+
+.. list-table:: Worst case of an access phase held through an APB reset
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - At the latest
+   * - The sym_clk side sees the request low and drops the acknowledge one
+       edge later
+     - Four sym_clk edges (32 ns) after ``apb_rst_n`` falls, before E0
+   * - The APB side sees the acknowledge low (the first apb_clk edge after
+       the fall is E0 at the latest)
+     - E2
+   * - The access is launched
+     - E3
+   * - The request rises
+     - E4
+   * - The sym_clk side sees it and raises the acknowledge four edges later
+     - Seven sym_clk edges (56 ns) after E4, before E5 + 16 ns
+   * - The APB side sees the acknowledge
+     - E8
+   * - The answer is registered, and PREADY rises
+     - E9
+   * - The transfer completes
+     - E10
+
+PREADY is therefore 0 for at most nine cycles after E0, and the transfer
+completes by the twelfth apb_clk edge after ``apb_rst_n`` rises. An access
+phase that begins in the cycle after E0 ends the same way. Without a late
+sample the acknowledge is seen low by E1 and the transfer completes by E8,
+the tenth edge after the release. From a launch at the access phase's first
+edge the same chain gives seven cycles of waiting, and a new transfer that
+starts while the acknowledge of the previous access is still falling loses one
+more, which is the bound of eight in the interface specification. APB3 sets no
+limit on wait states, and the longer wait is what keeps the old acknowledge
+from answering the held access.
 
 
 Floorplan
