@@ -106,8 +106,8 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    runs/tile_loop_closure.rst and runs/tile_loop_restructure.rst.
 2. The tile's routing and DRC: two Metal2 spacings (M2.b, 0.21 um) at 537.0, 826.1 um, between the clock
    tree's delay net `delaynet_6_sym_clk` and the pins of two loop cells, left by the final stage's bounded
-   route. Reroutes of that place did not clear it (runs/release_1_1.rst); moving one of the cells is the
-   next step.
+   route. Reroutes of that place did not clear it (runs/release_1_1.rst), nor did mirroring the two cells in
+   their row (signoff/pending). Moving one of the cells to another row is the next step.
 3. The top's `levels`, its DRC (the tile's markers inside the four tiles) and its `lvs` item on the tile
    follow from 1 and 2, and flat timing shows 1.
 4. The kit's extra rule decks on the top have not run to their end on release 1.2. Deck 0 needs about 2.5
