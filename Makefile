@@ -105,13 +105,14 @@ $(eval $(call tile_stage,groute,repair,groute))
 $(eval $(call tile_stage,antenna,groute,antenna))
 $(eval $(call tile_stage,route,antenna,route,flow/lib/parasitics.tcl))
 $(eval $(call tile_stage,fill,route,fill))
-$(eval $(call tile_stage,final,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
+$(eval $(call tile_stage,eco,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
+$(eval $(call tile_stage,final,eco,final,flow/lib/parasitics.tcl flow/lib/markers.tcl))
 
 # Detailed routing is most of the tile's run and scales with threads, so its
 # stages get a larger share, pinned as well. Private keeps the earlier
 # stages at their own count when make builds them on the way.
 ROUTE_THREADS := 8
-build/tcd_tile/route/tcd_tile.odb build/tcd_tile/final/tcd_tile.odb: private TILE_THREADS := $(ROUTE_THREADS)
+build/tcd_tile/route/tcd_tile.odb build/tcd_tile/eco/tcd_tile.odb build/tcd_tile/final/tcd_tile.odb: private TILE_THREADS := $(ROUTE_THREADS)
 
 # Abstract and timing models of one tile stage, one corner per session
 define tile_views
