@@ -481,19 +481,17 @@ Open items
    * - Item
      - Figure
    * - Tile setup slack
-     - -0.78102 ns at the slow corner in the add-compare-select loop, TNS
-       -229.6 ns, in the tile's whole sign-off runs (Release 1.1 and
-       Release 1.2 alike; release 1.0 read -1.050 ns). Flat timing shows the same loop.
-   * - Tile routing and DRC
-     - two Metal2 spacings (M2.b) where a clock tree delay net passes two
-       loop cells' pins, inside each tile (Release 1.1 and Release 1.2)
-   * - Top's ``levels``, DRC and one LVS item
-     - open while the tile's own sign-off has not passed: the top's DRC reads
-       the tile's two markers in each of the four tiles, and its LVS does
-       not take the tile as a clean black box (Release 1.1 and Release 1.2)
+     - -0.78111 ns at the slow corner in the add-compare-select loop, TNS
+       -231.6 ns, in the tile's whole sign-off run of release 1.2 (run
+       record tile_markers; release 1.1 read -0.78102 ns and release 1.0
+       -1.050 ns). Flat timing shows the same loop.
+   * - Top's ``levels`` and one LVS item
+     - open while the tile's own sign-off has not passed: the top's LVS does
+       not take the tile as a clean black box
    * - Extra rule decks on the top
-     - not run to their end on release 1.1 or 1.2 (Release 1.1, Release
-       1.2); release 1.0's top passed them
+     - deck 0 not run to its end on release 1.1 or 1.2; on release 1.2's top
+       before the tile's marker move, decks 1 to 5 ended with no marker
+       (run record top_capture_reset); release 1.0's top passed them all
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked

@@ -135,3 +135,5 @@ release 1.2 build (commit 492a49c),tcd_top,eco,-0.331,-0.634,-0.028,,0,45897,836
 release 1.2 build (commit 492a49c),tcd_top,final,0.222,0.000,0.060,,0,45926,836654,top_capture_reset.rst
 release 1.2 top eco of commit 270511b (build of commit 492a49c),tcd_top,eco,-0.331,-0.634,-0.028,,0,45897,836175,top_capture_reset.rst
 release 1.2 top eco of commit 270511b (build of commit 492a49c),tcd_top,final,0.222,0.000,0.063,,0,45925,836638,top_capture_reset.rst
+release 1.2 tile final stage of commit 39a2506 (build of commit 492a49c),tcd_tile,final,-0.781,-231.689,0.033,,0,83087,1019168,tile_markers.rst
+release 1.2 tile final stage of commit 39a2506 (build of commit 492a49c),tcd_top,final,0.222,0.000,0.063,,0,45925,836638,tile_markers.rst

@@ -236,3 +236,14 @@ TNS -918.427 ns; flat hold +0.256 ns slow and +0.060 ns fast).
 The kit's extra rule decks were started on this top beside its whole run and stopped after 7 minutes,
 when their three largest decks held 26 GB and the machine had no memory left, and again at two decks in
 parallel when the eco stage above was tried; they were not run to their end.
+
+The kit's extra rule decks
+--------------------------
+
+``signoff run signoff/tcd_top_extra.toml --only drc -j 3`` on this top (commit 270511b), started at
+06:34 on 2026-12-25, ran beside the tile's marker stage and the runs that followed it
+(runs/tile_markers.rst). Extra decks 1 to 5 and the main deck's front-end and well tables ended
+with no marker; the main deck's back-end table read the tile's 8 M2.b markers inside the four tiles.
+Deck 0 ran on one thread and was ended by the out-of-memory killer about 2 hours 45 minutes after it
+started (``klayout exited with -9``), so the run ended SIGNOFF FAIL on ``drc`` and deck 0 was not run to
+its end.

@@ -15,10 +15,11 @@ and chip integration's notes are in [doc/integration.rst](doc/integration.rst).
 ## Release 1.2 against its targets
 
 Release 1.2 is **not signed off**. Its layout and sign-off figures come from one build, `make -k -j3
-signoff handoff SIGNOFF_ARGS=--record` of commit 492a49c from an empty `build/` (2026-12-25), with the top's
-eco and later stages, its whole run and the project's own scripts from commit 270511b on that build's
-routed top (runs/top_capture_reset.rst). The last two rows come from CI. A row that keeps a release 1.1
-figure says so, because release 1.2 did not measure it.
+signoff handoff SIGNOFF_ARGS=--record` of commit 492a49c from an empty `build/` (2026-12-25), continued on
+a copy of it with the top's eco stage of commit 270511b (runs/top_capture_reset.rst) and the tile's final
+stage of commit 39a2506, which moves the cell at the router's last markers (runs/tile_markers.rst). Every
+stage after those two, both whole runs and the project's own scripts were run again on them. The last two
+rows come from CI. A row that keeps a release 1.1 figure says so, because release 1.2 did not measure it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -31,29 +32,29 @@ figure says so, because release 1.2 did not measure it.
 | Tile size at synthesis | 64,000 cells planned, 96,000 ceiling | 62,522 cells | `size`, tile run |
 | Top's own size at synthesis | 24,000 cells planned, 36,000 ceiling | 33,310 cells | `size`, top run |
 | Loop and look-ahead at zero wire | 1.3 ns and 1.0 ns better than release 1.0 | release 1.1: 0.437 ns and 0.024 ns better (open); the tile's RTL is unchanged and this was not run again | `make tile-zero-wire` (runs/tile_loop_restructure.rst) |
-| Tile setup WNS, extracted, slow corner | at least 0 | -0.78102 ns, TNS -229.6 ns, 1,206 of 9,173 endpoints (open) | `slack`, tile run |
+| Tile setup WNS, extracted, slow corner | at least 0 | -0.78111 ns, TNS -231.6 ns, 1,212 of 9,173 endpoints (open) | `slack`, tile run |
 | Tile hold WNS, extracted | at least 0 | +0.034 ns (fast corner) | `slack`, tile run |
-| Tile routing and DRC | no marker | 2 Metal2 spacings (M2.b) at one place (open); the other rules of the 862 in the kit's main and extra decks are clean | `routing`, `drc`, tile run |
+| Tile routing and DRC | no marker | 0 router markers; all 862 rules of the kit's main and extra decks clean | `routing`, `drc`, tile run |
 | Tile LVS and antennas | clean | clean | `lvs`, `antenna`, tile run |
 | Tile static IR drop | at most 1.5% | 0.093% (1.12 mV, VSS) | `ir`, tile run |
-| Tile power | | 76.17 mW | `power`, tile run |
-| Tile clocks | port skew at most 0.3 ns, slew at most 150 ps | port skew 0.140 ns (slow), slew 93 ps | `clocks`, tile run |
+| Tile power | | 76.16 mW | `power`, tile run |
+| Tile clocks | port skew at most 0.3 ns, slew at most 150 ps | port skew 0.141 ns (slow), slew 92 ps | `clocks`, tile run |
 | Top detailed route | no marker | 0 markers | `routing`, top run |
 | Top setup and hold WNS, extracted | at least 0 | setup +0.222 ns (slow corner), hold +0.063 ns (fast corner) | `slack`, top run |
 | Top port skew | sym_clk at most 0.5 ns (1.2 ns in shift), apb_clk at most 1.2 ns | sym_clk 0.241 ns (0.283 ns in shift), apb_clk 0.238 ns, slow corner | `clocks`, top run |
 | Top clock slew | at most 150 ps | 112 ps | `clocks`, top run |
 | Top slew, load and fanout | Liberty and SDC limits | passes, 19 of 19 | `electrical`, top run |
 | Top static IR drop | at most 1.5% | 0.484% (5.81 mV, VSS) | `ir`, top run |
-| Top power | | 379.90 mW with the four tiles | `power`, top run |
+| Top power | | 379.89 mW with the four tiles | `power`, top run |
 | Top antennas | clean | clean | `antenna`, top run |
 | Top antennas, strict | clean | no marker in 31 rules | `strict-antenna`, own scripts |
 | Top equivalence with scan stitched | every macro input driven alike | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv`, `rtl`, top run |
-| Top LVS | clean | 11 of 12 items pass; error on the tile as a black box while the tile's run has not passed (open) | `lvs`, top run |
-| Top DRC, main deck | clean | 8 of M2.b, the tile's two inside each tile (open); the top's own layout is clean | `drc`, top run |
-| Top DRC, extra decks | clean | not run to its end on release 1.2 (open) | `make signoff-top-extra-drc` |
+| Top LVS | clean | clean, 11 of 11 items | `lvs`, top run |
+| Top DRC, main deck | clean | clean, 590 rules | `drc`, top run |
+| Top DRC, extra decks | clean | decks 1 to 5 clean on the top of commit 270511b, before the tile's marker move; deck 0 not run to its end (open) | `make signoff-top-extra-drc` |
 | Clock insertion, flat | at most 4.6 ns | sym_clk 4.114 ns slow, 1.793 ns fast; apb_clk 3.621 ns slow, 1.570 ns fast | `clock-flat`, own scripts |
 | Clock skew, flat | at most 0.6 ns | sym_clk 0.468 ns slow, 0.277 ns fast; apb_clk 0.424 ns slow, 0.220 ns fast | `clock-flat`, own scripts |
-| Flat timing | met, views within 0.05 ns | setup -0.781 ns inside the tiles (TNS -918.427 ns, open); every top path met (+0.222 ns); hold +0.256 ns slow and +0.063 ns fast in both modes; all 32 view comparisons within 0.05 ns | `flat-timing`, own scripts |
+| Flat timing | met, views within 0.05 ns | setup -0.781 ns inside the tiles (TNS -926.478 ns, open); every top path met (+0.222 ns); hold +0.256 ns slow and +0.063 ns fast in both modes; all 32 view comparisons within 0.05 ns | `flat-timing`, own scripts |
 | Hold-buffer area | under 8% of cell area | tile 0.32%, top 1.42% | `check-hold-area`, own scripts |
 | Starting utilization, at the floorplan stage | tile 54%, top 52%, each within 1 point | tile 53.84%, top 51.96% (final, reported only: 67.21% and 62.05%) | `check-hold-area`, own scripts |
 | Top floorplan | channels at most 25 um, SRAMs in the band, pins on their sides | passes: channels 24.96 um, each SRAM above its tile with its pins south, 9 chains | `flow/check_floorplan.py` on the top placement of 492a49c (the check of `make check-top`, run on its own) |
@@ -69,22 +70,20 @@ The runs named in the table:
 
 | Run | Command | Commit |
 |---|---|---|
-| tile run | `signoff run signoff/tcd_tile.toml --record` | 492a49c |
-| top run | `signoff run signoff/tcd_top.toml --record` | 270511b, on the routed top of 492a49c |
-| own scripts | `make signoff-scripts handoff` on the final databases | 270511b |
+| tile run | `signoff run signoff/tcd_tile.toml -j 4 --record` | 5630908, on the tile's final stage of 39a2506 |
+| top run | `signoff run signoff/tcd_top.toml -j 8 --record` | 5630908, on the top above that tile |
+| own scripts | the scripts of `make -k -j3 signoff handoff` on the final databases | 39a2506 |
 | CI | `make ci` in the landing run | 17ab3d3 |
 
 ## Status
 
 Release 1.2 is release 1.1's tile and a top whose capture unit changes the SRAMs' address and enable pins
 only at sym_clk edges, also when `sym_rst_n` falls (fault F1 in doc/design_review.rst). The top is laid
-out again.
+out again, and the tile's last stage moves the one loop cell whose pin the router could not clear of a
+clock delay net.
 
-- Tile: SIGNOFF OPEN. 25 checks pass; `slack`, `routing` and `drc` are open.
-- Top: SIGNOFF FAIL. 26 checks pass. `lvs` fails only on its item for the tile, which it cannot accept as
-  a clean black box while the tile's run has not passed, and `drc` and `levels` are open on the tile's
-  items. Its `lock` check was not applicable in the clone where it ran; the same limits files passed
-  `lock` in the tile's run and in the build's first run of the top.
+- Tile: SIGNOFF OPEN. 27 checks pass; `slack` is open.
+- Top: SIGNOFF OPEN. 29 checks pass; `levels` is open, because the tile's run is.
 - Own scripts: all pass except `flat-timing`, which shows the tile's loop.
 
 ## What is closed and what is open
@@ -93,32 +92,29 @@ Closed: the specification, the bit-exact Python model and its tests, the RTL of 
 coverage and mutant bars at both levels, the reset tests of the configuration crossing and of the capture
 SRAMs, the constraints of both modes at both levels, the power grids, the floorplan, the top's die and
 starting utilization, scan stitching with its flush simulation, the clock trees of both levels and the
-flat clocks, every check of the tile's sign-off but slack, routing and DRC, every check of the top's own
-layout and logic, and the own scripts but flat timing. `make handoff` collects both levels' views with a
-manifest, and doc/integration.rst gives chip integration the outline, pins, budgets, clocks, resets, scan
-chains and bring-up.
+flat clocks, every check of the tile's sign-off but slack, every check of the top's own layout and logic,
+and the own scripts but flat timing. `make handoff` collects both levels' views with a manifest, and
+doc/integration.rst gives chip integration the outline, pins, budgets, clocks, resets, scan chains and
+bring-up.
 
 Open, in the order they block sign-off (signoff/pending lists each with its figure):
 
-1. The tile's setup slack: -0.78102 ns at the slow corner, every failing path in the add-compare-select
+1. The tile's setup slack: -0.78111 ns at the slow corner, every failing path in the add-compare-select
    loop. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2, so
    placement adds about 2 ns of buffering and wire to each path. The attempts so far are in
    runs/tile_loop_closure.rst and runs/tile_loop_restructure.rst.
-2. The tile's routing and DRC: two Metal2 spacings (M2.b, 0.21 um) at 537.0, 826.1 um, between the clock
-   tree's delay net `delaynet_6_sym_clk` and the pins of two loop cells, left by the final stage's bounded
-   route. Reroutes of that place did not clear it (runs/release_1_1.rst), nor did mirroring the two cells in
-   their row (signoff/pending). Moving one of the cells to another row is the next step.
-3. The top's `levels`, its DRC (the tile's markers inside the four tiles) and its `lvs` item on the tile
-   follow from 1 and 2, and flat timing shows 1.
-4. The kit's extra rule decks on the top have not run to their end on release 1.2. Deck 0 needs about 2.5
-   hours and 11 GB or more on one thread (runs/top_extra_drc.rst, release 1.0, which passed them all).
-5. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
+2. The top's `levels` follows from 1, and flat timing shows 1.
+3. Deck 0 of the kit's extra rule decks has not run to its end on release 1.2. On the top before the
+   tile's marker move, decks 1 to 5 ended with no marker, and deck 0 was ended by the out-of-memory killer
+   after about 2 hours 45 minutes on one thread while the other runs shared the machine. It needs a run of its
+   own on a quiet machine (release 1.0's top passed it in 2 hours 41 minutes, runs/top_extra_drc.rst).
+4. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py`, in `make ci`)
    checks every edge of the gated clock and reports eight broken copies of the tile; sign-off still
    counts the gate's drain changes among the tile's mutant survivors.
-6. The bound on the wait of an APB access held through an APB reset is derived in the plan (Clocks and
+5. The bound on the wait of an APB access held through an APB reset is derived in the plan (Clocks and
    crossings) and not measured by a run of the bench.
-7. The kit's density rules are not checked: the block carries no metal fill.
+6. The kit's density rules are not checked: the block carries no metal fill.
 
 Earlier releases are recorded in runs/release_1_0.rst (SIGNOFF OPEN at both levels on the tile's slack
 and the top's die) and runs/release_1_1.rst (SIGNOFF FAIL at both levels, every top failure from the
