@@ -72,7 +72,7 @@ The runs named in the table:
 |---|---|---|
 | tile run | `signoff run signoff/tcd_tile.toml -j 4 --record` | 5630908, on the tile's final stage of 39a2506 |
 | top run | `signoff run signoff/tcd_top.toml -j 8 --record` | 5630908, on the top above that tile |
-| own scripts | the scripts of `make -k -j3 signoff handoff` on the final databases | 39a2506 |
+| own scripts | the scripts of `make -k -j3 signoff handoff` on the final databases | 5630908 (stage scripts of 39a2506) |
 | CI | `make ci` in the landing run | 17ab3d3 |
 
 ## Status
