@@ -153,8 +153,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. A dry run of `.ci/run`
-on a fresh clone of commit f24d193 with an empty HOME passed in 10 min 57 s (657 s) beside the release 1.2
-top's whole run, and the landing CI of commit 17ab3d3 passed in 455 s.
+on a fresh clone of commit d0f71e1 with an empty HOME passed in 451 s on a quiet machine, and the landing
+CI of commit 17ab3d3 passed in 455 s.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
