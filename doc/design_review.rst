@@ -467,10 +467,13 @@ specification's text, which changes and leaves the design as it is.
        sym_reset_waiting runs
    * - F2
      - A read of CAP_DATA_LO waits, and ``apb_rst_n`` is low for 0.5 to
-       60 ns during the wait while the master holds the access phase. The
-       read completes nine or ten apb_clk edges after ``apb_rst_n`` rises,
-       so PREADY stays 0 for more than the eight cycles that the interface
-       specification allowed. The APB
+       60 ns during the wait while the master holds the access phase. After
+       the edge at which the APB logic leaves reset the read waits five to
+       seven cycles and completes at the eighth to tenth rising edge of
+       apb_clk after ``apb_rst_n`` rises. Counted with the cycles before the
+       reset, outside the reset window, the access phase keeps PREADY at 0
+       for more than the eight cycles that the interface specification
+       allowed. The APB
        side launches the request again only once the acknowledge of the
        abandoned one has fallen and crossed back, and a held access phase
        has no setup cycle to cover that.

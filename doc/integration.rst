@@ -17,10 +17,11 @@ flow and RTL of commit a53976b). It changes the tile's RTL and the top's
 arrangement against release 1.0 (commit dd30e68, runs/release_1_0.rst), and
 the figures below are release 1.1's unless they name release 1.0 or 1.2.
 Release 1.2 changes only the top's RTL (the capture SRAMs' pins) and lays the
-top out again. Its tile (build of commit 492a49c) and its top (eco stage of
-commit 270511b on that build) were run through the whole sign-off (Release 1.2,
-runs/top_capture_reset.rst). It is not signed off either, on the tile's items
-below.
+top out again. Its tile is the build of commit 492a49c with the final stage of
+commit 39a2506, and its top is the layout of commit 270511b on that build, whose
+eco and later stages ran again above that tile. Both were run through the whole
+sign-off (Release 1.2, runs/tile_markers.rst). It is not signed off either, on
+the tile's setup slack (open items below).
 The open items at the end list what is missing, with their figures. Every figure here names its run record and commit. A
 figure marked *estimate* rests on the tile's abstract or timing views, or on
 typical-corner models only.
@@ -485,9 +486,10 @@ Open items
        -231.6 ns, in the tile's whole sign-off run of release 1.2 (run
        record tile_markers; release 1.1 read -0.78102 ns and release 1.0
        -1.050 ns). Flat timing shows the same loop.
-   * - Top's ``levels`` and one LVS item
-     - open while the tile's own sign-off has not passed: the top's LVS does
-       not take the tile as a clean black box
+   * - Top's ``levels``
+     - open while the tile's setup slack is: the top's whole run of release
+       1.2 passes its other 29 checks, LVS with 11 of 11 items among them
+       (run record tile_markers)
    * - Extra rule decks on the top
      - deck 0 not run to its end on release 1.1 or 1.2; on release 1.2's top
        before the tile's marker move, decks 1 to 5 ended with no marker
