@@ -468,8 +468,8 @@ specification's text, which changes and leaves the design as it is.
    * - F2
      - A read of CAP_DATA_LO waits, and ``apb_rst_n`` is low for 0.5 to
        60 ns during the wait while the master holds the access phase. After
-       the edge at which the APB logic leaves reset the read waits five to
-       seven cycles and completes at the eighth to tenth rising edge of
+       the edge at which the APB logic leaves reset the read waits six or
+       seven cycles and completes at the ninth or tenth rising edge of
        apb_clk after ``apb_rst_n`` rises. Counted with the cycles before the
        reset, outside the reset window, the access phase keeps PREADY at 0
        for more than the eight cycles that the interface specification
@@ -483,8 +483,11 @@ specification's text, which changes and leaves the design as it is.
        The interface specification gives the bound for such an access, nine
        cycles after the APB logic leaves reset, derived step by step in the
        plan (Clocks and crossings).
-     - The derivation only. No bench run holds an access phase through an
-       APB reset
+     - tests/test_apb_reset_hold.py (a held read of CAP_DATA_LO over nine
+       reset starts, six widths from 0.5 to 60 ns, six apb_clk phases and
+       four ports, with the RTL synchronisers and with cells that may take
+       a change one edge late), in ``make ci``. A held access phase in the
+       cycle after the release and a held write of CAPTURE are not run
 
 Open coverage
 =============
@@ -499,5 +502,6 @@ These cases are not yet covered by a passing run:
 * R14. No candidate passed both zero-wire bars.
 * The third review's rows 4 to 6, which were not worked again on release
   1.1's outline.
-* F2. The bound for an access phase held through an APB reset is derived,
-  not measured by a run of the project's bench.
+* F2, in part. The bench holds only reads of CAP_DATA_LO through the
+  reset, never an access phase that begins in the cycle after the release
+  or a write of CAPTURE.

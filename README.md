@@ -64,6 +64,7 @@ rows come from CI. A row that keeps a release 1.1 figure says so, because releas
 | Four-state run after reset | no unknown control output | none, on the synthesized netlists | `xsim` in `gatesim`, own scripts |
 | Hand-off views | GDS, LEF, Liberty at 3 corners, netlists, SPEF, SDC of both modes, pin-order files | 26 views of both levels with their manifest; the check passes; tcd_top 232 west and 128 east pins | `handoff` and `pin-order`, own scripts |
 | SRAM pins under `sym_rst_n` | change only at sym_clk edges | 6 of 6 reset phases pass; no SRAM pin has a cleared register in its fan-in | `tests/test_capture_reset.py`, `tests/test_macro_pins.py`, CI |
+| Capture read held through an APB reset | at most nine waits after the release, complete by the twelfth apb_clk edge | 1,296 runs at six or seven waits, complete at the ninth or tenth edge, word and error right | `tests/test_apb_reset_hold.py`, CI |
 | Resets during a configuration commit | never a mixed configuration | 4,704 reset points over every sym_clk cycle of the handshake, none mixed | `tests/test_reset_sweep.py`, CI |
 
 The runs named in the table:
@@ -113,7 +114,9 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    checks every edge of the gated clock and reports eight broken copies of the tile; sign-off still
    counts the gate's drain changes among the tile's mutant survivors.
 5. The bound on the wait of an APB access held through an APB reset is derived in the plan (Clocks and
-   crossings) and not measured by a run of the bench.
+   crossings). The bench measures it for held reads of CAP_DATA_LO (`tests/test_apb_reset_hold.py`, six
+   or seven waits against nine) but not for a held write of CAPTURE or an access phase that begins in the
+   cycle after the release.
 6. The kit's density rules are not checked: the block carries no metal fill.
 
 Earlier releases are recorded in runs/release_1_0.rst (SIGNOFF OPEN at both levels on the tile's slack
