@@ -106,13 +106,25 @@ $(eval $(call tile_stage,antenna,groute,antenna))
 $(eval $(call tile_stage,route,antenna,route,flow/lib/parasitics.tcl))
 $(eval $(call tile_stage,fill,route,fill))
 $(eval $(call tile_stage,eco,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
-$(eval $(call tile_stage,final,eco,final,flow/lib/parasitics.tcl flow/lib/markers.tcl))
+
+# Useful skew on the routed tile, timed on an extraction of the eco stage.
+# Extraction drops the router's patches from the database that it reads, so
+# it runs in a session of its own.
+build/tcd_tile/skew/inputs.sha: build/tcd_tile/eco/inputs.sha FORCE
+	@$(call fingerprint,build/tcd_tile/eco/inputs.sha flow/extract.tcl flow/tcd_tile/skew.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/lib/skew.tcl)
+
+build/tcd_tile/skew/tcd_tile.odb: build/tcd_tile/skew/inputs.sha | build/tcd_tile/eco/tcd_tile.odb
+	@$(call run_openroad,tcd_tile,flow/extract.tcl,STAGE=eco OUT=build/tcd_tile/skew/eco)
+	@$(call run_openroad,tcd_tile,flow/tcd_tile/skew.tcl)
+
+$(eval $(call tile_stage,final,skew,final,flow/lib/parasitics.tcl flow/lib/markers.tcl))
 
 # Detailed routing is most of the tile's run and scales with threads, so its
 # stages get a larger share, pinned as well. Private keeps the earlier
 # stages at their own count when make builds them on the way.
 ROUTE_THREADS := 8
-build/tcd_tile/route/tcd_tile.odb build/tcd_tile/eco/tcd_tile.odb build/tcd_tile/final/tcd_tile.odb: private TILE_THREADS := $(ROUTE_THREADS)
+build/tcd_tile/route/tcd_tile.odb build/tcd_tile/eco/tcd_tile.odb build/tcd_tile/skew/tcd_tile.odb \
+	build/tcd_tile/final/tcd_tile.odb: private TILE_THREADS := $(ROUTE_THREADS)
 
 # Abstract and timing models of one tile stage, one corner per session
 define tile_views
