@@ -324,7 +324,8 @@ that cycle. ``apb_pready`` is 1 except in two cases.
   first waits for the sym_clk side to drop the acknowledge of the abandoned
   request.
 * The APB logic is in reset, from ``apb_rst_n`` falling until the second
-  rising edge of ``apb_clk`` after it rises. A transfer whose access phase
+  rising edge of ``apb_clk`` after it rises, or the third when it rises
+  within the reset synchroniser's recovery window. A transfer whose access phase
   falls in that time waits and completes afterwards against the reset
   values.
 
