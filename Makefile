@@ -107,9 +107,10 @@ $(eval $(call tile_stage,route,antenna,route,flow/lib/parasitics.tcl))
 $(eval $(call tile_stage,fill,route,fill))
 $(eval $(call tile_stage,eco,fill,eco,flow/lib/parasitics.tcl flow/lib/eco.tcl))
 
-# Useful skew on the routed tile, timed on an extraction of the eco stage.
-# Extraction drops the router's patches from the database that it reads, so
-# it runs in a session of its own.
+# Useful skew on the routed tile, timed on an extraction of the eco stage, as
+# a probe beside the flow: the final stage reads the eco stage. Extraction
+# drops the router's patches from the database that it reads, so it runs in a
+# session of its own.
 build/tcd_tile/skew/inputs.sha: build/tcd_tile/eco/inputs.sha FORCE
 	@$(call fingerprint,build/tcd_tile/eco/inputs.sha flow/extract.tcl flow/tcd_tile/skew.tcl flow/lib/parasitics.tcl flow/lib/eco.tcl flow/lib/skew.tcl)
 
@@ -117,7 +118,7 @@ build/tcd_tile/skew/tcd_tile.odb: build/tcd_tile/skew/inputs.sha | build/tcd_til
 	@$(call run_openroad,tcd_tile,flow/extract.tcl,STAGE=eco OUT=build/tcd_tile/skew/eco)
 	@$(call run_openroad,tcd_tile,flow/tcd_tile/skew.tcl)
 
-$(eval $(call tile_stage,final,skew,final,flow/lib/parasitics.tcl flow/lib/markers.tcl))
+$(eval $(call tile_stage,final,eco,final,flow/lib/parasitics.tcl flow/lib/markers.tcl))
 
 # Detailed routing is most of the tile's run and scales with threads, so its
 # stages get a larger share, pinned as well. Private keeps the earlier
@@ -171,7 +172,7 @@ TILE_HANDOFF := $(foreach view,tcd_tile.gds tcd_tile.lef tcd_tile_slow.lib tcd_t
 	tcd_tile.func.sdc tcd_tile.shift.sdc,build/tcd_tile/final/$(view))
 
 # Targets by level and stage
-.PHONY: tile-synth tile-zero-wire tile-loop-cone tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
+.PHONY: tile-synth tile-zero-wire tile-loop-cone tile-skew tile-floorplan tile-pdn tile-global tile-place tile-clock tile-repair tile-groute tile-antenna tile-route
 .PHONY: tile-final tile-gds tile-final-views tile-views
 .PHONY: top-synth top-floorplan top-pdn top-global top-place
 .PHONY: all synth floorplan place views ci ci-function ci-flow check-tile check-top early-tile early-top test-flow
@@ -179,6 +180,7 @@ TILE_HANDOFF := $(foreach view,tcd_tile.gds tcd_tile.lef tcd_tile_slow.lib tcd_t
 tile-synth: build/tcd_tile/synth/tcd_tile.v
 tile-zero-wire: build/tcd_tile/synth/zero_wire.log
 tile-loop-cone: build/tcd_tile/global/loop_cone.log
+tile-skew: build/tcd_tile/skew/tcd_tile.odb
 tile-floorplan: build/tcd_tile/floorplan/tcd_tile.odb
 tile-pdn: build/tcd_tile/pdn/tcd_tile.odb
 tile-global: build/tcd_tile/global/tcd_tile.odb

@@ -8,7 +8,7 @@ OWN_CHECKS := flat-timing clock-flat check-pins check-hold-area pin-order strict
 # The sign-off reads the final stage of both levels, built first. Otherwise
 # the scripts read the newest stage that each level has reached, and never
 # start a flow run of their own.
-CHECK_STAGES := final skew eco fill route antenna groute repair clock place global
+CHECK_STAGES := final eco fill route antenna groute repair clock place global
 newest_stage = $(or $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard build/$(1)/$(stage)/$(1).odb),$(stage)))),final)
 ifneq ($(filter signoff signoff-scripts,$(MAKECMDGOALS)),)
 TILE_STAGE ?= final

@@ -1,4 +1,4 @@
-# tcd_tile router markers left by the skew stage, then the hand-off database,
+# tcd_tile router markers left by the eco stage, then the hand-off database,
 # DEF, netlist and parasitics
 source flow/lib/views.tcl
 source flow/lib/reports.tcl
@@ -7,7 +7,7 @@ source flow/lib/markers.tcl
 source flow/tcd_tile/setup.tcl
 
 set ::clock_tree_built 1
-load_stage tcd_tile skew
+load_stage tcd_tile eco
 set_routing_layers -signal $signal_layers
 file mkdir build/tcd_tile/final
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -16,13 +16,11 @@ set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # net drops past a loop cell's pin, and routing that place again did not
 # clear them. Moving the cell to another row did, so each round moves the
 # cell with the most markers.
-# A stage that had nothing to route writes no report, and the markers of
-# the stage before it then stand
-foreach stage {skew eco route} {
-    set report build/tcd_tile/$stage/drc.rpt
-    if {[file exists $report]} {
-        break
-    }
+# The eco stage writes no report when it has nothing to repair, and the
+# route stage's markers then stand
+set report build/tcd_tile/eco/drc.rpt
+if {![file exists $report]} {
+    set report build/tcd_tile/route/drc.rpt
 }
 for {set round 1} {$round <= 3} {incr round} {
     set markers [router_markers $report]
