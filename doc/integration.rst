@@ -490,10 +490,6 @@ Open items
      - open while the tile's setup slack is: the top's whole run of release
        1.2 passes its other 29 checks, LVS with 11 of 11 items among them
        (run record tile_markers)
-   * - Extra rule decks on the top
-     - deck 0 not run to its end on release 1.1 or 1.2; on release 1.2's top
-       before the tile's marker move, decks 1 to 5 ended with no marker
-       (run record top_capture_reset); release 1.0's top passed them all
    * - Density
      - the block has no metal fill, and the kit's density rules are not
        checked

@@ -137,3 +137,5 @@ release 1.2 top eco of commit 270511b (build of commit 492a49c),tcd_top,eco,-0.3
 release 1.2 top eco of commit 270511b (build of commit 492a49c),tcd_top,final,0.222,0.000,0.063,,0,45925,836638,top_capture_reset.rst
 release 1.2 tile final stage of commit 39a2506 (build of commit 492a49c),tcd_tile,final,-0.781,-231.689,0.033,,0,83087,1019168,tile_markers.rst
 release 1.2 tile final stage of commit 39a2506 (build of commit 492a49c),tcd_top,final,0.222,0.000,0.063,,0,45925,836638,tile_markers.rst
+tile skew probe of commit 0fa33f9 (build of commit 492a49c; not adopted),tcd_tile,final,-0.548,-486.009,0.037,,0,83546,1024024,tile_skew.rst
+tile skew probe of commit 0fa33f9 (build of commit 492a49c; not adopted),tcd_top,final,0.252,0.000,0.057,,0,45949,836995,tile_skew.rst

@@ -54,3 +54,24 @@ ended at 03:01, extra 1 at 03:04, extra 5 at 03:11, extra 3 at 03:12, the well a
 minutes). The tile report that the note names is the tile's whole run on the release database, whose
 ``drc`` passed with every deck. The top of release 1.0 passes the kit's main and extra rule decks; density
 is not checked.
+
+On the release 1.2 top
+----------------------
+
+The same command with ``-j 4`` on the release 1.2 build, whose top is the eco and later stages of commit
+270511b above the tile's final stage of commit 39a2506 (runs/tile_markers.rst), started at 10:46 on
+2026-12-25 from a checkout of commit f530a1e, beside the runs of the skew probe (runs/tile_skew.rst)::
+
+    PASS  drc          3 of 3 items passed, 7624 s
+            note: black boxes, not checked inside: tcd_tile (passed in .../signoff/tcd_tile/report.json)
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL tcd_top_extra (not signed off): 1 passed; not run: ...
+
+862 KLayout rules and no marker. Extra deck 1 ended at 11:00, extra 2 at 11:01, extra 5 at 11:09, extra 3
+at 11:11, the well and front-end decks at 11:13 and 11:16, the back-end deck at 11:22, extra deck 4 at
+11:55 (3,862 s) and extra deck 0 at 12:53 (7,357 s, 2.9 GB at its end). The tile report that the note
+names is the tile's whole run on the same final stage, whose ``drc`` passed with every deck. The earlier
+run of deck 0 on release 1.2's top, before the tile's marker move, was ended by the out-of-memory killer
+while other runs shared the machine (runs/top_capture_reset.rst). The top of release 1.2 passes the kit's
+main and extra rule decks; density is not checked.

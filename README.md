@@ -51,7 +51,7 @@ rows come from CI. A row that keeps a release 1.1 figure says so, because releas
 | Top equivalence with scan stitched | every macro input driven alike | `equiv` 6 of 6, `rtl` 6 of 6 | `equiv`, `rtl`, top run |
 | Top LVS | clean | clean, 11 of 11 items | `lvs`, top run |
 | Top DRC, main deck | clean | clean, 590 rules | `drc`, top run |
-| Top DRC, extra decks | clean | decks 1 to 5 clean on the top of commit 270511b, before the tile's marker move; deck 0 not run to its end (open) | `make signoff-top-extra-drc` |
+| Top DRC, extra decks | clean | all decks clean, 862 rules with the main deck (deck 0 in 2 hours 3 minutes) | `make signoff-top-extra-drc` on the release 1.2 top (runs/top_extra_drc.rst) |
 | Clock insertion, flat | at most 4.6 ns | sym_clk 4.114 ns slow, 1.793 ns fast; apb_clk 3.621 ns slow, 1.570 ns fast | `clock-flat`, own scripts |
 | Clock skew, flat | at most 0.6 ns | sym_clk 0.468 ns slow, 0.277 ns fast; apb_clk 0.424 ns slow, 0.220 ns fast | `clock-flat`, own scripts |
 | Flat timing | met, views within 0.05 ns | setup -0.781 ns inside the tiles (TNS -926.478 ns, open); every top path met (+0.222 ns); hold +0.256 ns slow and +0.063 ns fast in both modes; all 32 view comparisons within 0.05 ns | `flat-timing`, own scripts |
@@ -94,7 +94,7 @@ coverage and mutant bars at both levels, the reset tests of the configuration cr
 SRAMs, the constraints of both modes at both levels, the power grids, the floorplan, the top's die and
 starting utilization, scan stitching with its flush simulation, the clock trees of both levels and the
 flat clocks, every check of the tile's sign-off but slack, every check of the top's own layout and logic,
-and the own scripts but flat timing. `make handoff` collects both levels' views with a manifest, and
+the kit's main and extra rule decks on the top, and the own scripts but flat timing. `make handoff` collects both levels' views with a manifest, and
 doc/integration.rst gives chip integration the outline, pins, budgets, clocks, resets, scan chains and
 bring-up.
 
@@ -103,21 +103,19 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
 1. The tile's setup slack: -0.78111 ns at the slow corner, every failing path in the add-compare-select
    loop. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2, so
    placement adds about 2 ns of buffering and wire to each path. The attempts so far are in
-   runs/tile_loop_closure.rst and runs/tile_loop_restructure.rst.
+   runs/tile_loop_closure.rst and runs/tile_loop_restructure.rst. A useful-skew stage on the routed tile
+   (runs/tile_skew.rst) took it to -0.548 ns but raised the flat sym_clk skew to 0.620 ns against the
+   0.6 ns limit, so it stays a probe beside the flow.
 2. The top's `levels` follows from 1, and flat timing shows 1.
-3. Deck 0 of the kit's extra rule decks has not run to its end on release 1.2. On the top before the
-   tile's marker move, decks 1 to 5 ended with no marker, and deck 0 was ended by the out-of-memory killer
-   after about 2 hours 45 minutes on one thread while the other runs shared the machine. It needs a run of its
-   own on a quiet machine (release 1.0's top passed it in 2 hours 41 minutes, runs/top_extra_drc.rst).
-4. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
+3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py`, in `make ci`)
    checks every edge of the gated clock and reports eight broken copies of the tile; sign-off still
    counts the gate's drain changes among the tile's mutant survivors.
-5. The bound on the wait of an APB access held through an APB reset is derived in the plan (Clocks and
+4. The bound on the wait of an APB access held through an APB reset is derived in the plan (Clocks and
    crossings). The bench measures it for held reads of CAP_DATA_LO (`tests/test_apb_reset_hold.py`, six
    or seven waits against nine) but not for a held write of CAPTURE or an access phase that begins in the
    cycle after the release.
-6. The kit's density rules are not checked: the block carries no metal fill.
+5. The kit's density rules are not checked: the block carries no metal fill.
 
 Earlier releases are recorded in runs/release_1_0.rst (SIGNOFF OPEN at both levels on the tile's slack
 and the top's die) and runs/release_1_1.rst (SIGNOFF FAIL at both levels, every top failure from the
@@ -171,7 +169,7 @@ again on the level's routed database (flow/model_checks.tcl): with the derates o
 slew, and a reset's value without the clock latency that the model writer subtracts. Each corner writes
 `model_checks_<corner>.report.csv` beside its view. The kit's extra rule decks on
 the top are a target of their own, `make signoff-top-extra-drc`, since they take hours on this die (2 hours
-41 minutes on the release 1.0 top, runs/top_extra_drc.rst). From an empty `build/`, `make -k -j3 signoff
+3 minutes on the release 1.2 top, runs/top_extra_drc.rst). From an empty `build/`, `make -k -j3 signoff
 handoff SIGNOFF_ARGS=--record` of commit 492a49c took 3 hours 51 minutes on one machine of 15 cores (00:22
 to 04:13 on 2026-12-25, runs/top_capture_reset.rst).
 `make handoff` collects both levels' hand-off views from their final databases into `build/handoff/`,
@@ -179,6 +177,8 @@ with a manifest of each view's source and checksum and the pin-order files of th
 (doc/integration.rst describes them). `flow/correlate.tcl` with `scripts/correlate.py` times a stage's
 worst paths with the placement's wire estimate and on the global routes, net by net.
 `make tile-loop-cone` reports the tile's loop cone (its cells, area and spread) on the global placement.
+`make tile-skew` runs the useful-skew probe on the tile's eco stage into `build/tcd_tile/skew/`, beside the
+flow (runs/tile_skew.rst).
 `make signoff SIGNOFF_ARGS=--record` renews runs/signoff.csv from the whole runs of both levels.
 `python3 tests/make_cases.py` regenerates the bench vectors in `tests/cases/` from the model, and
 `python3 tests/make_antenna_cases.py` the layouts on which the strict antenna script is tried.
