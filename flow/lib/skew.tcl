@@ -30,8 +30,9 @@ proc skew_candidates {patterns window} {
 # Each round looks only at registers within reach of the worst slack. A step
 # is taken only where the imbalance exceeds it, since a register and its
 # neighbours move in the same round and larger moves swing. A step down stops
-# at the smallest cell, since a cell once placed stays.
-proc skew_rounds {candidates rounds window report} {
+# at the smallest cell, since a cell once placed stays. No register's late
+# clock arrival may pass the cap, which keeps the flat skew of both levels.
+proc skew_rounds {candidates rounds window cap report} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach name $candidates {
@@ -50,6 +51,9 @@ proc skew_rounds {candidates rounds window report} {
             set up 1.0
             if {$step($name) < 3} {
                 set up [expr {[lindex $::skew_delays [expr {$step($name) + 1}]] - $now}]
+            }
+            if {[get_property [get_pins [skew_name $name]/CLK] arrival_max_rise] + $up > $cap} {
+                set up 1.0
             }
             # The fast corner sees about 60% of the added delay as lost hold
             if {$output_slack - $input_slack > $up + 0.02

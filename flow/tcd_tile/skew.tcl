@@ -24,7 +24,11 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 global_route -start_incremental
-skew_rounds [skew_candidates {u_acs.* u_lookahead.*} 0.4] 12 0.2 build/tcd_tile/skew/cells.rpt
+# The cap is the loop's latest arrival in release 1.2 (2.351 ns) and 0.2 ns
+# more. The top balances its registers to the middle of the tile model's
+# insertion, which then rises by about 0.1 ns, against 0.13 ns left between
+# release 1.2's flat sym_clk skew (0.468 ns) and the limit.
+skew_rounds [skew_candidates {u_acs.* u_lookahead.*} 0.4] 12 0.2 2.55 build/tcd_tile/skew/cells.rpt
 
 # Only the delay cells move
 foreach inst [$block getInsts] {
