@@ -125,9 +125,33 @@ input. A linear program over the worst path between each pair of registers with 
 most 40 paths to each endpoint, put the limit of skew alone near -0.32 ns, but it left out paths that the
 first form then made critical, so that figure is not a bound.
 
-To be adopted, the stage needs a cap on each register's clock arrival, so that the flat skew stays under
-0.6 ns at both corners, and the top's balance must count the tile's port registers rather than the
-middle of the model's insertion. The tile's earliest registers sit 0.108 ns above the top's earliest in
-release 1.2's flat run (3.756 against 3.647 ns), which leaves about 0.49 ns above them, or about 0.23 ns
-above release 1.2's latest tile register (4.019 ns). Neither was run. The stage does not close the loop
-either way, and the tile's slack stays open.
+A cap on the clock arrival
+--------------------------
+
+The stage now keeps each register's late clock arrival under a cap of 2.55 ns, the loop's latest arrival
+in release 1.2 (2.351 ns) and 0.2 ns more (commit be135d8). Release 1.2's flat sym_clk skew was
+0.468 ns at the slow corner, and the top's balance follows the middle of the tile model's insertion, so
+both ends of the flat spread move up. The capped stage was run the same way on release 1.2's eco stage,
+but not through the final stage, the top or sign-off::
+
+    Skew round 2: 119 changes, setup -0.707 to -0.591 ns, hold 0.034 ns, TNS -324.2 ns
+    Skew round 7: 0 changes, setup -0.591 to -0.591 ns, hold 0.034 ns, TNS -373.5 ns
+    Skew: 252 delay cells
+    Skew: 375 clock nets routed again
+
+=============================== ================= ================= =================
+tile after the skew stage       release 1.2       no cap            cap 2.55 ns
+=============================== ================= ================= =================
+delay cells                     0                 459               252
+setup WNS, slow, extracted      -0.781 ns         -0.548 ns         -0.582 ns
+setup TNS, slow, extracted      -231.689 ns       -485.5 ns         -402.3 ns
+hold WNS, fast                  +0.033 ns         +0.037 ns         +0.042 ns
+loop's clock arrival            2.094 to 2.351 ns 2.103 to 2.650 ns 2.103 to 2.587 ns
+=============================== ================= ================= =================
+
+The capped stage's figures come from the flow's extraction of its own database; the uncapped column of
+this table is that of its skew stage, before the final stage. The cap is applied to the estimate, in
+which the new clock nets have a few microns of wire, and the routes took the latest register 0.037 ns
+past it. By the arithmetic of the flat run above, the top would then clock its registers about 0.12 ns
+later (3.77 to 4.23 ns) and the latest tile register would sit near 4.26 ns, a flat skew near 0.50 ns.
+That was not run. The stage does not close the loop either way, and the tile's slack stays open.

@@ -18,7 +18,7 @@ Release 1.2 is **not signed off**. Its layout and sign-off figures come from one
 signoff handoff SIGNOFF_ARGS=--record` of commit 492a49c from an empty `build/` (2026-12-25), continued on
 a copy of it with the top's eco stage of commit 270511b (runs/top_capture_reset.rst) and the tile's final
 stage of commit 39a2506, which moves the cell at the router's last markers (runs/tile_markers.rst). Every
-stage after those two, both whole runs and the project's own scripts were run again on them. The last two
+stage after those two, both whole runs and the project's own scripts were run again on them. The last three
 rows come from CI. A row that keeps a release 1.1 figure says so, because release 1.2 did not measure it.
 
 | Target | Specification | Measured | Run |
@@ -74,7 +74,7 @@ The runs named in the table:
 | tile run | `signoff run signoff/tcd_tile.toml -j 4 --record` | 5630908, on the tile's final stage of 39a2506 |
 | top run | `signoff run signoff/tcd_top.toml -j 8 --record` | 5630908, on the top above that tile |
 | own scripts | the scripts of `make -k -j3 signoff handoff` on the final databases | 5630908 (stage scripts of 39a2506) |
-| CI | `make ci` in the landing run | 17ab3d3 |
+| CI | `make ci` in a dry run of `.ci/run` on a fresh clone | b52d203 |
 
 ## Status
 
@@ -154,8 +154,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. A dry run of `.ci/run`
-on a fresh clone of commit d0f71e1 with an empty HOME passed in 451 s on a quiet machine, and the landing
-CI of commit 17ab3d3 passed in 455 s.
+on a fresh clone of commit b52d203 with an empty HOME passed in 417 s (126 tests), and the landing CI of
+commit 6e659a4 passed in 446 s.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
