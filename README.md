@@ -86,6 +86,7 @@ clock delay net.
 - Tile: SIGNOFF OPEN. 27 checks pass; `slack` is open.
 - Top: SIGNOFF OPEN. 29 checks pass; `levels` is open, because the tile's run is.
 - Own scripts: all pass except `flat-timing`, which shows the tile's loop.
+- The kit's extra rule decks on the top: clean.
 
 ## What is closed and what is open
 
