@@ -35,8 +35,8 @@ a row names a run that is not built or not passing, it says so.
        tile after its final sizing round, and -0.78102 ns (TNS -229.6 ns)
        in release 1.1's whole sign-off run of the tile
        (runs/release_1_1.rst). A useful-skew probe on release 1.2's
-       routed tile reached -0.54757 ns but broke the flat skew limit
-       (runs/tile_skew.rst).
+       routed tile reached -0.58177 ns within the flat skew limit
+       (runs/tile_skew.rst) and is not yet in the flow.
    * - R2
      - At depth 14 the flops and survivor muxes alone exceed the tile area
        that was planned. A fuller count gives about 640,000 um², and the

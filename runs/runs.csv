@@ -139,3 +139,5 @@ release 1.2 tile final stage of commit 39a2506 (build of commit 492a49c),tcd_til
 release 1.2 tile final stage of commit 39a2506 (build of commit 492a49c),tcd_top,final,0.222,0.000,0.063,,0,45925,836638,tile_markers.rst
 tile skew probe of commit 0fa33f9 (build of commit 492a49c; not adopted),tcd_tile,final,-0.548,-486.009,0.037,,0,83546,1024024,tile_skew.rst
 tile skew probe of commit 0fa33f9 (build of commit 492a49c; not adopted),tcd_top,final,0.252,0.000,0.057,,0,45949,836995,tile_skew.rst
+tile skew probe with cap of commit be135d8 (build of commit 492a49c; not adopted),tcd_tile,final,-0.582,-402.412,0.042,,0,83339,1022050,tile_skew.rst
+tile skew probe with cap of commit be135d8 (build of commit 492a49c; not adopted),tcd_top,final,0.222,0.000,0.059,,0,45939,836848,tile_skew.rst

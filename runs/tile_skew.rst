@@ -131,8 +131,7 @@ A cap on the clock arrival
 The stage now keeps each register's late clock arrival under a cap of 2.55 ns, the loop's latest arrival
 in release 1.2 (2.351 ns) and 0.2 ns more (commit be135d8). Release 1.2's flat sym_clk skew was
 0.468 ns at the slow corner, and the top's balance follows the middle of the tile model's insertion, so
-both ends of the flat spread move up. The capped stage was run the same way on release 1.2's eco stage,
-but not through the final stage, the top or sign-off::
+both ends of the flat spread move up. The capped stage was run the same way on release 1.2's eco stage::
 
     Skew round 2: 119 changes, setup -0.707 to -0.591 ns, hold 0.034 ns, TNS -324.2 ns
     Skew round 7: 0 changes, setup -0.591 to -0.591 ns, hold 0.034 ns, TNS -373.5 ns
@@ -149,9 +148,35 @@ hold WNS, fast                  +0.033 ns         +0.037 ns         +0.042 ns
 loop's clock arrival            2.094 to 2.351 ns 2.103 to 2.650 ns 2.103 to 2.587 ns
 =============================== ================= ================= =================
 
-The capped stage's figures come from the flow's extraction of its own database; the uncapped column of
-this table is that of its skew stage, before the final stage. The cap is applied to the estimate, in
-which the new clock nets have a few microns of wire, and the routes took the latest register 0.037 ns
-past it. By the arithmetic of the flat run above, the top would then clock its registers about 0.12 ns
-later (3.77 to 4.23 ns) and the latest tile register would sit near 4.26 ns, a flat skew near 0.50 ns.
-That was not run. The stage does not close the loop either way, and the tile's slack stays open.
+These figures come from the flow's extraction of each skew stage's own database, before the final
+stage. The cap is applied to the estimate, in which the new clock nets have a few microns of wire, and
+the routes took the latest register 0.037 ns past it.
+
+A clone of commit a62815e whose final stage reads the skew stage (the one-line change of commit 0fa33f9
+in the Makefile, with its final.tcl and checks.mk) took that database as its skew stage on a copy of the
+release 1.2 build, and ``make -k -j3 signoff handoff SIGNOFF_ARGS=--record`` ran everything after it
+from 14:20 on 2026-12-25:
+
+============================= ====================================================================
+run                           result
+============================= ====================================================================
+tile final stage              setup -0.582 ns, TNS -402.412 ns, hold +0.042 ns, 83,339 cells,
+                              1,022,050 um2, 0 router markers; loop's clock 2.103 to 2.587 ns
+tile whole run                SIGNOFF OPEN, 27 checks passed, open: ``slack`` (-0.58177 ns, 1,753 of
+                              9,173 endpoints, TNS -402.4 ns; hold +0.038 ns). Port skew 0.150 ns,
+                              clock slew 93 ps, power 77.02 mW
+top whole run                 SIGNOFF OPEN, 29 checks passed, open: ``levels``. Setup +0.222 ns,
+                              hold +0.063 ns, sym_clk port skew 0.243 ns, ``lvs`` 11 of 11 and
+                              ``drc`` clean, power 383.4 mW. The eco stage's sym_clk target was
+                              3.982 ns (release 1.2: 3.857 ns)
+own scripts                   ``clock-flat`` passes: sym_clk skew 0.491 ns slow and 0.313 ns fast,
+                              insertion 4.245 ns slow (top 3.767 to 4.244 ns, tiles 3.754 to 4.245
+                              ns); ``flat-timing`` misses the tile's loop alone (-0.582 ns, TNS
+                              -1,609.415 ns; flat hold +0.255 ns slow, +0.059 ns fast);
+                              ``check-pins``, ``check-hold-area``, ``pin-order`` and ``handoff`` pass
+============================= ====================================================================
+
+The capped stage keeps every other target and gains 0.199 ns on the tile. It is not in the flow yet,
+because the kit's extra rule decks (runs/top_extra_drc.rst) ran on release 1.2's top, and this run's top
+differs in the eco stage's delay buffers. Adopting it needs the Makefile change above and a run of the
+extra decks on its top. The stage does not close the loop either way, and the tile's slack stays open.

@@ -105,8 +105,9 @@ Open, in the order they block sign-off (signoff/pending lists each with its figu
    loop. The loop and the look-ahead form one cycle over about 650,000 um2 of the tile's 810,000 um2, so
    placement adds about 2 ns of buffering and wire to each path. The attempts so far are in
    runs/tile_loop_closure.rst and runs/tile_loop_restructure.rst. A useful-skew stage on the routed tile
-   (runs/tile_skew.rst) took it to -0.548 ns but raised the flat sym_clk skew to 0.620 ns against the
-   0.6 ns limit, so it stays a probe beside the flow.
+   (`make tile-skew`, runs/tile_skew.rst) with a cap on the clock arrival took it to -0.58177 ns in a whole
+   run with every other check and the flat clock limits met. It stays a probe beside the flow until the
+   kit's extra rule decks have run on the top that it gives.
 2. The top's `levels` follows from 1, and flat timing shows 1.
 3. Sign-off's benches cannot see a tile's core clock gate, because the gate changes no port and a bench
    may not reach inside the design. The tile's own gate bench (`tests/test_clock_gate.py`, in `make ci`)
