@@ -74,7 +74,7 @@ The runs named in the table:
 | tile run | `signoff run signoff/tcd_tile.toml -j 4 --record` | 5630908, on the tile's final stage of 39a2506 |
 | top run | `signoff run signoff/tcd_top.toml -j 8 --record` | 5630908, on the top above that tile |
 | own scripts | the scripts of `make -k -j3 signoff handoff` on the final databases | 5630908 (stage scripts of 39a2506) |
-| CI | `make ci` in a dry run of `.ci/run` on a fresh clone | b52d203 |
+| CI | `make ci` in a dry run of `.ci/run` on a fresh clone | a8cfe16 |
 
 ## Status
 
@@ -156,8 +156,8 @@ which runs the model and script tests (pytest, the tile's clock-gate bench among
 lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the
 floorplan check, and `signoff run --early` on the tile's placed database and the top's synthesized netlist,
 side by side under one `make -k`. `.ci/run` installs what it needs and calls it. A dry run of `.ci/run`
-on a fresh clone of commit b52d203 with an empty HOME passed in 417 s (126 tests), and the landing CI of
-commit 6e659a4 passed in 446 s.
+on a fresh clone of commit a8cfe16 with an empty HOME passed in 467 s (126 tests) beside a layout run, and
+the landing CI of commit 6e659a4 passed in 446 s.
 
 Each level is built stage by stage under `build/` (`make tile-place`, `tile-clock`, `tile-route`,
 `tile-gds`, `tile-final-views`; `make top-place`, `top-clock`, `top-route`, `top-eco`, `top-gds`, `top-views`); each stage
